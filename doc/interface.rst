@@ -335,13 +335,16 @@ Reset             Effect
                   ``cand_ready`` and ``query_req_ready`` are low from the first
                   edge after assertion until the core is ready, and returns and
                   credits are ignored (section 4.4). An AHB access that is open
-                  or starts during this time ends with ERROR, and a write made
-                  by it may be lost.
+                  or starts during this time ends with ERROR. Such an access
+                  may still be made once in the core after the reset, so a
+                  write that ended with ERROR may or may not take effect.
 ``fabric_rst_n``  Synchronous to ``fabric_clk``. Resets the AHB slave only. No
                   register of Table 5 changes. A write whose data phase was open
                   at the reset may or may not take effect. After the reset the
                   slave accepts transfers at once and holds their data phase
-                  until the crossing is idle.
+                  until the crossing is idle and five more fabric cycles have
+                  passed, so that a late acknowledge of the withdrawn request
+                  cannot complete the next transfer.
 ================  ==============================================================
 
 8. Conflicts and order

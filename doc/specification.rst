@@ -57,6 +57,82 @@ Module                     Function
 ``cau_reset_sync``         reset synchronizer wrapper
 =========================  =====================================================
 
+3. Operation
+============
+
+3.1 Candidate flow
+------------------
+
+A candidate enters the input register at the north pins and waits in a
+two-entry intake queue (the input register and a skid register, so that
+``cand_ready`` can come from a flop). Candidates leave the queue in order. The
+candidate at its head waits while its warp and lane have a candidate in
+progress, or while an active query holds it (interface document, section 5.4).
+When it leaves, its lane's pending bit is set and the fixed-field words 0 to 2
+are handed to the lane's bank write queue. A candidate that demands no computed
+field is complete when word 2 lands.
+
+A computed candidate takes the next pending slot of the 64-entry circular issue
+queue. Its world ray and metadata are written to the ray store at the slot
+index, and the matrix tag array is read at ``instance[5:0]``. A miss rewrites
+the tag, sets the entry's fill-pending flop and asks the memory port for the
+instance's three matrix lines. A lookup that finds its own instance still being
+filled waits for that fill. When the demand mask has any of bits 12 to 15 set,
+the memory port also fetches the three vertex lines once a vertex-buffer entry
+is free.
+
+Slots issue to the FP32 sequencer in order, when the matrix is resident, the
+vertices (if fetched) have landed, five write-queue entries have been reserved
+in the lane's bank and the sequencer is at the start of an initiation
+interval. At the issue edge the ray store and both matrix macros are read. The
+576 bits arrive in the next cycle together with the vertex-buffer entry, and
+the sequencer captures them into a free operand context. The slot and its
+vertex-buffer entry are then free.
+
+3.2 Sizing of the candidate path
+--------------------------------
+
+The initiation interval II is 48 / ``FMA_PIPES`` cycles. A vertex line is held
+in the vertex buffer from its request to the issue of its candidate, so by
+Little's law the buffer needs about 64 / II entries at a return latency of 64
+cycles. Two entries are added for the request and issue cycles, which gives
+``ceil(64 / II) + 2`` entries: 5 at II = 24, 6 at II = 16 and 8 at II = 12.
+Three vertex requests are made per candidate, so about ``3 * 64 / II`` requests
+are in flight (12 at II = 16, 16 at II = 12), within the credit capacity of 16.
+
+3.3 Query pipeline
+------------------
+
+A query is accepted into the request register at the south pins. When none of
+the lanes that it reads has a write pending, the pipeline of Table 5 follows.
+
+Table 5. Query pipeline, for a query accepted at edge n.
+
+=====  ==================================================================
+Edge   Action
+=====  ==================================================================
+n      request accepted into the request register
+n+1    bank address and enables for beat 0 registered beside each bank
+n+2    SRAM samples the address; read data about 240 ps later at SS
+n+3    field half selected and captured in the response register
+n+4    receiver samples beat 0
+=====  ==================================================================
+
+Beats 1 to 3 follow at edges n+5 to n+7. The read window of a query covers
+the four edges at which the banks sample its reads, and no bank is written at
+those edges. ``query_req_ready`` is low for the three cycles after an
+acceptance, so the next query is accepted at n+4 at the earliest and meets the
+same latency.
+
+3.4 Memory port
+---------------
+
+Requests are made only with a credit and a reserved landing place (a fill
+staging buffer for matrix lines, a vertex-buffer entry for vertex lines).
+Returns are captured in registers at the pins before any decode. A matrix fill
+is written to both matrix macros once its three lines have landed and the
+entry's youngest reader has read the old matrix.
+
 4. Arithmetic
 =============
 
@@ -135,3 +211,39 @@ interface document, Table 3. ``det_zero`` is set when ``det`` is +0 or -0.
 
 When vertices are not fetched, every coordinate of ``v0``, ``v1`` and ``v2`` is
 +0 and the operations run unchanged.
+
+5. Ordering
+===========
+
+The ordering rules and the outcome of every conflict are given in the
+interface document, sections 5.4, 6.1 and 8. They rest on four mechanisms:
+a pending bit for each warp and lane, the head-of-queue hold, the read window,
+and the fill-pending flop with the youngest-reader record of each cache entry.
+
+6. Clocks, resets and test
+==========================
+
+Table 6 gives the clocks. Both modes are defined in every sign-off constraint
+file under these names.
+
+Table 6. Clocks.
+
+==============  ==============  ===============  ===========
+Clock           Port            Mode ``func``    Mode ``scan``
+==============  ==============  ===============  ===========
+``core_clk``    ``core_clk``    943 ps           10 ns
+``fabric_clk``  ``fabric_clk``  1876 ps, async   10 ns
+==============  ==============  ===============  ===========
+
+The clocks are asynchronous. The only signals that cross between them are the
+request and acknowledge of the AHB handshake (two-stage synchronizers), the
+address, write flag and data that the handshake qualifies, the core-ready
+status into the fabric domain, and ``core_rst_n`` into its reset synchronizer.
+Each crossing is bounded by a maximum delay of one core period with its hold
+check removed.
+
+Every flop except the two flops of the reset synchronizer is a scan flop with a
+synchronous reset. The 16 scan chains are stitched by location, each within one
+clock domain, and the last chain holds the fabric domain. Clock gates are
+``ICGx1`` cells behind ``cau_clock_gate``, with ``scan_en`` as their test
+enable.

@@ -1,0 +1,298 @@
+..  ==========================================================================
+..  testbench.rst : top-level testbench, runs and case files
+..  ==========================================================================
+
+=======================
+Rockling-CAU Testbench
+=======================
+
+1. Testbench
+============
+
+The testbench ``cau_tb`` (``tb/cau_tb.sv``) instantiates the block once as
+``dut`` and drives it only through the ports of the interface document
+(Rockling-CAU Interface), Table 1. It reads its expected values from the case
+files in ``tests/cases/``, which the reference model writes, and checks every
+output against the rules of the interface document. It uses no DPI, writes no
+file and overrides no parameter.
+
+``core_clk`` runs at ``+period_ns`` (943 ps by default) and ``fabric_clk`` at
+1876 ps, started 311 ps after time zero so that the two clocks never align.
+``scan_en`` and ``scan_in`` are held at 0. Every input is driven at a falling
+edge, and every output is sampled at the falling edge before the rising edge
+that it belongs to. Because every output of the block comes from a flop, this
+gives the values that the rising edge samples without any race between the
+testbench and the design.
+
+The testbench contains these parts:
+
+* a candidate driver and a query driver, each a queue of items with an idle
+  delay, which hold valid and data until the transfer is accepted;
+* a scoreboard that holds the expected value and a defined flag for every
+  field of every warp and lane, applies each candidate at its accepting edge
+  and takes a snapshot for each query at its accepting edge, candidate first;
+* a model of the matrix cache (valid bit, tag and matrix base of each entry,
+  in candidate order), which gives the matrix base of each computed candidate
+  and the line addresses that the block must request;
+* a memory-system model that answers every request from the memory image
+  with the latency that the run sets (fixed, random, or longer for vertex
+  lines), in any order, and grants credits by a policy of the run;
+* an AHB-Lite master on ``fabric_clk`` with ``ahb_ready`` tied to
+  ``ahb_readyout``, as for a single slave.
+
+A run ends with ``BENCH PASS`` when no check failed, and otherwise with
+``BENCH FAIL``. A watchdog ends a run after 400 us of simulated time.
+
+2. Checks
+=========
+
+The checks of Table 1 are made in every run, from the first edge at which the
+power-on reset has acted.
+
+Table 1. Checks made in every run.
+
+============================  =================================================
+Item                          Check
+============================  =================================================
+Query response                Four beats on consecutive edges. Every lane that
+                              the mask reads equals the scoreboard snapshot
+                              of the accepting edge, unless no candidate has
+                              written that field since the reset. Every
+                              masked lane is zero. ``query_rsp_data`` is zero
+                              without ``query_rsp_valid``.
+Query latency                 At most 5 cycles from the accepting edge to the
+                              edge that samples the first beat, for a query
+                              none of whose lanes has a write pending. A query
+                              with no first beat after 6000 cycles fails.
+``query_req_ready``           Low for the three cycles after an acceptance.
+Memory requests               The line is in the memory image, the tag is not
+                              outstanding, and an accepted candidate needs the
+                              line. At the end of a run, every line was
+                              requested exactly as often as the cache model
+                              requires.
+Credits                       No request is made without a credit.
+Core reset                    From the second edge after assertion until E3,
+                              ``cand_ready``, ``query_req_ready``,
+                              ``query_rsp_valid`` and ``mem_req_valid`` are
+                              low.
+Registers at the end          ``CAND_COUNT``, ``QUERY_COUNT``, ``MISS_COUNT``,
+                              ``COMPUTE_COUNT``, ``CREDITS`` and ``STATUS``
+                              equal the values that the testbench counted.
+AHB responses                 An ERROR response takes its two cycles. No
+                              transfer waits more than 400 fabric cycles.
+============================  =================================================
+
+The testbench knows that a lane has no write pending when it has had no
+candidate since the reset, or when a query accepted at or after the lane's
+last candidate has returned all its beats. Only such queries count towards
+the latency check and ``FIGURE query_latency``. In the run ``query_stream``,
+a lane whose candidate was accepted at least the completion bound of section
+4 ago is also taken to have no write pending, so that a query of it checks
+the bound.
+
+3. Case files
+=============
+
+The case files are written by ``python3 -m model.gen_cases`` from a fixed
+seed, and ``python3 -m model.gen_cases --check`` fails when a committed file
+differs from a fresh one. The arithmetic comes from the reference model
+``model/cau_fp.py``, which follows the specification (Rockling-CAU
+Specification), section 4, bit for bit. ``model/cau_model.py`` holds the
+candidate layout, the memory image and the cache and store rules. Both have a
+self-test (``python3 -m model.cau_fp`` and ``python3 -m model.cau_model``).
+The files are listed in Table 2.
+
+Table 2. Case files.
+
+================  ===========  ================================================
+File              Entries      Content
+================  ===========  ================================================
+``memory.hex``    419 lines    matrix lines of 38 instances at the reset base
+                               (0) and at the second base (``0xFF_FFFF_FF00``),
+                               and the vertex lines of 64 triangles
+``workload.hex``  256 records  full-demand candidates of instances 0 to 7
+``directed.hex``  32 records   candidates of fixed instance and demand, used
+                               by index in the directed runs
+``random.hex``    1024         mixed demand over 38 instances that share cache
+                  records      entries, 8% with NaN, infinite, subnormal,
+                               huge or tiny inputs
+================  ===========  ================================================
+
+A memory entry is 176 bits, {flags, line address, data}. Entry 0 holds the
+number of lines in its address field and the second matrix base in its data
+field. A candidate record is 1056 bits, {fields 6 to 15 at the second base,
+fields 6 to 15 at the reset base, candidate}, and entry 0 holds the record
+count. The testbench replaces the warp, the lane and the primitive index of
+each record (the primitive index becomes a serial number), which leaves the
+computed fields unchanged.
+
+The triangle at ``0xFF_FFFF_FFFE`` wraps past 2^40, and the instances
+``0x00FFFFC1`` and ``0xFFFFFFFF`` wrap the second base, so the modulo rule of
+the interface document, section 4.1, is exercised.
+
+4. Runs
+=======
+
+The runs are selected by ``+test=NAME`` (and ``+seed=N`` for the random runs)
+and are listed in Table 3. Unless the table says otherwise, the memory return
+latency is 64 cycles and a credit is granted in the cycle of each request, so
+that credits never limit.
+
+Table 3. Runs.
+
+=========================  ====================================================
+Run                        Content and checks
+=========================  ====================================================
+``workload``               Warms instances 0 to 7, then sends 200 full-demand
+                           candidates in lane order (warps 0 to 6), with
+                           queries every 18 to 25 cycles to warp 7 and to
+                           lanes already written. Prints the three figures of
+                           section 5 and fails if the interval exceeds
+                           48 / ``FMA_PIPES``. No matrix request is allowed
+                           after the warm-up.
+``same_bank``              The same stream sent only to lanes 3, 11, 19 and
+                           27, all in bank 3. Fails if the interval exceeds
+                           48 / ``FMA_PIPES``.
+``core_reset``             Core reset during random traffic with memory
+                           requests outstanding and an AHB read open. The
+                           read must end with ERROR. From E1 a candidate and
+                           a query are presented, at E3 a return with a tag
+                           from before the reset and the first credit, and an
+                           AHB read starts at the first fabric edge after the
+                           release, which must end with ERROR. Then
+                           ``STATUS.UNKNOWN_TAG`` is 1, ``CREDITS`` counts
+                           exactly (also after five more credits), and 120
+                           candidates of normal traffic are checked.
+``fabric_reset``           Fabric reset during an AHB read, during a write
+                           and during a read again, while candidates and
+                           queries continue. ``ahb_readyout`` is high during
+                           the reset. A read in the first cycle after the
+                           release must succeed, and the cut write either took
+                           effect or did not.
+``ahb_core_reset``         Register map (reset values, read-only and unused
+                           bits, size, alignment and address errors, IDLE and
+                           BUSY), then a core reset 0 to 5 fabric cycles into
+                           the data phase of a read and of a write. The
+                           access must end with ERROR, an access during the
+                           reset must end with ERROR, and the next accesses
+                           must work.
+``matrix_alias``           Candidates A (instance 0), B (instance 64) and C
+                           (instance 0) back to back with vertex returns
+                           delayed to 300 cycles: with entry 0 cold, warm
+                           with instance 0, and with B computing no
+                           barycentrics. Every field and every request is
+                           checked.
+``query_stream``           Queries to warps 4 to 7 with ``query_req_valid``
+                           always high, while 8 fixed-only candidates (one at
+                           a time, below the high-water mark) and 48 computed
+                           candidates, two of them for one lane, go to warps
+                           0 to 3. Every candidate must complete within the
+                           bound of section 4.
+``visibility``             Sixteen fixed-only candidates accepted on 16
+                           consecutive edges, then queries of one lane 24+j
+                           with a candidate for that lane at the same edge
+                           (visible) and at the next edge (not visible, and
+                           the query does not wait), a query of complete
+                           lanes beside a pending lane, two candidates for
+                           one lane before a query, and a waiting query with
+                           a candidate for another of its lanes one edge
+                           later (not visible).
+``invalidate``             Hits and misses pending (matrix latency 30 to 50,
+                           vertex latency 150). Writes of ``MATRIX_BASE_LO``
+                           and ``MATRIX_BASE_HI`` with misses between them
+                           must use the old base. ``CONTROL`` is written 1
+                           while they are pending, written 1 again while it
+                           reads 1, and must return to 0. Later candidates
+                           miss and use the second base, and the instances
+                           filled after the invalidate then hit.
+``credits``                Ten, sixteen and eighteen credits (``CREDITS``
+                           saturates, ``STATUS.CREDIT_OVERFLOW`` is set and
+                           cleared bit by bit), a ``STATUS`` clear under a
+                           stream of excess credits (the bit stays set),
+                           unknown tags, exactly 16 requests for 60 lines
+                           with 16 credits, then random credits and
+                           out-of-order returns of latency 1 to 150.
+``random`` (seeds 1, 2)    1500 random records to random warps and lanes (one
+                           in eight to four hot lanes), random queries and
+                           masks, random credits with occasional excess,
+                           unknown tags, returns of latency 1 to 150, and AHB
+                           reads of counters (within their bounds) and writes
+                           of the shadow base, which must change no request.
+=========================  ====================================================
+
+Every run ends by reading every field of the warps it used, and by checking
+the registers and the request counts of Table 1.
+
+The completion bound of ``query_stream`` is 100 cycles from acceptance for a
+fixed-only candidate and 400 cycles for a computed candidate (800 for the
+second of two candidates for one lane, which waits for the first). The
+slowest computed candidate measured under this stream completed in 377
+cycles.
+
+5. Figures
+==========
+
+The run ``workload`` prints the figures of Table 4.
+
+Table 4. Figures.
+
+=============================  ================================================
+Figure                         Definition
+=============================  ================================================
+``FIGURE candidate_interval``  Mean interval between the acceptances of stream
+                               candidates 100 and 199, when the pending store
+                               has long been full. An integer when every
+                               interval in the window is equal, else the mean
+                               rounded up at the fourth decimal.
+``FIGURE fma_pipes``           ``ID[11:8]``, read over AHB.
+``FIGURE query_latency``       The largest latency of a query with no write
+                               pending to its lanes, over the whole run.
+=============================  ================================================
+
+6. Readings of the interface
+============================
+
+Three points of the interface document admit more than one reading. The
+testbench takes the readings below.
+
+* An AHB access that is open at a core reset and completes within three
+  ``fabric_clk`` cycles of the assertion may end with OKAY, because the
+  core-ready status reaches the slave through a core flop and a two-stage
+  synchronizer. Any later completion must be ERROR.
+* The credit count can be read at the port (a request counts in the cycle in
+  which ``mem_req_valid`` is high) or at the launching edge, one cycle
+  earlier. The readings differ only when a credit arrives with the count at
+  the capacity. The testbench tracks both and fails only when the block
+  breaks both, and accepts ``CREDITS`` and ``STATUS`` if they match a reading
+  that the block has not broken.
+* A return with an unknown tag sampled at E3 sets ``STATUS.UNKNOWN_TAG``.
+  Returns before E3 are not presented.
+
+7. Results
+==========
+
+The results on the present RTL are given in Table 5. The design list was all
+of ``rtl/*.sv`` and ``rtl/macro_models/*.sv``, packages first, built with
+``verilator --binary --timing``. The twelve runs took 4.4 s together.
+
+Table 5. Results.
+
+====================  ======  ================================================
+Run                   Result  Note
+====================  ======  ================================================
+``workload``          pass    interval 16, ``FMA_PIPES`` 3, query latency 4
+``same_bank``         fail    interval 43.2 into one bank
+``core_reset``        pass    the read open at the reset ended OKAY within
+                              the window
+``fabric_reset``      pass
+``ahb_core_reset``    pass    six accesses ended OKAY within the window
+``matrix_alias``      pass
+``query_stream``      pass
+``visibility``        pass
+``invalidate``        pass
+``credits``           pass
+``random`` seed 1     pass
+``random`` seed 2     pass
+====================  ======  ================================================
+
+Gate-level runs, coverage and mutants were not run.

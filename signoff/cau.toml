@@ -1,0 +1,78 @@
+# ============================================================================
+# cau.toml : sign-off configuration of the level cau
+# ============================================================================
+include = "signoff/cau.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/cau/synth.v"
+odb   = "build/cau/final.odb"
+gds   = "build/cau/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/scan.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/macro_models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through cau_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.cross_req", "u_regs.core_ready", "u_regs.cross_ack"]
+reason = "four-phase AHB handshake and the core-ready status"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.cross_addr", "u_ahb_slave.cross_write", "u_ahb_slave.cross_wdata", "u_regs.cross_rdata"]
+reason = "held stable while the synchronized request or acknowledge is high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]", "scan_in*"]
+reason = "NONSEQ and SEQ are served alike; scan inputs are read only once chains are stitched"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
