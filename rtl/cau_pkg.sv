@@ -6,7 +6,7 @@ package cau_pkg;
   // ------------------------------------------------------------------
   // Sizing
   // ------------------------------------------------------------------
-  parameter int FMA_PIPES        = 3;
+  parameter int FMA_PIPES        = 2;
   parameter int FMA_OPS          = 48;
   parameter int INTERVAL         = FMA_OPS / FMA_PIPES;
   parameter int RETURN_LATENCY   = 64;
