@@ -61,6 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=same_bank",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb_core_reset",

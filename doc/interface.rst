@@ -335,7 +335,11 @@ Reset             Effect
                   ``cand_ready`` and ``query_req_ready`` are low from the first
                   edge after assertion until the core is ready, and returns and
                   credits are ignored (section 4.4). An AHB access that is open
-                  or starts during this time ends with ERROR. Such an access
+                  or starts during this time ends with ERROR, except that an
+                  access ending within three fabric cycles of the assertion
+                  may still end OKAY with the state from before the reset,
+                  because the core-ready status reaches the slave through a
+                  core flop and a two-stage synchronizer. An ERROR access
                   may still be made once in the core after the reset, so a
                   write that ended with ERROR may or may not take effect.
 ``fabric_rst_n``  Synchronous to ``fabric_clk``. Resets the AHB slave only. No

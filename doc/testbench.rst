@@ -271,17 +271,19 @@ testbench takes the readings below.
 7. Results
 ==========
 
-The results on the present RTL are given in Table 5. The design list was all
-of ``rtl/*.sv`` and ``rtl/macro_models/*.sv``, packages first, built with
-``verilator --binary --timing``. The twelve runs took 4.4 s together.
+The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 5. The
+design list was all of ``rtl/*.sv`` and ``rtl/macro_models/*.sv``, packages
+first, built with ``verilator --binary --timing``. The twelve runs took 4.5 s
+together. With ``FMA_PIPES`` = 3 the results were the same, with an interval
+of 16 in ``workload`` and of 43.2 in ``same_bank``.
 
 Table 5. Results.
 
 ====================  ======  ================================================
 Run                   Result  Note
 ====================  ======  ================================================
-``workload``          pass    interval 16, ``FMA_PIPES`` 3, query latency 4
-``same_bank``         fail    interval 43.2 into one bank
+``workload``          pass    interval 24, ``FMA_PIPES`` 2, query latency 4
+``same_bank``         fail    interval 51.4 into one bank, against 24
 ``core_reset``        pass    the read open at the reset ended OKAY within
                               the window
 ``fabric_reset``      pass
