@@ -76,3 +76,55 @@ reason = "NONSEQ and SEQ are served alike; scan inputs are read only once chains
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------------
+# Every port is driven by a BUFx4 of the base Vt and loaded with 5 fF
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan ports get half a core period in functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+
+# Scan mode keeps the functional budgets on functional ports
+[[timing.port]]
+name      = "cand_*"
+modes     = ["scan"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "query_*"
+modes     = ["scan"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "mem_req_*"
+modes     = ["scan"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "mem_rtn_*"
+modes     = ["scan"]
+input_ns  = [0.0, 0.425]
+
+[[timing.port]]
+name      = ["ahb_*", "fabric_rst_n"]
+modes     = ["scan"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+# Scan ports get half the 10 ns shift period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["scan"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]

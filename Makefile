@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile : cau synthesis, floorplan, placement and early checks
+# ============================================================================
+SHELL     := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD     := build/flow
+STAMPS    := $(BUILD)/stamps
+RESULTS   := $(BUILD)/results/asap7/cau/base
+REPORTS   := $(BUILD)/reports/asap7/cau/base
+PYTHON    ?= $(or $(PYTHON_EXE),python3)
+NUM_CORES ?= 8
+
+RTL_FILES ?= rtl/cau_pkg.sv $(filter-out rtl/cau_pkg.sv,$(sort $(wildcard rtl/cau*.sv)))
+
+# The platform sets DONT_USE_CELLS itself, so it is given here
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+        CAU_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
+        DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan place early check-floorplan clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+# A stage reruns when the hash of its inputs changes. The .sum file is only
+# rewritten on a change, so its date moves with the content alone.
+SYNTH_INPUTS     := $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/plan.tcl flow/pins.tcl flow/macros.tcl \
+                    flow/pdn.tcl flow/scan_swap.tcl flow/check_floorplan.tcl
+PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/scan_stitch.tcl \
+                    flow/region_adopt.tcl flow/place_repair.tcl flow/place_reports.tcl \
+                    flow/layout_image.py
+
+SYNTH_SETTINGS     := $(RTL_FILES) $(DONT_USE)
+FLOORPLAN_SETTINGS := $(DONT_USE)
+PLACE_SETTINGS     := $(DONT_USE) $(NUM_CORES)
+
+define content_hash
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_hash,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(STAMPS)/floorplan.sum: FORCE
+	$(call content_hash,$@,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(STAMPS)/place.sum: FORCE
+	$(call content_hash,$@,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(STAMPS)/synth
+
+$(STAMPS)/synth: $(STAMPS)/synth.sum
+	mkdir -p $(BUILD)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(BUILD)/sources.f
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --report $(REPORTS)/synth_modules.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+floorplan: $(STAMPS)/floorplan
+
+$(STAMPS)/floorplan: $(STAMPS)/floorplan.sum $(STAMPS)/synth
+	$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(BUILD)/floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(STAMPS)/place
+
+$(STAMPS)/place: $(STAMPS)/place.sum $(STAMPS)/floorplan
+	$(ORFS) do-place
+	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/place/cau_placed.def \
+	  -rd png=$(BUILD)/place/cau_placed.png -rd plan=$(BUILD)/floorplan/floorplan.json
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(STAMPS)/place
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/cau_placed.def \
+	  --floorplan $(BUILD)/floorplan/floorplan.json --chains $(BUILD)/place/scan_chains.txt \
+	  --config flow/config.mk
+
+early: $(STAMPS)/place
+	signoff run signoff/cau.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
