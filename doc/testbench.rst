@@ -74,7 +74,11 @@ Credits                       No request is made without a credit.
 Core reset                    From the second edge after assertion until E3,
                               ``cand_ready``, ``query_req_ready``,
                               ``query_rsp_valid`` and ``mem_req_valid`` are
-                              low.
+                              low. A credit and a return with a random tag
+                              are presented at E1 and at E2 of every reset,
+                              the power-on reset included, and must be lost:
+                              they count in neither ``CREDITS`` nor
+                              ``STATUS``.
 Registers at the end          ``CAND_COUNT``, ``QUERY_COUNT``, ``MISS_COUNT``,
                               ``COMPUTE_COUNT``, ``CREDITS`` and ``STATUS``
                               equal the values that the testbench counted.
@@ -107,12 +111,18 @@ Table 2. Case files.
 ================  ===========  ================================================
 File              Entries      Content
 ================  ===========  ================================================
-``memory.hex``    419 lines    matrix lines of 38 instances at the reset base
+``memory.hex``    710 lines    matrix lines of 38 instances at the reset base
                                (0) and at the second base (``0xFF_FFFF_FF00``),
+                               of 97 more instances at the reset base only,
                                and the vertex lines of 64 triangles
 ``workload.hex``  256 records  full-demand candidates of instances 0 to 7
-``directed.hex``  32 records   candidates of fixed instance and demand, used
-                               by index in the directed runs
+``directed.hex``  176 records  candidates of fixed instance and demand, used
+                               by index in the directed runs: 32 general
+                               ones, 16 with special rays (from index 32),
+                               and for the entry sweep a matrix-only
+                               candidate of the first (from index 48) and
+                               of the second instance (from index 112) of
+                               each cache entry
 ``random.hex``    1024         mixed demand over 38 instances that share cache
                   records      entries, 8% with NaN, infinite, subnormal,
                                huge or tiny inputs
@@ -129,6 +139,17 @@ computed fields unchanged.
 The triangle at ``0xFF_FFFF_FFFE`` wraps past 2^40, and the instances
 ``0x00FFFFC1`` and ``0xFFFFFFFF`` wrap the second base, so the modulo rule of
 the interface document, section 4.1, is exercised.
+
+The instances of the reset base alone give every cache entry two instances
+with different tags. Entries 0 to 15 use instances 0 to 15 and 64 to 79, and
+entries 16 to 63 use instances 144 to 191 and 208 to 255. Their records hold
+zeros for the second base, which no run uses for them. Instance 131 has
+1 + 2^-10 in columns 0 and 1 and a translation of -2^-60. With a ray origin
+x of 1.5 and a direction of (2^-70, -1.0, z), the operations ``a_r`` and
+``f_r`` subtract a tiny addend from a product whose low 35 bits are zero, so
+the borrow runs through the whole low part of the FMA adder. These records
+and instances come from generators of their own, so the earlier records,
+lines and sets did not change when they were added.
 
 4. Runs
 =======
@@ -180,11 +201,17 @@ Run                        Content and checks
                            (instance 0) back to back with vertex returns
                            delayed to 300 cycles: with entry 0 cold, warm
                            with instance 0, and with B computing no
-                           barycentrics. Every field and every request is
-                           checked.
+                           barycentrics. Then the 16 records with special
+                           rays back to back: determinants NaN, infinite
+                           and -0 between normal ones, an infinite origin,
+                           and the long borrows of section 3. Every field
+                           and every request is checked.
 ``query_stream``           Queries to warps 4 to 7 with ``query_req_valid``
-                           always high, while 8 fixed-only candidates (one at
-                           a time, below the high-water mark) and 48 computed
+                           always high. First no gap may appear in 100
+                           cycles with every write queue empty. Then the
+                           one-bank cases of section 4.1 go to warps 0 to 3.
+                           Then 8 fixed-only candidates (one at a time,
+                           below the high-water mark) and 48 computed
                            candidates, two of them for one lane, go to warps
                            0 to 3. Every candidate must complete within the
                            bound of section 4.
@@ -196,7 +223,11 @@ Run                        Content and checks
                            lanes beside a pending lane, two candidates for
                            one lane before a query, and a waiting query with
                            a candidate for another of its lanes one edge
-                           later (not visible).
+                           later (not visible). Last, in every bank, 24
+                           fixed-only candidates, each followed one edge
+                           later by a waiting query of field 0, 2 or 4 of
+                           its lane, with 1 to 8 idle cycles between them so
+                           that the write queue is met at every phase.
 ``invalidate``             Hits and misses pending (matrix latency 30 to 50,
                            vertex latency 150). Writes of ``MATRIX_BASE_LO``
                            and ``MATRIX_BASE_HI`` with misses between them
@@ -204,7 +235,15 @@ Run                        Content and checks
                            while they are pending, written 1 again while it
                            reads 1, and must return to 0. Later candidates
                            miss and use the second base, and the instances
-                           filled after the invalidate then hit.
+                           filled after the invalidate then hit. Last, the
+                           entry sweep: the first instance of each of the
+                           64 cache entries back to back (all miss); once
+                           the sequencer has drained, the second instance
+                           of each, one at a time and 100 cycles apart (all
+                           miss, each with nothing ahead of it and 64 slots
+                           after the first); the second instances again
+                           (all hit); an invalidate; and the second
+                           instances once more (all miss).
 ``credits``                Ten, sixteen and eighteen credits (``CREDITS``
                            saturates, ``STATUS.CREDIT_OVERFLOW`` is set and
                            cleared bit by bit), a ``STATUS`` clear under a
@@ -229,12 +268,54 @@ second of two candidates for one lane, which waits for the first). The
 slowest computed candidate measured under this stream completed in 377
 cycles.
 
+4.1 Write gaps under a query stream
+-----------------------------------
+
+A gap is an edge that samples ``query_req_ready`` low, with
+``query_req_valid`` high, more than three cycles after the last acceptance.
+Throughout ``query_stream`` a gap must last exactly one cycle unless a query
+waits for pending writes. Under a query stream that never pauses, a bank is
+written only in the gaps that the interface document, section 5.3, gives to
+a full or aged write queue, and each gap writes one word in every bank. The
+testbench therefore sends candidates for one bank with nothing else queued
+in any bank, and counts the gaps from the accepting edge A of the first
+candidate to the end of a window. The cases are listed in Table 4.
+
+Table 4. One-bank cases of ``query_stream``.
+
+=============================  =====  ======  =================================
+Case                           Words  Window  Gaps
+=============================  =====  ======  =================================
+one fixed-only candidate,      3      60      the first after A + 16, the
+8 in each bank (tail at each                  others every 5 edges
+queue entry)
+two fixed-only candidates      6      60      the first by A + 16, the other
+back to back, one pair per                    five every 5 edges
+bank
+one computed candidate for     8      400     the first after A + 16
+each of lanes 7, 15, 23, 31
+=============================  =====  ======  =================================
+
+The number of gaps in the window must equal the number of words. A word
+enters its queue no earlier than the edge after A, so no gap that the age
+rule explains can come before A + 17. Once the oldest word has waited 16
+cycles, the other words of its group have too, so their gaps follow at
+every fourth edge after the acceptance that ends the previous gap, which is
+every fifth edge. Two groups reach the high-water mark long before either
+has waited 16 cycles, so the first of their gaps must come by A + 16. After
+the window, a query of each lane must find no write pending (a first beat
+within 5 cycles) and read the new value, which bounds the completion of
+every candidate by the window. On the present RTL the first gap of a single
+group comes 23 or 24 cycles after A and the last 34 cycles after it, the
+high-water gap 7 cycles after A, and the last gap of a computed candidate at
+most 206 cycles after A.
+
 5. Figures
 ==========
 
-The run ``workload`` prints the figures of Table 4.
+The run ``workload`` prints the figures of Table 5.
 
-Table 4. Figures.
+Table 5. Figures.
 
 =============================  ================================================
 Figure                         Definition
@@ -271,13 +352,15 @@ testbench takes the readings below.
 7. Results
 ==========
 
-The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 5. The
+The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 6. The
 design list was all of ``rtl/*.sv`` and ``rtl/macro_models/*.sv``, packages
-first, built with ``verilator --binary --timing``. The twelve runs took 4.5 s
-together. With ``FMA_PIPES`` = 3 the results were the same, with an interval
-of 16 in ``workload`` and of 43.2 in ``same_bank``.
+first, built with ``verilator --binary --timing``. The twelve runs took
+4.7 s together on a quiet machine and 8.1 s on a loaded one, of which the
+two random runs took more than half. With ``FMA_PIPES`` = 3 the earlier runs gave the same
+results, with an interval of 16 in ``workload`` and of 43.2 in
+``same_bank``. The runs as extended here were not repeated at three pipes.
 
-Table 5. Results.
+Table 6. Results.
 
 ====================  ======  ================================================
 Run                   Result  Note
@@ -297,4 +380,46 @@ Run                   Result  Note
 ``random`` seed 2     pass
 ====================  ======  ================================================
 
-Gate-level runs, coverage and mutants were not run.
+Gate-level runs and coverage were not run.
+
+7.1 Mutants
+-----------
+
+The mutant check stops with an error while ``same_bank`` fails with no
+mutant on, so it was run with that run left out of the list. Its results
+are given in Table 7.
+
+Table 7. Mutant check without ``same_bank``.
+
+============  =========================  ==========================
+Draw          Mutants caught (all)       Mutants caught (control)
+============  =========================  ==========================
+default       29 of 30                   19 of 20
+seed 2        28 of 30                   20 of 20
+============  =========================  ==========================
+
+Each survivor changes nothing that the ports can show, as Table 8 explains.
+
+Table 8. Surviving mutants.
+
+=====================================  ========================================
+Mutant                                 Reason
+=====================================  ========================================
+``core_chain_end[14]`` stuck at 1      Drives ``scan_out[14]``, which has no
+                                       functional meaning and is not checked.
+Reciprocal ``load`` inverted for       ``iterate_nan`` is then loaded on each
+``iterate_nan``                        step instead, from the operand register,
+                                       which holds until the next start.
+                                       Starts come once an interval (24
+                                       cycles) and a reciprocal takes 13, so
+                                       the value at the last step is the same.
+Bank 7 ``used_case`` bit 1 stuck at 1  The sum that it tests is at least 3 for
+in ``space_both_case``                 every reachable count (at most 8), so
+                                       the compare with 0 stays false.
+``capture`` inverted for               The register then follows
+``access_wdata``                       ``cross_wdata`` in every other cycle.
+                                       ``cross_wdata`` changes only with a
+                                       new request, at least two core cycles
+                                       before the synchronized request allows
+                                       a capture, and holds until the write.
+=====================================  ========================================

@@ -15,7 +15,8 @@ bits 5:4 the matrix row.
 workload.hex, directed.hex and random.hex hold one 1056-bit record a line,
 {fields at the second base[319:0], fields at the reset base[319:0],
 candidate[415:0]}.  The fields are 6 to 15, field 6 lowest, and are zero for
-a candidate that computes nothing.  Entry 0 holds the record count.
+a candidate that computes nothing or whose instance has no matrix at that
+base.  Entry 0 holds the record count.
 """
 
 import argparse
@@ -40,6 +41,15 @@ INSTANCES = list(range(16)) + list(range(64, 80)) + [128, 129, 130, 192, 0x00FFF
                                                      0xFFFFFFFF]
 WORKLOAD_INSTANCES = list(range(8))
 
+# Instances at the reset base only. With them every cache entry has two
+# instances: entries 0 to 15 use 0 to 15 and 64 to 79, entries 16 to 63 use
+# tags 2 and 3. BORROW_INSTANCE has products whose low 35 bits are zero.
+SWEEP_FIRST = list(range(16)) + list(range(144, 192))
+SWEEP_SECOND = list(range(64, 80)) + list(range(208, 256))
+EXTRA_INSTANCES = list(range(144, 192)) + list(range(208, 256))
+BORROW_INSTANCE = 131
+EXTRA_SEED = SEED + 2
+
 # Directed records: (instance, demand), by index
 DIRECTED = [
     # matrix aliasing: A, B, C, and a warm-up of entry 0
@@ -53,6 +63,22 @@ DIRECTED = [
     (1, 0x0003), (2, 0x0030), (3, 0x0000), (4, 0x003F),
     (10, FULL), (11, FULL), (12, 0x1040), (13, 0x8000),
     (128, FULL), (192, 0x0FC0), (14, FULL), (15, FULL),
+]
+
+# Directed records with special rays: (instance, demand, special ray, triangle).
+# They draw from their own generator, so that the records above and the other
+# sets stay as they were.
+SPECIAL_SEED = SEED + 1
+DIRECTED_SPECIAL = [
+    # determinant NaN (NaN direction), each between normal determinants
+    (1, FULL, 0, 0), (2, FULL, 2, 1), (3, FULL, 0, 2), (4, FULL, 2, 3),
+    (1, FULL, 2, 4), (2, FULL, 0, 5),
+    # infinite origin with a normal determinant, infinite and zero determinants
+    (3, FULL, 1, 6), (4, FULL, 0, 61), (1, FULL, 0, 7), (2, MATRIX_ONLY, 2, 8),
+    (3, FULL, 0, 60), (4, FULL, 5, 9),
+    # long borrows, from the translation and from the direction
+    (BORROW_INSTANCE, MATRIX_ONLY, 7, 10), (BORROW_INSTANCE, FULL, 7, 11),
+    (BORROW_INSTANCE, MATRIX_ONLY, 8, 12), (BORROW_INSTANCE, FULL, 8, 13),
 ]
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -75,6 +101,13 @@ def random_rotation(rng):
         [2 * (x * y + z * w), 1 - 2 * (x * x + z * z), 2 * (y * z - x * w)],
         [2 * (x * z - y * w), 2 * (y * z + x * w), 1 - 2 * (x * x + y * y)],
     ]
+
+
+def borrow_matrix(rng):
+    # The product of 1 + 2^-10 and 1.0 or 1.5 has its low 35 bits zero, so
+    # the translation -2^-60 borrows through all of them
+    above_one = 0x3F802000
+    return [[above_one, above_one, bits(rng.uniform(-2, 2)), 0xA1800000] for _ in range(3)]
 
 
 def random_matrix(rng, instance):
@@ -123,6 +156,12 @@ def random_ray(rng, special):
         origin = [bits(3e38), bits(-3e38), bits(2e38)]
     elif special == 6:
         direction = [bits(1e-25), bits(-2e-25), bits(1e-26)]
+    elif special == 7:
+        origin[0] = bits(1.5)
+        direction = [0x1C800000, bits(-1.0), direction[2]]
+    elif special == 8:
+        origin[0] = bits(-1.5)
+        direction = [0x9C800000, bits(1.0), direction[2]]
     return origin, direction
 
 
@@ -159,6 +198,16 @@ def build_memory(rng):
                 continue
             place(line_address, cm.make_line(vertices[v] + [rng.getrandbits(32)]), 4)
         triangles.append(address)
+
+    # Own generator, so that the lines above and the sets do not change
+    extra = random.Random(EXTRA_SEED)
+    for instance in EXTRA_INSTANCES + [BORROW_INSTANCE]:
+        if instance == BORROW_INSTANCE:
+            matrix = borrow_matrix(extra)
+        else:
+            matrix = random_matrix(extra, instance)
+        for r in range(3):
+            place(cm.matrix_address(0, instance, r), cm.make_line(matrix[r]), 1 | (r << 4))
     return memory, flags, triangles
 
 
@@ -200,13 +249,24 @@ def record(memory, candidate_bits):
     expected = []
     for base in (0, SECOND_BASE):
         fields = [0] * 10
-        if cm.is_computed(candidate["demand"]):
+        lines = [cm.matrix_address(base, candidate["instance"], r) for r in range(3)]
+        present = all(line in memory.lines for line in lines)
+        if cm.is_computed(candidate["demand"]) and present:
             fields = cm.computed_fields(candidate, memory, base)
         word = 0
         for k, field in enumerate(fields):
             word |= field << (32 * k)
         expected.append(word)
     return (expected[1] << 736) | (expected[0] << 416) | candidate_bits
+
+
+def build_special(triangles):
+    rng = random.Random(SPECIAL_SEED)
+    special = [make_candidate(rng, instance, demand, triangles[triangle], special)
+               for instance, demand, special, triangle in DIRECTED_SPECIAL]
+    sweep = [make_candidate(rng, instance, MATRIX_ONLY, triangles[0])
+             for instance in SWEEP_FIRST + SWEEP_SECOND]
+    return special + sweep
 
 
 def build_sets(rng, memory, triangles):
@@ -219,6 +279,7 @@ def build_sets(rng, memory, triangles):
 
     directed = [make_candidate(rng, instance, demand, rng.choice(ordinary))
                 for instance, demand in DIRECTED]
+    directed += build_special(triangles)
 
     randomized = []
     for _ in range(1024):

@@ -17,6 +17,11 @@ module cau_tb;
   localparam int  AHB_TIMEOUT     = 400;
   localparam int  FIXED_BOUND     = 100;
   localparam int  COMPUTED_BOUND  = 400;
+  localparam int  AGE_WAIT        = 16;
+  localparam int  GAP_SPACING     = 5;
+  localparam int  FIXED_WORDS     = 3;
+  localparam int  COMPUTED_WORDS  = 8;
+  localparam int  GAP_WINDOW      = 60;
   localparam int  MAX_FAILURES    = 40;
   localparam real FABRIC_HALF_NS  = 0.938;
   localparam real FABRIC_PHASE_NS = 0.311;
@@ -24,6 +29,13 @@ module cau_tb;
   localparam int SET_WORKLOAD = 0;
   localparam int SET_DIRECTED = 1;
   localparam int SET_RANDOM   = 2;
+
+  // Directed records: special rays, then one instance for each cache entry
+  // and a second instance for each entry
+  localparam int SPECIAL_FIRST = 32;
+  localparam int SPECIAL_COUNT = 16;
+  localparam int ENTRY_FIRST   = 48;
+  localparam int ENTRY_SECOND  = 112;
 
   localparam int AHB_OKAY    = 0;
   localparam int AHB_ERROR   = 1;
@@ -796,6 +808,8 @@ module cau_tb;
     if (checks_on && !core_in_reset) begin
       if (query_req_ready && e - last_query_accept_edge <= 3)
         fail("query_req_ready high within three cycles of an acceptance");
+      if (query_stream_on && query_req_valid && !query_req_ready && e - last_query_accept_edge > 3)
+        withheld(e);
       if (query_req_valid && query_req_ready) accept_query(e);
     end
 
@@ -809,6 +823,12 @@ module cau_tb;
     if (checks_on && !core_in_reset) begin
       drive_return(e);
       drive_credit(request);
+    end
+
+    // A credit and a return at E1 and E2, which the block must ignore
+    if (core_in_reset && release_edge > 0 && e < ready_edge) begin
+      mem_rtn_credit = 1'b1;
+      mem_rtn_valid = 1'b1;
     end
 
     candidate_count_at[e % 256] = accepted_candidates;
@@ -841,6 +861,67 @@ module cau_tb;
       stream_checked++;
     end
     query_queue.push_back(item);
+  endfunction
+
+  // An edge at which a query of the stream could have been accepted but
+  // query_req_ready was low. While no query waits for pending writes, each
+  // such gap lasts exactly one cycle.
+  longint withheld_edges [$];
+  longint last_withheld_edge;
+  int     gap_first_low  [0:15];
+  int     gap_first_high [0:15];
+  int     gap_last_high  [0:15];
+
+  function automatic bit query_waits();
+    foreach (open_queries[i]) begin
+      if (!open_queries[i].bounded && open_queries[i].beats == 0) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void withheld(longint edge_number);
+    if (!query_waits()) begin
+      if (last_withheld_edge == edge_number - 1)
+        fail("query_req_ready withheld for two cycles in a row with no query waiting");
+      withheld_edges.push_back(edge_number);
+    end
+    last_withheld_edge = edge_number;
+  endfunction
+
+  // The gaps in (first_edge, last_edge] must be one for each word queued in
+  // the bank: none before the oldest has waited 16 cycles, unless the queue
+  // reached its high-water mark, and the gaps for words that are already old
+  // at consecutive acceptances
+  function automatic void check_gaps(string name, longint first_edge, longint last_edge,
+                                     int words, bit high_water, bit consecutive);
+    longint gaps [$];
+    foreach (withheld_edges[i]) begin
+      if (withheld_edges[i] > first_edge && withheld_edges[i] <= last_edge)
+        gaps.push_back(withheld_edges[i]);
+    end
+    if (gaps.size() != words) begin
+      fail($sformatf("%s accepted at edge %0d: %0d gaps in query_req_ready by edge %0d, expected %0d (%p)",
+                     name, first_edge, gaps.size(), last_edge, words, gaps));
+      return;
+    end
+    if (gap_first_low[words] < 0 || gaps[0] - first_edge < gap_first_low[words])
+      gap_first_low[words] = int'(gaps[0] - first_edge);
+    if (gaps[0] - first_edge > gap_first_high[words]) gap_first_high[words] = int'(gaps[0] - first_edge);
+    if (gaps[words - 1] - first_edge > gap_last_high[words])
+      gap_last_high[words] = int'(gaps[words - 1] - first_edge);
+    if (high_water && gaps[0] > first_edge + AGE_WAIT)
+      fail($sformatf("%s accepted at edge %0d: first gap at edge %0d, after the queue reached its high-water mark",
+                     name, first_edge, gaps[0]));
+    if (!high_water && gaps[0] <= first_edge + AGE_WAIT)
+      fail($sformatf("%s accepted at edge %0d: gap at edge %0d, before any queued word waited %0d cycles",
+                     name, first_edge, gaps[0], AGE_WAIT));
+    if (consecutive) begin
+      for (int i = high_water ? 2 : 1; i < gaps.size(); i++) begin
+        if (gaps[i] - gaps[i - 1] != GAP_SPACING)
+          fail($sformatf("%s accepted at edge %0d: gaps at edges %0d and %0d, expected %0d apart",
+                         name, first_edge, gaps[i - 1], gaps[i], GAP_SPACING));
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -1560,11 +1641,91 @@ module cau_tb;
     quiesce();
     sweep(8'h07);
     check_registers();
+
+    // NaN, infinite and zero determinants between normal ones, then long
+    // borrows in the FMA adder, back to back
+    latency_min = 20;
+    latency_max = 20;
+    vertex_latency = 0;
+    for (int k = 0; k < SPECIAL_COUNT; k++) push_candidate(SET_DIRECTED, SPECIAL_FIRST + k, 3, k);
+    quiesce();
+    sweep(8'h08);
+    check_registers();
   endtask
 
   // ==========================================================================
   // Run: query stream that never pauses
   // ==========================================================================
+  int stream_mark;
+
+  // Reads the lane after the window, as a lane with no write pending
+  task automatic stream_read(int warp, int lane, int field);
+    longint start;
+    query_mark_latency[stream_mark] = -1;
+    push_query(warp, field, 32'h1 << lane, 0, stream_mark);
+    start = core_edges;
+    while (query_mark_latency[stream_mark] < 0 && core_edges - start < QUERY_TIMEOUT)
+      @(posedge core_clk);
+    if (query_mark_latency[stream_mark] < 0)
+      fail($sformatf("query of warp %0d lane %0d never answered", warp, lane));
+    else if (!query_mark_bounded[stream_mark])
+      fail($sformatf("warp %0d lane %0d still has a write pending when read", warp, lane));
+    stream_mark++;
+  endtask
+
+  // One candidate at a time, or a burst of candidates for one bank, with
+  // nothing else queued in any bank
+  task automatic stream_gap_case(string name, int set, int first_index, int warp, int lane,
+                                 int count, int window, int words, bit high_water);
+    longint first_edge;
+    for (int k = 0; k < count; k++)
+      push_candidate(set, first_index + k, (warp + k) % 4, (lane + 8 * k) % 32, 0, stream_mark + k);
+    wait_candidates_sent(2000);
+    first_edge = candidate_mark_edge[stream_mark];
+    for (int k = 0; k < count; k++) lane_bound[(warp + k) % 4][(lane + 8 * k) % 32] = window;
+    stream_mark += count;
+    while (core_edges < first_edge + longint'(window)) @(posedge core_clk);
+    check_gaps(name, first_edge, first_edge + longint'(window), words, high_water, set != SET_WORKLOAD);
+    for (int k = 0; k < count; k++)
+      stream_read((warp + k) % 4, (lane + 8 * k) % 32, set == SET_WORKLOAD ? 14 : k % 6);
+    withheld_edges.delete();
+  endtask
+
+  task automatic stream_gaps();
+    // No gap while every write queue is empty
+    if (withheld_edges.size() != 0)
+      fail($sformatf("%0d gaps in query_req_ready with no write queued", withheld_edges.size()));
+    withheld_edges.delete();
+    stream_mark = 200;
+    for (int words = 0; words < 16; words++) begin
+      gap_first_low[words] = -1;
+      gap_first_high[words] = 0;
+      gap_last_high[words] = 0;
+    end
+
+    // Each bank, with the queue tail at each of its eight entries
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int k = 0; k < 8; k++)
+        stream_gap_case("fixed-only candidate", SET_DIRECTED, 20 + (k % 4), k % 4,
+                        bank + 8 * (k / 2), 1, GAP_WINDOW, FIXED_WORDS, 0);
+    end
+
+    // Two back to back into one bank reach the high-water mark
+    for (int bank = 0; bank < 8; bank++)
+      stream_gap_case("two fixed-only candidates for one bank", SET_DIRECTED, 20 + (bank % 3), 0,
+                      bank, 2, GAP_WINDOW, 2 * FIXED_WORDS, 1);
+
+    // Computed candidates for the lanes of bank 7
+    for (int k = 0; k < 4; k++)
+      stream_gap_case("computed candidate", SET_WORKLOAD, 200 + k, k, 7 + 8 * k, 1,
+                      COMPUTED_BOUND, COMPUTED_WORDS, 0);
+    for (int words = 1; words < 16; words++) begin
+      if (gap_first_low[words] >= 0)
+        $display("query_stream: %0d words queued, first gap %0d to %0d cycles and last gap at most %0d cycles after the acceptance",
+                 words, gap_first_low[words], gap_first_high[words], gap_last_high[words]);
+    end
+  endtask
+
   task automatic run_query_stream();
     int     held;
     int     warp;
@@ -1574,6 +1735,7 @@ module cau_tb;
     stream_kind = 1;
     query_stream_on = 1;
     settle(100);
+    stream_gaps();
 
     // Isolated fixed-only candidates: write queues stay below the high-water mark
     for (int k = 0; k < 8; k++) begin
@@ -1718,7 +1880,19 @@ module cau_tb;
     mark += 2;
     fixed_latency = 64;
     quiesce();
-    sweep(8'h4C);
+
+    // A query one edge behind a candidate for its lane waits and sees all
+    // three words, in every bank and at every phase of the write queue
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int k = 0; k < 24; k++) begin
+        settle(1 + k % 8);
+        push_candidate(SET_DIRECTED, 20 + (k % 4), 5, bank + 8 * (k % 4));
+        push_query(5, 2 * (k / 8), 32'h1 << (bank + 8 * (k % 4)), 1);
+        wait_queries_done();
+      end
+    end
+    quiesce();
+    sweep(8'h6C);
     check_registers();
   endtask
 
@@ -1811,6 +1985,33 @@ module cau_tb;
     push_candidate(SET_DIRECTED, 13, 1, 20);
     quiesce();
     sweep(8'h02);
+    check_registers();
+
+    // Every entry: a miss, a miss of its second instance at least 64 slots
+    // later with nothing ahead of it, a hit, and a miss after an invalidate
+    fixed_latency = 40;
+    vertex_latency = 0;
+    for (int e = 0; e < 64; e++) push_candidate(SET_DIRECTED, ENTRY_FIRST + e, 2 + e / 32, e % 32);
+    wait_candidates_sent();
+    settle(64 * 24 + 600);
+    for (int e = 0; e < 64; e++) begin
+      push_candidate(SET_DIRECTED, ENTRY_SECOND + e, 4 + e / 32, e % 32);
+      settle(100);
+    end
+    for (int e = 0; e < 64; e++) push_candidate(SET_DIRECTED, ENTRY_SECOND + e, 2 + e / 32, e % 32);
+    quiesce();
+    reg_write(REG_CONTROL, 32'h1);
+    model_invalidate();
+    reg_read(REG_CONTROL, data);
+    polls = 0;
+    while (data[0] && polls < 100) begin
+      reg_read(REG_CONTROL, data);
+      polls++;
+    end
+    if (data[0]) fail("invalidate after the entry sweep never completes");
+    for (int e = 0; e < 64; e++) push_candidate(SET_DIRECTED, ENTRY_SECOND + e, 4 + e / 32, e % 32);
+    quiesce();
+    sweep(8'h3C);
     check_registers();
   endtask
 
@@ -2026,6 +2227,8 @@ module cau_tb;
     ready_edge = -1;
     query_stream_on = 0;
     use_lane_bounds = 0;
+    last_withheld_edge = -100;
+    stream_mark = 0;
     stream_kind = 0;
     stream_index = 0;
     stream_checked = 0;
