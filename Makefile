@@ -104,3 +104,33 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+# The mutant and coverage checks need every bench run to pass, so they run on
+# a design list without the runs that signoff/pending lists as failing.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test bench-check mutant-check unit model-check
+test: bench-check mutant-check
+
+bench-check:
+	signoff run signoff/cau.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutant-check:
+	mkdir -p build/signoff
+	python3 scripts/mutant_design.py design.json signoff/pending build/signoff/mutant_design.json
+	signoff run signoff/cau.toml -D design=build/signoff/mutant_design.json --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+unit:
+	$(MAKE) -C tests/unit/ahb
+	$(MAKE) -C tests/unit/front
+	$(MAKE) -C tests/unit/back
+	bash tests/unit/fp/run.sh
+
+model-check:
+	python3 -m model.cau_fp
+	python3 -m model.cau_model
+	python3 -m model.gen_cases --check
+	python3 scripts/gen_fp_schedule.py --check

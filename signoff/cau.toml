@@ -2,7 +2,11 @@
 # cau.toml : sign-off configuration of the level cau
 # ============================================================================
 include = "signoff/cau.limits.toml"
-design  = "design.json"
+design  = "$design"
+
+# The mutant check runs on a design list without the failing same_bank run
+[vars]
+design = "design.json"
 
 [files]
 synth = "build/cau/synth.v"
