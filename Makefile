@@ -134,3 +134,12 @@ model-check:
 	python3 -m model.cau_model
 	python3 -m model.gen_cases --check
 	python3 scripts/gen_fp_schedule.py --check
+
+# The floorplan check must fail on a placed design with one SRAM turned R90
+check-floorplan-bad: $(STAMPS)/place
+	sed -E '0,/(u_pending\/u_ray_store\/u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 E ;/' \
+	  $(BUILD)/place/cau_placed.def > $(BUILD)/place/bad_rotated.def
+	! cmp -s $(BUILD)/place/cau_placed.def $(BUILD)/place/bad_rotated.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/bad_rotated.def \
+	  --floorplan $(BUILD)/floorplan/floorplan.json --chains $(BUILD)/place/scan_chains.txt \
+	  --config flow/config.mk

@@ -1,8 +1,9 @@
 # ============================================================================
 # cau_common.sdc : clocks, port budgets and crossings of every mode
 # ============================================================================
-# The mode file sets core_period, fabric_period, query_output_delay and
-# scan_enable (0, 1 or free). Times are in ps, loads in fF.
+# The mode file sets core_period, fabric_period, query_output_delay,
+# scan_enable (0, 1 or free) and, when free, scan_enable_delay.
+# Times are in ps, loads in fF.
 
 # ----------------------------------------------------------------------------
 # core_clk
@@ -40,8 +41,8 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# Sign-off holds scan_en in each mode. The flow leaves it free, so that the
-# registers behind clock gates stay clocked and shift paths get hold repair.
+# Mode func holds scan_en at 0. The flow and mode scan leave it free, so
+# that the registers behind clock gates stay clocked.
 if {$scan_enable ne "free"} {
   set_case_analysis $scan_enable [get_ports scan_en]
 }
@@ -100,16 +101,10 @@ set_input_delay  {*}$fabric_ref -min 0                             [get_ports sc
 set_output_delay {*}$fabric_ref -max [expr {0.5 * $fabric_period}] [get_ports scan_out[15]]
 set_output_delay {*}$fabric_ref -min 0                             [get_ports scan_out[15]]
 
-# Scan enable, timed only in the flow, against core_clk
+# Scan enable, where the mode leaves it free
 if {$scan_enable eq "free"} {
-  set_input_delay {*}$core_ref -max 0 [get_ports scan_en]
-  set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
-  # Sign-off holds scan_en constant in both modes, so its hold checks here
-  # would only add buffers on a net that never switches under a clock.
-  set_false_path -hold -from [get_ports scan_en]
-  # The clocks have no common period; scan_en into the fabric registers
-  # gets the same one-period bound as the crossings
-  set_max_delay 943 -from [get_ports scan_en] -to [get_clocks fabric_clk]
+  set_input_delay {*}$core_ref -max $scan_enable_delay [get_ports scan_en]
+  set_input_delay {*}$core_ref -min 0                  [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -61,9 +61,9 @@ ID     Failing case                                                Severity  Fix
 S1     A core reset during an AHB access leaves both sides of the   high      The core-ready status stays low until the core   bench ``ahb_core_reset``
        handshake waiting for each other.                                      has seen the request low, and the slave ends
                                                                               the open access with ERROR on that status.
-S2     Scan sign-off holds ``scan_en`` at 1, so no clock edge       high      open                                             open
-       passes the clock gates and gated flops are untimed in
-       shift.
+S2     Scan sign-off holds ``scan_en`` at 1, so no clock edge       high      Mode ``scan`` leaves ``scan_en`` free with a     ``signoff --early``, mode
+       passes the clock gates and gated flops are untimed in                  5 ns input delay, so gated flops stay clocked    ``scan`` (constrained);
+       shift.                                                                 and shift and capture are both timed.            sign-off timing not yet run
 S3     One pending bit per lane is cleared by the first of two      high      A query also waits for matching candidates that  bench ``visibility``
        accepted candidates, so a query misses the second.                     were accepted before it and still wait at the
                                                                               intake.

@@ -246,4 +246,7 @@ Every flop except the two flops of the reset synchronizer is a scan flop with a
 synchronous reset. The 16 scan chains are stitched by location, each within one
 clock domain, and the last chain holds the fabric domain. Clock gates are
 ``ICGx1`` cells behind ``cau_clock_gate``, with ``scan_en`` as their test
-enable.
+enable. Mode ``func`` holds ``scan_en`` at 0. Mode ``scan`` and the flow's own
+constraints leave it free, because OpenSTA passes no clock edge through an ICG
+whose test enable is held at 1. Mode ``scan`` therefore times the shift and
+the capture paths together at 10 ns.
