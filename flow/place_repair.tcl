@@ -12,8 +12,10 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # SLVT only where setup needs it: cells on paths with slack to spare go back
-# to a slower flavour or size
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+# to a slower flavour or size. ORFS clears SETUP_SLACK_MARGIN in this step,
+# so the margin is set here.
+set setup_margin 20
+repair_timing -recover_power 100 -setup_margin $setup_margin
 
 cau_adopt_strays
 detailed_placement
