@@ -9,8 +9,9 @@ Flow runs
 Every flow run is listed in Table 1, with a record of its own under
 ``runs/``. Timing is at the slow corner (SS), derated by 5% and with 30 ps of
 setup uncertainty, with ideal clocks. Hold is at the fast corner (FF) with
-ideal clocks, before any hold repair. No run has been routed yet, so routing
-overflow and DRC counts are not measured.
+ideal clocks, before any hold repair. No run has been routed yet, so DRC
+counts are not measured, and the overflow is the placer's weighted
+congestion estimate, where one was recorded.
 
 Table 1. Runs.
 
@@ -23,4 +24,5 @@ r03    2           detailed placement (DPL-0036) n/a       n/a           n/a    
 r04    2           detailed placement (DPL-0033) n/a       n/a           n/a       n/a       n/a    10,941 (synth)
 r05    2           detailed placement            -607.6    -7,789,517    -11.7     n/a       n/a    12,138
 r06    2           detailed placement            -0.1      -0.1          -10.6     n/a       n/a    12,097
+r07    2           detailed placement            20.1      0.0           -13.3     1.26 est  n/a    12,084
 =====  ==========  ============================  ========  ============  ========  ========  =====  ==========
