@@ -8,9 +8,9 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_placed_r06.png" width="800" alt="cau after detailed placement, run r06">
+<img src="doc/images/cau_placed_r07.png" width="800" alt="cau after detailed placement, run r07">
 
-*The block after detailed placement (run r06, written by `flow/layout_image.py`):
+*The block after detailed placement (run r07, written by `flow/layout_image.py`):
 memory port on the west, matrix cache, FP32 sequencer (red), ray store, and the
 eight attribute banks in four pairs toward the east.*
 
@@ -18,8 +18,8 @@ eight attribute banks in four pairs toward the east.*
 
 The design is **not signed off**. The RTL is complete at full size with
 `FMA_PIPES` = 2 and passes 11 of its 12 bench runs. The flow runs through
-detailed placement on a designed floorplan, where setup is met within 0.1 ps at
-SS. Clock tree, routing, GDS, the full sign-off and the ECO revision have not
+detailed placement on a designed floorplan, where setup is met with 20.1 ps of
+margin at SS. Clock tree, routing, GDS, the full sign-off and the ECO revision have not
 been run yet.
 
 Closed:
@@ -29,31 +29,34 @@ Closed:
 
 Open (each is a row of `signoff/pending` or listed here):
 - `same_bank`: full-demand candidates that all write one bank come once per 51.4 cycles against 24
-- SLVT share 26.0% after placement, against at most 25%
-- hold at FF not yet repaired (-10.6 ps with ideal clocks before the clock tree)
-- the planned size: 76,766 placed cells against about 50,000
+- hold at FF not yet repaired (-13.3 ps with ideal clocks before the clock tree)
+- the planned size: 76,706 placed cells against about 50,000
+- congestion: the placer's estimate ends at 1.26 with 3.1% of its tiles overflowed, and no global route has finished
 - clock tree, routing, GDS, IR drop, DRC, LVS, gate simulation, equivalence and the ECO revision: not run
 
 ## Targets
 
-Figures are from commit 8b5e698 (flow run r06, `runs/r06_placement_met.rst`)
-and commit b0e3366 (bench and mutant runs).
+Flow figures are from run r07 (`runs/r07_margin_vt_share.rst`, flow scripts of
+commit d9d028f); bench, mutant and coverage figures are from commit b0e3366.
+Setup and hold are at placement with ideal clocks, so none of them is a
+sign-off figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | -0.1 ps after placement, ideal clocks | r06 |
-| fabric_clk setup | slack >= 0 at 1876 ps | +185.3 ps after placement | r06 |
-| hold, FF | slack >= 0 | -10.6 ps before the clock tree, not repaired | r06 |
-| port paths in the flow (query out at 515 ps) | slack >= 0 | input +5.9 ps, output +42.2 ps | r06 |
-| utilization of the synthesized netlist | 53% | 53.0% (10,941 um2 in 31,021 um2 less 10,374 um2 of macros) | r06 floorplan |
-| utilization after placement | | 58.6% | r06 |
-| core outline | about 4.5:1 | 373.0 x 83.2 um (4.49:1) | r06 |
-| SLVT share | at most 25% | 26.0% | r06 |
-| placed instances | about 50,000 | 76,766 cells | r06 |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | +20.1 ps, TNS 0 | r07 |
+| fabric_clk setup | slack >= 0 at 1876 ps | +185.8 ps | r07 |
+| hold, FF | slack >= 0 | -13.3 ps before the clock tree, not repaired | r07 |
+| port paths in the flow (query out at 515 ps) | slack >= 0 | input +67.5 ps, output +229.0 ps | r07 |
+| utilization of the synthesized netlist | 53% | 53.0% (10,941 um2 in 31,021 um2 less 10,374 um2 of macros) | r07 floorplan |
+| utilization after placement | | 58.5% | r07 |
+| core outline | about 4.5:1 | 373.0 x 83.2 um (4.49:1) | r07 |
+| SLVT share | at most 25% | 24.0% | r07 |
+| placed instances | about 50,000 | 76,706 cells | r07 |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | one-bank candidate interval | 24 | 51.4 | bench `same_bank` (miss) |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `make mutant-check` |
+| coverage of lines and branches | 90% | passes | `make mutant-check` |
 | static IR drop | 2% per rail | not run | |
 | DRC, LVS | kit deck clean | not run | |
 
@@ -83,10 +86,17 @@ The test command, which CI runs, is:
 
     make test
 
-It runs `signoff run signoff/cau.toml --only lock,design,bench,mutants,coverage`.
+It runs `signoff run signoff/cau.toml --only lock,design,bench`, then the
+mutant and coverage checks on a design list without the bench runs that
+`signoff/pending` lists as failing (`scripts/mutant_design.py`), because those
+checks need every run to pass with no mutant on. CI (`.ci/run`) also runs the
+unit benches, the model and generator checks, the flow through detailed
+placement, `signoff run --early` on the placed database and the floorplan
+check.
 The flow runs by stage:
 
     make synth floorplan place     # through detailed placement
     make early                     # signoff --early on the placed database
     make check-floorplan           # floorplan and scan targets
+    make check-floorplan-bad       # the same check, seen to fail on a turned SRAM
     make unit                      # unit benches of each part
