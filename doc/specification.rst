@@ -63,9 +63,9 @@ Module                     Function
 3.1 Candidate flow
 ------------------
 
-A candidate enters the input register at the north pins and waits in a
-two-entry intake queue (the input register and a skid register, so that
-``cand_ready`` can come from a flop). Candidates leave the queue in order. The
+A candidate enters the input register at the north pins and waits in an
+intake queue of three entries (the input register, a skid register, so that
+``cand_ready`` can come from a flop, and the head register). Candidates leave the queue in order. The
 candidate at its head waits while its warp and lane have a candidate in
 progress, or while an active query holds it (interface document, section 5.4).
 When it leaves, its lane's pending bit is set and the fixed-field words 0 to 2
@@ -75,9 +75,11 @@ field is complete when word 2 lands.
 A computed candidate takes the next pending slot of the 64-entry circular issue
 queue. Its world ray and metadata are written to the ray store at the slot
 index, and the matrix tag array is read at ``instance[5:0]``. A miss rewrites
-the tag, sets the entry's fill-pending flop and asks the memory port for the
-instance's three matrix lines. A lookup that finds its own instance still being
-filled waits for that fill. When the demand mask has any of bits 12 to 15 set,
+the tag at once and queues a fill owned by the missing slot, which asks the
+memory port for the instance's three matrix lines. A later lookup of the same
+instance hits, and because slots issue in order it issues only after the
+missing slot, which waits for its fill. No per-entry fill-pending flop is
+needed. When the demand mask has any of bits 12 to 15 set,
 the memory port also fetches the three vertex lines once a vertex-buffer entry
 is free.
 
@@ -177,32 +179,32 @@ and every result equals the one computed here.
 
 Table 4. Operations of a computed candidate.
 
-==========================================================  =====
-Operation                                                   Count
-==========================================================  =====
-``a_r = fma(W[r][0], o.x, W[r][3])``                        3
-``b_r = fma(W[r][1], o.y, a_r)``                            3
-``O_r = fma(W[r][2], o.z, b_r)`` (object origin, r = x,y,z) 3
-``e_r = fma(W[r][0], d.x, -0)``                             3
-``f_r = fma(W[r][1], d.y, e_r)``                            3
-``D_r = fma(W[r][2], d.z, f_r)`` (object direction)         3
-``E1_k = fma(v1.k, 1.0, -v0.k)``                            3
-``E2_k = fma(v2.k, 1.0, -v0.k)``                            3
-``S_k = fma(O_k, 1.0, -v0.k)``                              3
-``gx = fma(D_z, E2_y, -0)``, ``P_x = fma(D_y, E2_z, -gx)``  2
-``gy = fma(D_x, E2_z, -0)``, ``P_y = fma(D_z, E2_x, -gy)``  2
-``gz = fma(D_y, E2_x, -0)``, ``P_z = fma(D_x, E2_y, -gz)``  2
-``hx = fma(S_z, E1_y, -0)``, ``Q_x = fma(S_y, E1_z, -hx)``  2
-``hy = fma(S_x, E1_z, -0)``, ``Q_y = fma(S_z, E1_x, -hy)``  2
-``hz = fma(S_y, E1_x, -0)``, ``Q_z = fma(S_x, E1_y, -hz)``  2
-``i = fma(E1_x, P_x, -0)``, ``j = fma(E1_y, P_y, i)``,      3
+================================================================  =====
+Operation                                                         Count
+================================================================  =====
+``a_r = fma(W[r][0], o.x, W[r][3])``                              3
+``b_r = fma(W[r][1], o.y, a_r)``                                  3
+``O_r = fma(W[r][2], o.z, b_r)`` (object origin)                  3
+``e_r = fma(W[r][0], d.x, -0)``                                   3
+``f_r = fma(W[r][1], d.y, e_r)``                                  3
+``D_r = fma(W[r][2], d.z, f_r)`` (object direction)               3
+``E1_k = fma(v1.k, 1.0, -v0.k)``                                  3
+``E2_k = fma(v2.k, 1.0, -v0.k)``                                  3
+``S_k = fma(O_k, 1.0, -v0.k)``                                    3
+``gx = fma(D_z, E2_y, -0)``, ``P_x = fma(D_y, E2_z, -gx)``        2
+``gy = fma(D_x, E2_z, -0)``, ``P_y = fma(D_z, E2_x, -gy)``        2
+``gz = fma(D_y, E2_x, -0)``, ``P_z = fma(D_x, E2_y, -gz)``        2
+``hx = fma(S_z, E1_y, -0)``, ``Q_x = fma(S_y, E1_z, -hx)``        2
+``hy = fma(S_x, E1_z, -0)``, ``Q_y = fma(S_z, E1_x, -hy)``        2
+``hz = fma(S_y, E1_x, -0)``, ``Q_z = fma(S_x, E1_y, -hz)``        2
+``i = fma(E1_x, P_x, -0)``, ``j = fma(E1_y, P_y, i)``,            3
 ``det = fma(E1_z, P_z, j)``
-``m = fma(S_x, P_x, -0)``, ``n = fma(S_y, P_y, m)``,        3
+``m = fma(S_x, P_x, -0)``, ``n = fma(S_y, P_y, m)``,              3
 ``unum = fma(S_z, P_z, n)``
-``p = fma(D_x, Q_x, -0)``, ``q = fma(D_y, Q_y, p)``,        3
+``p = fma(D_x, Q_x, -0)``, ``q = fma(D_y, Q_y, p)``,              3
 ``vnum = fma(D_z, Q_z, q)``
-**total on the FMA pipes**                                  48
-==========================================================  =====
+**total on the FMA pipes**                                        48
+================================================================  =====
 
 The reciprocal unit then computes ``r = recip(det)``, ``u = mul(unum, r)`` and
 ``v = mul(vnum, r)``. The candidate writes fields 6 to 15 as
@@ -218,7 +220,8 @@ When vertices are not fetched, every coordinate of ``v0``, ``v1`` and ``v2`` is
 The ordering rules and the outcome of every conflict are given in the
 interface document, sections 5.4, 6.1 and 8. They rest on four mechanisms:
 a pending bit for each warp and lane, the head-of-queue hold, the read window,
-and the fill-pending flop with the youngest-reader record of each cache entry.
+and the in-order fill queue with the youngest-reader record of each cache
+entry.
 
 6. Clocks, resets and test
 ==========================

@@ -91,5 +91,12 @@ flops and the fabric chain of 88.
   middle: their cells crowd the edges that face their connections.
 * The intake sits in the south strip under banks 0 to 3, far from the
   candidate pins on the north edge.
-* The Makefile stamp of this run is stale: the rerun of the placement step
-  alone was made outside ``make``.
+
+4. Repeat through make
+======================
+
+The placement step of r07 was rerun alone, outside ``make``. Run r08 then
+rebuilt the design from synthesis with ``make place`` and the committed
+scripts, and gave the same figures to the last digit: 20.1 ps on
+``core_clk``, 24.0% SLVT, 76,706 cells. ``make early`` and ``make
+check-floorplan`` passed on that database.

@@ -15,14 +15,15 @@ congestion estimate, where one was recorded.
 
 Table 1. Runs.
 
-=====  ==========  ============================  ========  ============  ========  ========  =====  ==========
-Run    Pipes       Stage reached                 WNS ps    TNS ps        Hold ps   Overflow  DRC    Area um2
-=====  ==========  ============================  ========  ============  ========  ========  =====  ==========
-r01    3           macro placement (STA-0560)    n/a       n/a           n/a       n/a       n/a    12,025 (synth)
-r02    2           detailed placement (DPL-0017) n/a       n/a           n/a       n/a       n/a    10,941 (synth)
-r03    2           detailed placement (DPL-0036) n/a       n/a           n/a       n/a       n/a    10,941 (synth)
-r04    2           detailed placement (DPL-0033) n/a       n/a           n/a       n/a       n/a    10,941 (synth)
-r05    2           detailed placement            -607.6    -7,789,517    -11.7     n/a       n/a    12,138
-r06    2           detailed placement            -0.1      -0.1          -10.6     n/a       n/a    12,097
-r07    2           detailed placement            20.1      0.0           -13.3     1.26 est  n/a    12,084
-=====  ==========  ============================  ========  ============  ========  ========  =====  ==========
+=====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
+Run    Pipes       Stage reached                   WNS ps    TNS ps        Hold ps   Overflow  DRC    Area um2
+=====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
+r01    3           macro placement (STA-0560)      n/a       n/a           n/a       n/a       n/a    12,025 (synth)
+r02    2           detailed placement (DPL-0017)   n/a       n/a           n/a       n/a       n/a    10,941 (synth)
+r03    2           detailed placement (DPL-0036)   n/a       n/a           n/a       n/a       n/a    10,941 (synth)
+r04    2           detailed placement (DPL-0033)   n/a       n/a           n/a       n/a       n/a    10,941 (synth)
+r05    2           detailed placement              -607.6    -7,789,517    -11.7     n/a       n/a    12,138
+r06    2           detailed placement              -0.1      -0.1          -10.6     n/a       n/a    12,097
+r07    2           detailed placement              20.1      0.0           -13.3     1.26 est  n/a    12,084
+r08    2           detailed placement (make)       20.1      0.0           -13.3     n/a       n/a    12,084
+=====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
