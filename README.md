@@ -31,13 +31,14 @@ Open (each is a row of `signoff/pending` or listed here):
 - `same_bank`: full-demand candidates that all write one bank come once per 51.4 cycles against 24
 - hold at FF not yet repaired (-13.3 ps with ideal clocks before the clock tree)
 - the planned size: 76,706 placed cells against about 50,000
+- `mem_req_tag[5]` is constant in the RTL, so synthesis ties it low and no flop drives it
 - congestion: the placer's estimate ends at 1.26 with 3.1% of its tiles overflowed, and no global route has finished
 - clock tree, routing, GDS, IR drop, DRC, LVS, gate simulation, equivalence and the ECO revision: not run
 
 ## Targets
 
 Flow figures are from run r07 (`runs/r07_margin_vt_share.rst`, flow scripts of
-commit d9d028f); bench, mutant and coverage figures are from commit b0e3366.
+commit d9d028f), which run r08 repeated exactly from synthesis with `make place`; bench, mutant and coverage figures are from commit b0e3366.
 Setup and hold are at placement with ideal clocks, so none of them is a
 sign-off figure.
 
