@@ -45,7 +45,8 @@ Module                     Function
 ``cau_fma``                one pipelined FP32 fused multiply-add
 ``cau_recip``              FP32 reciprocal and the two scaling multiplies
 ``cau_operand_file``       operand contexts of the candidates in flight
-``cau_attr_store``         eight banks, write queues and read/write arbitration
+``cau_attr_store``         eight banks, write queues, late-result buffer and
+                           read/write arbitration
 ``cau_attr_bank``          one bank with its write queue
 ``cau_query``              request register, pending check, beat sequencer,
                            response registers
@@ -84,12 +85,28 @@ the memory port also fetches the three vertex lines once a vertex-buffer entry
 is free.
 
 Slots issue to the FP32 sequencer in order, when the matrix is resident, the
-vertices (if fetched) have landed, five write-queue entries have been reserved
-in the lane's bank and the sequencer is at the start of an initiation
-interval. At the issue edge the ray store and both matrix macros are read. The
-576 bits arrive in the next cycle together with the vertex-buffer entry, and
-the sequencer captures them into a free operand context. The slot and its
-vertex-buffer entry are then free.
+vertices (if fetched) have landed and the sequencer is at the start of an
+initiation interval. In the cycle before that start, the slot reserves three
+entries of its lane's bank write queue and one pair of places in the
+late-result buffer. A reservation refused in that cycle is retried in every
+later cycle, and the slot then issues at the next interval. At the issue edge
+the ray store and both matrix macros are read. The 576 bits arrive in the next
+cycle together with the vertex-buffer entry, and the sequencer captures them
+into a free operand context. The slot and its vertex-buffer entry are then
+free.
+
+Result words 3 to 5 leave the sequencer about 23 cycles after the issue and
+enter the bank write queue in the reserved entries. Words 6 and 7 depend on the
+reciprocal and leave at the schedule's last cycle (81, 71 and 75 cycles after
+the issue at two, three and four pipes). They wait in the late-result buffer,
+which all banks share, and enter their bank's write queue in order, each once
+the queue has an entry that is neither filled nor reserved. While a late word
+waits, fixed-field groups and reservations for its bank are held back. The
+high-water mark and the age limit of the interface document, section 5.3,
+count only words in a bank write queue. Reserving bank entries for words 6 and
+7 at the issue would hold five of the eight entries per candidate for the whole
+latency, so that candidates for the lanes of one bank would issue only about
+once every 50 cycles.
 
 3.2 Sizing of the candidate path
 --------------------------------
@@ -101,6 +118,13 @@ cycles. Two entries are added for the request and issue cycles, which gives
 ``ceil(64 / II) + 2`` entries: 5 at II = 24, 6 at II = 16 and 8 at II = 12.
 Three vertex requests are made per candidate, so about ``3 * 64 / II`` requests
 are in flight (12 at II = 16, 16 at II = 12), within the credit capacity of 16.
+
+A pair of places in the late-result buffer is held from the reservation to the
+cycle after word 7 enters its bank queue. When nothing waits, that takes L + 5
+cycles, where L is the schedule's last cycle. The buffer therefore holds
+``ceil((L + 5) / II)`` pairs: 4 at II = 24, 5 at II = 16 and 7 at II = 12. A
+pair is then free 10, 4 and 4 cycles before the reservation that needs it, and
+a late word can wait that long for its bank without delaying an issue.
 
 3.3 Query pipeline
 ------------------

@@ -343,7 +343,14 @@ module cau
   // ------------------------------------------------------------------
   // Attribute store and query port
   // ------------------------------------------------------------------
-  cau_attr_store u_attr_store (
+  // A pair of late-word places is held from the reservation, one cycle
+  // ahead of the issue, to the cycle after word 7 enters its bank queue,
+  // which is five cycles past the schedule's last cycle when nothing waits.
+  localparam int LATE_PAIRS = (cau_fp_schedule_pkg::schedule_last_word(FMA_PIPES) + 5 + INTERVAL - 1) / INTERVAL;
+
+  cau_attr_store #(
+    .LATE_PAIRS (LATE_PAIRS)
+  ) u_attr_store (
     .clk               (core_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

@@ -13,6 +13,7 @@ module cau_attr_bank
   output logic         space_fix,
   output logic         space_reserve,
   output logic         space_both,
+  output logic         space_late,
 
   input  logic         fix_push,
   input  logic [7:3]   fix_addr,
@@ -25,6 +26,7 @@ module cau_attr_bank
   input  logic [7:0]   result_addr,
   input  logic [63:0]  result_data,
   input  logic         result_last,
+  input  logic         late_push,
 
   input  logic         read_window,
   input  logic         read_enable,
@@ -41,7 +43,7 @@ module cau_attr_bank
   localparam int HIGH_WATER   = 6;
   localparam int AGE_LIMIT    = 16;
   localparam int FIX_WORDS    = 3;
-  localparam int RESULT_WORDS = 5;
+  localparam int RESULT_WORDS = 3;
 
   // ------------------------------------------------------------------
   // Write queue state
@@ -146,13 +148,16 @@ module cau_attr_bank
   // Occupancy and its flags are computed for every combination of push and
   // pop, because those decisions arrive late from the intake and the query
   // port and should only select the result. used counts queued words plus
-  // the entries reserved for result words.
+  // the entries reserved for the early result words. A late result word is
+  // pushed without a reservation, in a cycle in which the store lets no
+  // fixed group or reservation into this bank.
   logic [3:0] count_case [8];
   logic [3:0] used_case  [8];
   logic [2:0] count_pick;
   logic [2:0] used_pick;
   logic [3:0] count_next;
   logic [3:0] used_next;
+  logic [3:0] used_after_late [2];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -162,26 +167,40 @@ module cau_attr_bank
       used_case[c]  = used + (pick[2] ? 4'(FIX_WORDS) : 4'd0)
                            + (pick[1] ? 4'(RESULT_WORDS) : 4'd0) - {3'd0, pick[0]};
     end
+    for (int w = 0; w < 2; w++)
+      used_after_late[w] = used + 4'd1 - 4'(w);
   end
 
   logic [7:0] space_fix_case;
   logic [7:0] space_reserve_case;
   logic [7:0] space_both_case;
+  logic [7:0] space_late_case;
   logic [7:0] high_water_case;
+  logic [1:0] fix_after_late;
+  logic [1:0] reserve_after_late;
+  logic [1:0] both_after_late;
+  logic [1:0] late_after_late;
+
+  function automatic logic [3:0] space_flags(input logic [3:0] occupied);
+    return {occupied <= 4'(DEPTH - FIX_WORDS),
+            occupied <= 4'(DEPTH - RESULT_WORDS),
+            occupied <= 4'(DEPTH - FIX_WORDS - RESULT_WORDS),
+            occupied <= 4'(DEPTH - 1)};
+  endfunction
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      space_fix_case[c]     = used_case[c] <= 4'(DEPTH - FIX_WORDS);
-      space_reserve_case[c] = used_case[c] <= 4'(DEPTH - RESULT_WORDS);
-      space_both_case[c]    = used_case[c] == 4'd0;
-      high_water_case[c]    = count_case[c] >= 4'(HIGH_WATER);
+      {space_fix_case[c], space_reserve_case[c], space_both_case[c], space_late_case[c]} = space_flags(used_case[c]);
+      high_water_case[c] = count_case[c] >= 4'(HIGH_WATER);
     end
+    for (int w = 0; w < 2; w++)
+      {fix_after_late[w], reserve_after_late[w], both_after_late[w], late_after_late[w]} = space_flags(used_after_late[w]);
   end
 
   assign count_pick = {fix_push, result_push, write_go};
   assign used_pick  = {fix_push, reserve_take, write_go};
   assign count_next = count_case[count_pick];
-  assign used_next  = used_case[used_pick];
+  assign used_next  = late_push ? used_after_late[write_go] : used_case[used_pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,6 +212,7 @@ module cau_attr_bank
       space_fix     <= 1'b0;
       space_reserve <= 1'b0;
       space_both    <= 1'b0;
+      space_late    <= 1'b0;
       urgent        <= 1'b0;
       for (int i = 0; i < DEPTH; i++)
         entry_age[i] <= '0;
@@ -203,9 +223,10 @@ module cau_attr_bank
       tail          <= tail + push_count;
       count         <= count_next;
       used          <= used_next;
-      space_fix     <= space_fix_case[used_pick];
-      space_reserve <= space_reserve_case[used_pick];
-      space_both    <= space_both_case[used_pick];
+      space_fix     <= late_push ? fix_after_late[write_go] : space_fix_case[used_pick];
+      space_reserve <= late_push ? reserve_after_late[write_go] : space_reserve_case[used_pick];
+      space_both    <= late_push ? both_after_late[write_go] : space_both_case[used_pick];
+      space_late    <= late_push ? late_after_late[write_go] : space_late_case[used_pick];
       urgent        <= high_water_case[count_pick] | (|aged_next);
       for (int i = 0; i < DEPTH; i++)
         entry_age[i] <= age_next[i];
@@ -302,10 +323,13 @@ module cau_attr_bank
   // ------------------------------------------------------------------
   always @(posedge clk) begin
     if (rst_n) begin
-      result_needs_reservation   : assert (!result_push || (used > count));
+      result_needs_reservation   : assert (!result_push || late_push || (used > count));
       fix_needs_space            : assert (!fix_push || space_fix);
       reserve_needs_space        : assert (!reserve_take || space_reserve);
       fix_and_reserve_need_space : assert (!(fix_push & reserve_take) || space_both);
+      late_needs_space           : assert (!late_push || space_late);
+      late_is_result             : assert (!late_push || result_push);
+      late_goes_alone            : assert (!late_push || !(fix_push | reserve_take));
     end
   end
 

@@ -62,7 +62,9 @@ module cau_mem_port
   localparam int VERTEX_INDEX = $clog2(VERTEX_ENTRIES);
   localparam int VERTEX_COUNT = VERTEX_INDEX + 1;
 
-  // Tag = {kind, buffer index, line}
+  // Tag = {kind, fill buffer, vertex entry, line}. The fill buffer bit of a
+  // vertex tag and the entry bits of a matrix tag are zero, and every tag
+  // bit toggles, so each one leaves from its own flop.
   localparam logic [1:0] TAG_MATRIX = 2'd1;
   localparam logic [1:0] TAG_VERTEX = 2'd2;
 
@@ -125,7 +127,7 @@ module cau_mem_port
     return_known = 1'b0;
     for (int b = 0; b < STAGES; b++) begin
       stage_land[b] = stage_out[b] & return_lines
-                    & {LINES{return_valid & (return_kind == TAG_MATRIX) & (return_index == 4'(b))}};
+                    & {LINES{return_valid & (return_kind == TAG_MATRIX) & (return_index == {1'(b), 3'd0})}};
       return_known  = return_known | (|stage_land[b]);
     end
     for (int e = 0; e < VERTEX_ENTRIES; e++) begin
@@ -463,8 +465,8 @@ module cau_mem_port
   assign pick_vertex  = vertex_want & (~matrix_want | prefer_vertex);
 
   assign request_address = pick_vertex ? vertex_address[fetch_pointer] : stage_address[matrix_pick];
-  assign request_tag     = pick_vertex ? {TAG_VERTEX, 4'(fetch_pointer), fetch_line}
-                                       : {TAG_MATRIX, 3'd0, matrix_pick, stage_next[matrix_pick]};
+  assign request_tag     = pick_vertex ? {TAG_VERTEX, 1'b0, 3'(fetch_pointer), fetch_line}
+                                       : {TAG_MATRIX, matrix_pick, 3'd0, stage_next[matrix_pick]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -151,6 +151,28 @@ module cau_pending
   // ==========================================================================
   // Reservation and issue
   // ==========================================================================
+  // The sequencer takes a candidate only in the cycles in which issue_ready
+  // is high, one in every INTERVAL. The reservation is asked for in the
+  // cycle before the next of them, so that the bank entries are held from
+  // the issue on and not for a whole interval ahead of it. A ready that
+  // stays high opens the window too.
+  localparam int AGE_BITS = $clog2(INTERVAL);
+
+  logic [AGE_BITS-1:0] ready_age;
+  logic                reserve_window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_age <= '1;
+    end else if (issue_ready) begin
+      ready_age <= '0;
+    end else if (ready_age != '1) begin
+      ready_age <= ready_age + 1'b1;
+    end
+  end
+
+  assign reserve_window = issue_ready | (ready_age == AGE_BITS'(INTERVAL - 3));
+
   logic head_ready;
   logic fix_behind;
 
@@ -170,7 +192,7 @@ module cau_pending
       if (seq_reserve_valid) begin
         seq_reserve_valid <= ~seq_reserve_ready;
       end else begin
-        seq_reserve_valid <= head_ready & ~issue_valid;
+        seq_reserve_valid <= head_ready & ~issue_valid & reserve_window;
       end
       if (issue_fire) begin
         issue_valid <= 1'b0;
