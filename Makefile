@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         CAU_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
         DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route final early check-floorplan clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -33,8 +33,12 @@ SYNTH_INPUTS     := $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/plan.tcl flow/pins.tcl flow/macros.tcl \
                     flow/pdn.tcl flow/scan_swap.tcl flow/check_floorplan.tcl
 PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/scan_stitch.tcl \
-                    flow/region_adopt.tcl flow/place_repair.tcl flow/place_reports.tcl \
+                    flow/region_adopt.tcl flow/place_repair.tcl flow/stage_reports.tcl \
                     flow/layout_image.py
+CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/stage_reports.tcl
+GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/stage_reports.tcl
+ROUTE_INPUTS     := flow/backend.mk
+FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl
 
 SYNTH_SETTINGS     := $(RTL_FILES) $(DONT_USE)
 FLOORPLAN_SETTINGS := $(DONT_USE)
@@ -54,6 +58,18 @@ $(STAMPS)/floorplan.sum: FORCE
 
 $(STAMPS)/place.sum: FORCE
 	$(call content_hash,$@,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(STAMPS)/cts.sum: FORCE
+	$(call content_hash,$@,$(CTS_INPUTS),$(PLACE_SETTINGS))
+
+$(STAMPS)/grt.sum: FORCE
+	$(call content_hash,$@,$(GRT_INPUTS),$(PLACE_SETTINGS))
+
+$(STAMPS)/route.sum: FORCE
+	$(call content_hash,$@,$(ROUTE_INPUTS),$(PLACE_SETTINGS))
+
+$(STAMPS)/final.sum: FORCE
+	$(call content_hash,$@,$(FINAL_INPUTS),$(PLACE_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -87,6 +103,41 @@ $(STAMPS)/place: $(STAMPS)/place.sum $(STAMPS)/floorplan
 	$(ORFS) do-place
 	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/place/cau_placed.def \
 	  -rd png=$(BUILD)/place/cau_placed.png -rd plan=$(BUILD)/floorplan/floorplan.json
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts: $(STAMPS)/cts
+
+$(STAMPS)/cts: $(STAMPS)/cts.sum $(STAMPS)/place
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+grt: $(STAMPS)/grt
+route: $(STAMPS)/route
+
+$(STAMPS)/grt: $(STAMPS)/grt.sum $(STAMPS)/cts
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route: $(STAMPS)/route.sum $(STAMPS)/grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and hand-off views
+# ----------------------------------------------------------------------------
+final: $(STAMPS)/final
+
+$(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/route
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # ----------------------------------------------------------------------------

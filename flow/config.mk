@@ -76,3 +76,7 @@ export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 20
 
 export SKIP_REPORT_METRICS    = 1
+
+
+# Clock tree, routing and final settings
+include $(CAU_FLOW)/backend.mk

@@ -359,13 +359,17 @@ def regions(core_x, core_y, width, height, columns, units, prefixes, sizes, dens
 
     # Sequencer: the full-depth gap. Its reciprocal takes the east end of the
     # strip below the rows 0 and 1 macro, its operand file the strip below
-    # the ray store, next to the pipes on either side.
+    # the ray store, next to the pipes on either side. These regions are
+    # sized and reported but not fenced. Fenced, the placer pinned their
+    # cells against the fence edges that face the operand buses, and global
+    # routing overflowed there; unfenced, the macro and pin placement keep
+    # the units in these regions by connectivity alone.
     gap = box(columns["matrix_east"] + HALO_X + PIN_CHANNEL, core_y, columns["ray_west"] - HALO_X - PIN_CHANNEL, top)
-    add("sequencer", ["cau_fp_seq"], [gap], (gap[2] - gap[0]) * height)
+    add("sequencer", ["cau_fp_seq"], [gap], (gap[2] - gap[0]) * height, fence=False)
     recip = box(columns["matrix_east"] - wide_w, core_y, columns["matrix_east"] + HALO_X, strip_top)
-    add("reciprocal", ["cau_recip"], [recip], (recip[2] - recip[0]) * strip_h)
+    add("reciprocal", ["cau_recip"], [recip], (recip[2] - recip[0]) * strip_h, fence=False)
     operand = box(columns["ray_west"] - HALO_X, core_y, columns["ray_east"] + HALO_X, strip_top)
-    add("operand_file", ["cau_operand_file"], [operand], (operand[2] - operand[0]) * strip_h)
+    add("operand_file", ["cau_operand_file"], [operand], (operand[2] - operand[0]) * strip_h, fence=False)
 
     # Attribute store: the bank row with its channels, and as much of the
     # strips above and below as it needs; the outer parts of the strips stay

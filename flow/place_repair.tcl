@@ -81,5 +81,5 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Reports and views
 # ----------------------------------------------------------------------------
-source $::env(CAU_FLOW)/place_reports.tcl
+source $::env(CAU_FLOW)/stage_reports.tcl
 write_def $::env(CAU_BUILD)/place/cau_placed.def

@@ -1,10 +1,13 @@
 # ============================================================================
-# place_reports.tcl : timing by path class, region density, setup checks
+# stage_reports.tcl : timing by path class, region density, setup checks
 # ============================================================================
 source $::env(CAU_FLOW)/plan.tcl
 
+# The calling hook names its stage; clocks are ideal before the tree
+set stage  [expr {[info exists ::cau_stage] ? $::cau_stage : "place"}]
+set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
 set block  [ord::get_db_block]
-set folder $::env(CAU_BUILD)/place
+set folder $::env(CAU_BUILD)/$stage
 file mkdir $folder
 set out [open $folder/place_report.txt w]
 
@@ -49,7 +52,7 @@ proc total_negative {args} {
   return [list [format %.1f $sum] [llength $paths]]
 }
 
-say "Placement report, slow corner (SS), derated, ideal clocks"
+say "Report after $stage, slow corner (SS), derated, $clocks clocks"
 say ""
 say [format "%-28s %10s %12s %10s" "clock" "WNS ps" "TNS ps" "failing"]
 foreach clock {core_clk fabric_clk} {
@@ -82,7 +85,7 @@ foreach unit [lsort [dict keys [dict get [cau_plan] units]]] {
   }
 }
 say ""
-say "Hold, fast corner, ideal clocks: [slack_of [find_timing_paths -path_delay min -corner fast -group_path_count 1]] ps"
+say "Hold, fast corner, $clocks clocks: [slack_of [find_timing_paths -path_delay min -corner fast -group_path_count 1]] ps"
 say ""
 
 # ----------------------------------------------------------------------------
@@ -199,5 +202,5 @@ if {[llength $setup_faults]} {
   foreach line $setup_faults {
     puts "CHECK_SETUP: $line"
   }
-  error "place_reports: check_setup found [llength $setup_faults] problems"
+  error "stage_reports: check_setup found [llength $setup_faults] problems"
 }

@@ -1,0 +1,24 @@
+# ============================================================================
+# backend.mk : ORFS settings from the clock tree to the GDS
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in the POST hook, after the SDC has been read again
+# against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(CAU_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(CAU_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(CAU_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CAU_FLOW)/grt_post.tcl
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(CAU_FLOW)/final_pre.tcl

@@ -1,0 +1,48 @@
+# ============================================================================
+# cts_post.tcl : port budgets on the built tree, setup and hold repair
+# ============================================================================
+source $::env(CAU_FLOW)/plan.tcl
+set ::cau_stage cts
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which only exists once
+# the tree is built, so the project SDC is read again here. ORFS clears
+# SDC_FILE in this step, hence the project's own name for it.
+set ::clock_tree_built 1
+source $::env(CAU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# The clock-gate enables fan out to gates that the tree has now clocked
+# early, and their setup time grows with the enable's slew
+repair_design -verbose
+
+# ----------------------------------------------------------------------------
+# Setup, then hold
+# ----------------------------------------------------------------------------
+# Half of the placement margin is kept for routing
+set setup_margin 10
+set hold_margin  10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+cau_adopt_strays
+detailed_placement
+optimize_mirroring
+utl::info FLW 911 "Placement violations after the tree: [check_placement -verbose]."
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+source $::env(CAU_FLOW)/stage_reports.tcl
+report_clock_skew -digits 1 > $::env(CAU_BUILD)/cts/clock_skew.txt
+report_clock_min_period > $::env(CAU_BUILD)/cts/clock_min_period.txt
