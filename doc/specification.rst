@@ -99,9 +99,12 @@ Result words 3 to 5 leave the sequencer about 23 cycles after the issue and
 enter the bank write queue in the reserved entries. Words 6 and 7 depend on the
 reciprocal and leave at the schedule's last cycle (81, 71 and 75 cycles after
 the issue at two, three and four pipes). They wait in the late-result buffer,
-which all banks share, and enter their bank's write queue in order, each once
-the queue has an entry that is neither filled nor reserved. While a late word
-waits, fixed-field groups and reservations for its bank are held back. The
+which all banks share, and enter their bank's write queue in order. A late
+word spends at least one cycle in the buffer, and the word at the head enters
+at the first edge at which its queue has an entry that is neither filled nor
+reserved and no word 3 to 5 arrives for any bank. While the word at the head
+waits, fixed-field groups and reservations for its bank are held back. Words
+behind the head hold no bank back. The
 high-water mark and the age limit of the interface document, section 5.3,
 count only words in a bank write queue. Reserving bank entries for words 6 and
 7 at the issue would hold five of the eight entries per candidate for the whole

@@ -6,6 +6,7 @@ BUILD      := $(ROOT)/build/back/unit
 CELLS      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TESTS      := latency sparse window urgent done starve reset
 SEED       ?= 1
+JOBS       ?= 4
 
 SOURCES := $(ROOT)/rtl/cau_pkg.sv \
            $(CELLS) \
@@ -30,12 +31,12 @@ all: $(TESTS)
 
 $(BUILD)/cau_back_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing --assert --timescale 1ps/1ps --x-assign unique --x-initial unique -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ps/1ps --x-assign unique --x-initial unique -j $(JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module cau_back_tb --Mdir $(BUILD)/obj -o $@ $(SOURCES)
 
 $(TESTS): $(BUILD)/cau_back_tb
 	timeout 60 $(BUILD)/cau_back_tb +test=$@ +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) > $(BUILD)/$@.log 2>&1 || true
-	@grep -E "^(ERROR|queries|worst|urgent|BENCH)" $(BUILD)/$@.log | head -n 8
+	@grep -E "^(ERROR|queries|worst|urgent|late|BENCH)" $(BUILD)/$@.log | head -n 10
 
 clean:
 	rm -rf $(BUILD)

@@ -12,6 +12,11 @@ module cau_back_tb;
   localparam int TEST_CYCLES = 6000;
   localparam int WATCHDOG    = 40000;
   localparam int QUEUE_CAP   = 16;
+  localparam int BANK_DEPTH  = 8;
+
+  // late-result pairs, ceil((L + 5) / II) for the schedule's last cycle L
+  localparam int LAST_CYCLE  = (FMA_PIPES == 2) ? 81 : (FMA_PIPES == 3) ? 71 : 75;
+  localparam int LATE_PAIRS  = (LAST_CYCLE + 5 + INTERVAL - 1) / INTERVAL;
 
   // ------------------------------------------------------------------
   // Clock, reset and test selection
@@ -82,7 +87,9 @@ module cau_back_tb;
   logic [1:0]           qslot_wait;
   logic                 event_query_accept;
 
-  cau_attr_store u_store (
+  cau_attr_store #(
+    .LATE_PAIRS (LATE_PAIRS)
+  ) u_store (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -172,6 +179,17 @@ module cau_back_tb;
   logic [7:0] granted [$];
   int         granted_ready [$];
   int         granted_next  [$];
+
+  // late-result buffer, entries are {warp, lane} and the word
+  logic [7:0] late_queue [$];
+  int         late_word  [$];
+  int         late_pairs;
+  int         worst_late_wait;
+  int         late_waited;
+  int         late_full_cycles;
+  int         pair_refusals;
+  int         behind_head_grants;
+  int         late_capture_edge [$];
 
   // query slots and outstanding queries
   logic [31:0] slot_snapshot [2];
@@ -269,6 +287,10 @@ module cau_back_tb;
     granted.delete();
     granted_ready.delete();
     granted_next.delete();
+    late_queue.delete();
+    late_word.delete();
+    late_capture_edge.delete();
+    late_pairs = 0;
     query_accept_edge.delete();
     query_waits.delete();
     query_slot.delete();
@@ -411,6 +433,11 @@ module cau_back_tb;
     worst_write      = 0;
     grant_wait       = 0;
     worst_grant      = 0;
+    worst_late_wait    = 0;
+    late_waited        = 0;
+    late_full_cycles   = 0;
+    pair_refusals      = 0;
+    behind_head_grants = 0;
     urgent_gaps      = 0;
     sparse_skips     = 0;
     last_accept_edge = -100;
@@ -463,6 +490,23 @@ module cau_back_tb;
   bit urgent_d1;
   bit gap_model;
   bit last_query_waited;
+
+  // entries of a bank queue that are filled or reserved for words 3 to 5
+  function automatic int bank_used(input int bank);
+    int used;
+    used = bank_queue[bank].size();
+    for (int g = 0; g < granted.size(); g++)
+      if ((int'(granted[g][2:0]) == bank) && (granted_next[g] < 6))
+        used += 6 - granted_next[g];
+    return used;
+  endfunction
+
+  function automatic bit late_for_bank(input int bank);
+    foreach (late_queue[i])
+      if (int'(late_queue[i][2:0]) == bank)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
     bit in_reset;
@@ -646,9 +690,48 @@ module cau_back_tb;
     // Handshakes that complete at this edge
     // ----------------------------------------------------------------
     if (!in_reset) begin
+      bit late_enter;
+      int late_bank;
+
+      // late word at the head of the buffer, judged on the state after the
+      // previous edge. An early result word holds the push path for the cycle.
+      late_enter = 1'b0;
+      late_bank  = 0;
+      if (late_queue.size() > 0) begin
+        late_bank  = int'(late_queue[0][2:0]);
+        late_enter = !(result_valid && (result_word < 3'd6)) && (bank_used(late_bank) < BANK_DEPTH);
+        if (bank_used(late_bank) >= BANK_DEPTH)
+          late_full_cycles++;
+      end
+
+      // reservation: three free entries, a free late pair, no late word waiting
+      if ((released > 1) && seq_reserve_valid) begin
+        int bank;
+        bit room;
+        bit pair_free;
+        bank      = int'(seq_reserve_bank);
+        room      = bank_used(bank) <= BANK_DEPTH - 3;
+        pair_free = late_pairs < LATE_PAIRS;
+        if (!pair_free)
+          pair_refusals++;
+        if (seq_reserve_ready && !room)
+          fail($sformatf("bank %0d reservation granted with %0d entries used", bank, bank_used(bank)));
+        if (seq_reserve_ready && !pair_free)
+          fail($sformatf("bank %0d reservation granted with all %0d late pairs held", bank, late_pairs));
+        if (seq_reserve_ready && (late_queue.size() > 0) && (late_bank == bank))
+          fail($sformatf("bank %0d reservation granted while a late word waits for it", bank));
+        if (seq_reserve_ready && late_for_bank(bank))
+          behind_head_grants++;
+        if (!seq_reserve_ready && room && pair_free && !late_for_bank(bank))
+          fail($sformatf("bank %0d reservation refused with %0d entries used and %0d late pairs held",
+                         bank, bank_used(bank), late_pairs));
+      end
+
       if (fix_valid && fix_ready) begin
         logic [7:0] entry;
         entry = fix_queue.pop_front();
+        if ((late_queue.size() > 0) && (late_bank == int'(entry[2:0])))
+          fail($sformatf("bank %0d fixed group taken while a late word waits for it", late_bank));
         cand_input_edge[entry[7:5]][entry[4:0]] = cycle;
         for (int d = 0; d < 3; d++)
           bank_queue[entry[2:0]].push_back(cycle);
@@ -666,9 +749,20 @@ module cau_back_tb;
         granted.push_back(reserve_queue.pop_front());
         granted_ready.push_back(cycle + $urandom_range(2, 12));
         granted_next.push_back(3);
+        late_pairs++;
       end
       if (result_valid) begin
-        bank_queue[result_lane[2:0]].push_back(cycle);
+        if (result_word < 3'd6) begin
+          bank_queue[result_lane[2:0]].push_back(cycle);
+        end
+        else begin
+          if (late_queue.size() >= 2 * LATE_PAIRS)
+            fail($sformatf("late word %0d of warp %0d lane %0d finds the buffer full",
+                           result_word, result_warp, result_lane));
+          late_queue.push_back({result_warp, result_lane});
+          late_word.push_back(int'(result_word));
+          late_capture_edge.push_back(cycle);
+        end
         for (int g = 0; g < granted.size(); g++) begin
           if ((granted[g] == {result_warp, result_lane}) && (granted_next[g] == int'(result_word))) begin
             granted_next[g]++;
@@ -681,6 +775,20 @@ module cau_back_tb;
             break;
           end
         end
+      end
+
+      // words 6 and 7 enter their bank queue, the pair is free after word 7
+      if (late_enter) begin
+        if (cycle - late_capture_edge[0] > worst_late_wait)
+          worst_late_wait = cycle - late_capture_edge[0];
+        if (cycle - late_capture_edge[0] > 1)
+          late_waited++;
+        bank_queue[late_bank].push_back(cycle);
+        if (late_word[0] == 7)
+          late_pairs--;
+        void'(late_queue.pop_front());
+        void'(late_word.pop_front());
+        void'(late_capture_edge.pop_front());
       end
     end
 
@@ -868,7 +976,7 @@ module cau_back_tb;
     if (preload_done && !draining && (cycle >= phase_end))
       draining = 1'b1;
     if (draining && (fix_queue.size() == 0) && (reserve_queue.size() == 0) && (granted.size() == 0)
-        && (query_accept_edge.size() == 0) && !query_req_valid) begin
+        && (late_queue.size() == 0) && (query_accept_edge.size() == 0) && !query_req_valid) begin
       bit idle;
       idle = 1'b1;
       for (int w = 0; w < 8; w++)
@@ -881,6 +989,10 @@ module cau_back_tb;
                  worst_done, worst_write);
         $display("urgent gaps %0d, skipped bank reads %0d, longest reservation wait %0d",
                  urgent_gaps, sparse_skips, worst_grant);
+        $display("late words held over one cycle %0d, longest hold %0d cycles, %0d cycles at a full queue",
+                 late_waited, worst_late_wait, late_full_cycles);
+        $display("late pairs %0d, reservation cycles with every pair held %0d", LATE_PAIRS, pair_refusals);
+        $display("late reservations granted behind the buffer head %0d", behind_head_grants);
         if (test_name == "latency" && queries_fast < 100)
           fail("too few queries at full rate");
         if (test_name == "urgent" && urgent_gaps == 0)
