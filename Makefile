@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         CAU_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
         DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route final views signoff early check-floorplan clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/plan.tcl flow/pins.tcl
 PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/scan_stitch.tcl \
                     flow/region_adopt.tcl flow/place_repair.tcl flow/stage_reports.tcl \
                     flow/layout_image.py
-CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/stage_reports.tcl
+CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/stage_reports.tcl
 GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/stage_reports.tcl
 ROUTE_INPUTS     := flow/backend.mk
 FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl
@@ -139,6 +139,66 @@ $(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/route
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
+
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes the slow clock-to-output delays
+VIEWS := build/cau
+
+views: $(STAMPS)/views
+
+$(STAMPS)/views: $(STAMPS)/final
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/1_2_yosys.v   $(VIEWS)/synth.v
+	cp $(RESULTS)/6_final.odb   $(VIEWS)/final.odb
+	cp $(RESULTS)/6_final.gds   $(VIEWS)/final.gds
+	cp $(RESULTS)/6_final.v     $(VIEWS)/cau.v
+	cp $(RESULTS)/6_final.spef  $(VIEWS)/cau.spef
+	cp $(RESULTS)/6_final.sdc   $(VIEWS)/cau.sdc
+	cp $(RESULTS)/cau.lef       $(VIEWS)/cau.lef
+	cp $(RESULTS)/cau_slow.lib  $(VIEWS)/cau_slow.lib
+	cp $(RESULTS)/cau_fast.lib  $(VIEWS)/cau_fast.lib
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The command judges the views, and the project's own scripts measure what
+# it does not: cell figures and SLVT share, clock skew and insertion, the
+# scan shift and the reset with unknown values. Every check runs; the target
+# fails if any of them fails or cannot run.
+OWN := build/signoff/own
+CLOCK_REPORT = CAU_CLOCK_DB=$(VIEWS)/final.odb openroad -threads $(NUM_CORES) -no_splash -exit \
+               scripts/clock_report.tcl > $(OWN)/clock_report.log 2>&1
+CLOCK_REPORT_BAD = ! CAU_CLOCK_DB=$(RESULTS)/3_place.odb openroad -threads $(NUM_CORES) -no_splash -exit \
+                   scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1
+
+signoff: $(STAMPS)/views
+	mkdir -p $(OWN)
+	openroad -no_init -no_splash -threads 1 -exit \
+	  <(printf 'read_db %s\nwrite_verilog %s\n' $(VIEWS)/final.odb $(OWN)/cau_flat.v)
+	status=0; \
+	signoff run signoff/cau.toml -j $(SIGNOFF_JOBS) --out build/signoff/cau || status=1; \
+	CAU_ODB=$(VIEWS)/final.odb openroad -exit -no_init scripts/design_figures.tcl \
+	  > $(OWN)/design_figures.log 2>&1 || status=1; \
+	CAU_ODB=$(RESULTS)/3_place.odb CAU_BAD_ODB=$(OWN)/slvt_heavy.odb \
+	  openroad -exit -no_init scripts/slvt_heavy.tcl > $(OWN)/slvt_heavy.log 2>&1 || status=1; \
+	! CAU_ODB=$(OWN)/slvt_heavy.odb openroad -exit -no_init scripts/design_figures.tcl \
+	  > $(OWN)/design_figures_bad.log 2>&1 || status=1; \
+	$(CLOCK_REPORT) || status=1; \
+	$(CLOCK_REPORT_BAD) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(OWN)/cau_flat.v --chains $(BUILD)/place/scan_chains.txt \
+	  --out $(OWN)/scan_shift > $(OWN)/scan_shift.log 2>&1 || status=1; \
+	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/place/scan_chains.txt $(OWN)/scan_faults \
+	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(OWN)/cau_flat.v --out $(OWN)/xcheck \
+	  > $(OWN)/xcheck.log 2>&1 || status=1; \
+	scripts/reset_xcheck_faults.sh $(OWN)/cau_flat.v $(OWN)/xcheck_faults \
+	  > $(OWN)/xcheck_faults.log 2>&1 || status=1; \
+	tail -n 1 build/signoff/cau/report.txt 2>/dev/null || echo "signoff: no report"; \
+	grep -h "PASS\|FAIL" $(OWN)/*.log | grep -v "^FIGURE" | tail -n 40; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -11,6 +11,8 @@ set ::cau_stage cts
 # the tree is built, so the project SDC is read again here. ORFS clears
 # SDC_FILE in this step, hence the project's own name for it.
 set ::clock_tree_built 1
+source $::env(CAU_FLOW)/sram_clock.tcl
+cau_sram_clock_attach 40
 source $::env(CAU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -27,9 +29,14 @@ repair_design -verbose
 # ----------------------------------------------------------------------------
 # Half of the placement margin is kept for routing
 set setup_margin 10
-set hold_margin  10
+set hold_margin  5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# The hold buffers (HBxp67) are freed for hold repair alone: each covers
+# more delay than a BUFx2, so fewer are needed
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # ----------------------------------------------------------------------------
 # Legalization

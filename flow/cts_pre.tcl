@@ -30,3 +30,11 @@ foreach group [$block getGroups] {
   incr dissolved
 }
 utl::info FLW 910 "Dissolved $dissolved placement fences before the tree."
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Left open here and hung on the register tree after it is built, with an
+# early offset for the SRAM input hold
+source $::env(CAU_FLOW)/sram_clock.tcl
+cau_sram_clock_detach

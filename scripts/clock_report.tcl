@@ -1,0 +1,337 @@
+# ============================================================================
+# clock_report.tcl : clock tree figures and bounds of a placed database
+# ============================================================================
+# Run from any folder:
+#   CAU_CLOCK_DB=build/flow/results/asap7/cau/base/4_cts.odb \
+#     openroad -threads 3 -no_splash -exit scripts/clock_report.tcl
+# Every line reads
+#   clock_report CLOCK CORNER FIGURE OBJECT VALUE LIMIT VERDICT
+# with "-" for a field that does not apply, and the last one gives the
+# number of broken bounds and PASS or FAIL. The exit code is 1 for a broken
+# bound and 2 for a figure that can't be measured (a Tcl error also exits
+# non-zero). The placed database 3_place.odb has no tree and must fail.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+cd $root
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set clocks          {core_clk fabric_clk}
+set corners         {slow fast}
+set corner_files    {slow SS fast FF}
+set vt_flavors      {LVT RVT SLVT}
+set sram_masters    {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+set sram_count      12
+set port_spread_pct 5.0
+set sram_window     {20.0 60.0}
+set typical_slew    60.0
+set tree_fanout     64
+# Inputs whose paths keep no clock budget in mode func: the scan enable is
+# held there, and the core reset is bounded without clock latency
+set unbudgeted_inputs {scan_en core_rst_n}
+
+set failures 0
+
+proc emit {clock corner figure object value {limit -} {verdict -}} {
+  puts [format "clock_report %-10s %-5s %-22s %-52s %10s %10s %s" \
+    $clock $corner $figure $object $value $limit $verdict]
+}
+
+proc judge {clock corner figure object value low high} {
+  set verdict pass
+  if {$value < $low || $value > $high} {
+    set verdict FAIL
+    incr ::failures
+  }
+  set limit [expr {$low == -1e9 ? [format "<=%.1f" $high] : [format "%.0f..%.0f" $low $high]}]
+  emit $clock $corner $figure $object [format %.1f $value] $limit $verdict
+}
+
+proc give_up {message} {
+  puts "clock_report - - error - [string map {" " _} $message] - FAIL"
+  puts stderr "clock_report: $message"
+  exit 2
+}
+
+# ----------------------------------------------------------------------------
+# Database, libraries and parasitics
+# ----------------------------------------------------------------------------
+if {[info exists ::env(CAU_CLOCK_DB)] && $::env(CAU_CLOCK_DB) ne ""} {
+  set database $::env(CAU_CLOCK_DB)
+} elseif {[info exists argv] && [llength $argv]} {
+  set database [lindex $argv 0]
+} else {
+  give_up "no database: set CAU_CLOCK_DB"
+}
+if {![file readable $database]} {
+  give_up "database $database can't be read"
+}
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get $corner_files $corner]
+  foreach vt $vt_flavors {
+    foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                          SEQ_${vt}_${tag}_nldm_220123.lib] {
+      set file $library_dir/asap7sc7p5t_$pattern
+      if {![file readable $file]} {
+        give_up "library $file is missing"
+      }
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $library_dir/$master.lib
+  }
+}
+
+if {[catch {read_db $database} message]} {
+  give_up "read_db failed: $message"
+}
+
+# Clock wires on M5, as the tree was built
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Port budgets in the SDC count from the built tree
+set ::clock_tree_built 1
+if {[catch {source constraints/flow.sdc} message]} {
+  give_up "constraints/flow.sdc failed: $message"
+}
+set_propagated_clock [all_clocks]
+if {[info commands ::clock_arrival::measure] eq ""} {
+  give_up "the SDC did not load the clock arrival procedures"
+}
+
+# ----------------------------------------------------------------------------
+# Clock network by clock
+# ----------------------------------------------------------------------------
+# Buffers and clock gates are followed from the port. A tree is built when
+# the port drives buffers alone and no net of the network has more than
+# tree_fanout loads.
+set block [ord::get_db_block]
+set gated_net {}
+foreach clock $clocks {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    give_up "no port $clock"
+  }
+  set port_sinks 0
+  set widest 0
+  set widest_net -
+  set queue [list [list [$port getNet] 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net gated
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set next_gated [expr {$gated || [string match ICG* $master]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $next_gated]
+          }
+        }
+      } elseif {$net eq [$port getNet]} {
+        incr port_sinks
+      }
+    }
+    dict set gated_net [$net getName] $gated
+    if {$loads > $widest} {
+      set widest $loads
+      set widest_net [$net getName]
+    }
+  }
+  judge $clock - port_net_sinks $clock $port_sinks -1e9 0
+  judge $clock - widest_clock_net [string map {\\ ""} $widest_net] $widest -1e9 $tree_fanout
+}
+
+# ----------------------------------------------------------------------------
+# Register arrivals
+# ----------------------------------------------------------------------------
+# Arrivals are midway between early and late, at the active edge, as the
+# port budgets of the SDC use them. Clock gates and macros are no sinks.
+set measured {}
+foreach clock $clocks {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    give_up "$clock has no propagated register arrival"
+  }
+  dict set measured $clock [list $pins $means]
+}
+
+# Port registers, with the unbudgeted inputs and the clock ports left out
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni $unbudgeted_inputs} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin direction] ne "input"} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+
+proc arrival_ps {pins pin corner} {
+  return [expr {[dict get $pins $pin $corner] * 1e12}]
+}
+
+foreach clock $clocks {
+  lassign [dict get $measured $clock] pins means
+  set period [get_property [get_clocks $clock] period]
+  set port_bound [expr {$port_spread_pct / 100.0 * $period}]
+  foreach corner $corners {
+    if {![dict exists $means $corner]} {
+      give_up "$clock has no arrival at corner $corner"
+    }
+    set mean [expr {[dict get $means $corner] * 1e12}]
+    set low 1e9
+    set high -1e9
+    set spread 0.0
+    set spread_pin -
+    set ports 0
+    set gated_sum 0.0
+    set gated_count 0
+    set free_sum 0.0
+    set free_count 0
+    dict for {pin corner_times} $pins {
+      set time [arrival_ps $pins $pin $corner]
+      set low  [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+      set inst [$pin instance]
+      if {[dict exists $port_registers [get_full_name $inst]]} {
+        incr ports
+        if {abs($time - $mean) > $spread} {
+          set spread [expr {abs($time - $mean)}]
+          set spread_pin [get_full_name $pin]
+        }
+      }
+      set db_net [[sta::sta_to_db_pin $pin] getNet]
+      if {$db_net ne "NULL" && [dict exists $gated_net [$db_net getName]] && [dict get $gated_net [$db_net getName]]} {
+        set gated_sum [expr {$gated_sum + $time}]
+        incr gated_count
+      } else {
+        set free_sum [expr {$free_sum + $time}]
+        incr free_count
+      }
+    }
+    emit $clock $corner registers - [dict size $pins]
+    emit $clock $corner insertion_min_ps - [format %.1f $low]
+    emit $clock $corner insertion_mean_ps - [format %.1f $mean]
+    emit $clock $corner insertion_max_ps - [format %.1f $high]
+    emit $clock $corner skew_ps - [format %.1f [expr {$high - $low}]]
+    if {$gated_count && $free_count} {
+      emit $clock $corner gated_minus_free_ps - \
+        [format %.1f [expr {$gated_sum / $gated_count - $free_sum / $free_count}]]
+    }
+    if {!$ports} {
+      give_up "$clock has no port registers"
+    }
+    emit $clock $corner port_registers - $ports
+    judge $clock $corner port_spread_ps $spread_pin $spread -1e9 $port_bound
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins against the register mean
+# ----------------------------------------------------------------------------
+lassign [dict get $measured core_clk] pins means
+set srams 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $sram_masters} {
+    continue
+  }
+  incr srams
+  set name [string map {\\ ""} [$inst getName]]
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    give_up "$name has no clk pin"
+  }
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found core_clk]} {
+    give_up "$name/clk has no core_clk arrival"
+  }
+  foreach corner $corners {
+    set offset [expr {([dict get $means $corner] - [dict get $found core_clk $corner]) * 1e12}]
+    judge core_clk $corner sram_offset_ps $name $offset {*}$sram_window
+  }
+}
+if {$srams != $sram_count} {
+  give_up "found $srams SRAMs, expected $sram_count"
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# Only the slow and fast corners are loaded. The typical corner, where the
+# 60 ps bound applies, is judged by sign-off. A fast-corner slew above the
+# bound already breaks it, since the typical slew is larger, so that case
+# fails here.
+set clock_pins {}
+foreach clock $clocks {
+  lassign [dict get $measured $clock] pins means
+  dict set clock_pins $clock [dict keys $pins]
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+  } elseif {$master in $sram_masters} {
+    set clock_pin [sta::find_pin "[$inst getName]/clk"]
+  } else {
+    continue
+  }
+  dict lappend clock_pins core_clk $clock_pin
+}
+foreach clock $clocks {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set worst 0.0
+    set worst_pin -
+    foreach pin [dict get $clock_pins $clock] {
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scene max 0 3]
+        if {![string is double -strict $slew]} {
+          give_up "slew at [get_full_name $pin] can't be read ($slew)"
+        }
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    if {$corner eq "fast"} {
+      judge $clock $corner clock_pin_slew_ps $worst_pin $worst -1e9 $typical_slew
+    } else {
+      emit $clock $corner clock_pin_slew_ps $worst_pin [format %.1f $worst]
+    }
+  }
+  emit $clock typ clock_pin_slew_ps - unloaded "<=$typical_slew" signoff
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$failures} {
+  puts "clock_report - - result - $failures - FAIL"
+  exit 1
+}
+puts "clock_report - - result - 0 - PASS"
+exit 0
