@@ -245,6 +245,7 @@ model-check:
 	python3 -m model.cau_model
 	python3 -m model.gen_cases --check
 	python3 scripts/gen_fp_schedule.py --check
+	python3 tb/reciprocal_records.py --check
 
 # The floorplan check must fail on a placed design with one SRAM turned R90
 check-floorplan-bad: $(STAMPS)/place

@@ -151,15 +151,42 @@ the borrow runs through the whole low part of the FMA adder. These records
 and instances come from generators of their own, so the earlier records,
 lines and sets did not change when they were added.
 
+No case file holds a determinant that is an exact power of two, or a scaled
+product ``u`` or ``v`` that overflows from finite operands, so the testbench
+builds four more candidates from directed record 30 (instance 14, full
+demand). It replaces their rays and sets the triangle to 62
+(``0x40_0000_00F8``). Instance 14 has a diagonal matrix at the reset base,
+and triangle 62 has its edges on the x and y axes, so the determinant is set
+by the direction's z component alone. The rays and the expected fields 6 to
+15 are constants in the testbench, written by
+``python3 tb/reciprocal_records.py`` from the reference model, and
+``python3 tb/reciprocal_records.py --check`` fails when the testbench holds
+other values. Table 3 gives the results that they reach.
+
+Table 3. Reciprocal cases.
+
+====  ===================================  ====================================
+Case  Ray                                  Result
+====  ===================================  ====================================
+0     o = (1.25, -2.5, 0.75),              det = -2^-122, ``r`` = -2^122,
+      d = (0.5, -0.25, 1880.791)           ``u`` and ``v`` finite
+1     as 0 with d.z negated                det = +2^-122
+2     o = (2^61, 2^62, 0.75),              ``u`` = +inf from finite operands,
+      d = (0.5, -0.25, 2000)               ``v`` = -2.3058e38, below the
+                                           largest finite value
+3     o = (-2^61, 2^63, 0.75),             ``u`` = ``v`` = -inf from finite
+      d = (0.5, -0.25, 2000)               operands
+====  ===================================  ====================================
+
 4. Runs
 =======
 
 The runs are selected by ``+test=NAME`` (and ``+seed=N`` for the random runs)
-and are listed in Table 3. Unless the table says otherwise, the memory return
+and are listed in Table 4. Unless the table says otherwise, the memory return
 latency is 64 cycles and a credit is granted in the cycle of each request, so
 that credits never limit.
 
-Table 3. Runs.
+Table 4. Runs.
 
 =========================  ====================================================
 Run                        Content and checks
@@ -204,8 +231,9 @@ Run                        Content and checks
                            barycentrics. Then the 16 records with special
                            rays back to back: determinants NaN, infinite
                            and -0 between normal ones, an infinite origin,
-                           and the long borrows of section 3. Every field
-                           and every request is checked.
+                           and the long borrows of section 3, followed by
+                           the four reciprocal cases of Table 3. Every
+                           field and every request is checked.
 ``query_stream``           Queries to warps 4 to 7 with ``query_req_valid``
                            always high. First no gap may appear in 100
                            cycles with every write queue empty. Then the
@@ -279,9 +307,9 @@ written only in the gaps that the interface document, section 5.3, gives to
 a full or aged write queue, and each gap writes one word in every bank. The
 testbench therefore sends candidates for one bank with nothing else queued
 in any bank, and counts the gaps from the accepting edge A of the first
-candidate to the end of a window. The cases are listed in Table 4.
+candidate to the end of a window. The cases are listed in Table 5.
 
-Table 4. One-bank cases of ``query_stream``.
+Table 5. One-bank cases of ``query_stream``.
 
 =============================  =====  ======  =================================
 Case                           Words  Window  Gaps
@@ -313,9 +341,9 @@ most 206 cycles after A.
 5. Figures
 ==========
 
-The run ``workload`` prints the figures of Table 5.
+The run ``workload`` prints the figures of Table 6.
 
-Table 5. Figures.
+Table 6. Figures.
 
 =============================  ================================================
 Figure                         Definition
@@ -352,7 +380,7 @@ testbench takes the readings below.
 7. Results
 ==========
 
-The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 6. The
+The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. The
 design list was all of ``rtl/*.sv`` and ``rtl/macro_models/*.sv``, packages
 first, built with ``verilator --binary --timing``. The twelve runs took
 4.7 s together on a quiet machine and 8.1 s on a loaded one, of which the
@@ -360,13 +388,13 @@ two random runs took more than half. With ``FMA_PIPES`` = 3 the earlier runs gav
 results, with an interval of 16 in ``workload`` and of 43.2 in
 ``same_bank``. The runs as extended here were not repeated at three pipes.
 
-Table 6. Results.
+Table 7. Results.
 
 ====================  ======  ================================================
 Run                   Result  Note
 ====================  ======  ================================================
 ``workload``          pass    interval 24, ``FMA_PIPES`` 2, query latency 4
-``same_bank``         fail    interval 51.4 into one bank, against 24
+``same_bank``         pass    interval 24 into one bank
 ``core_reset``        pass    the read open at the reset ended OKAY within
                               the window
 ``fabric_reset``      pass
@@ -380,16 +408,50 @@ Run                   Result  Note
 ``random`` seed 2     pass
 ====================  ======  ================================================
 
-Gate-level runs and coverage were not run.
+Gate-level runs were not run.
 
-7.1 Mutants
+7.1 Coverage
+------------
+
+Before the reciprocal cases of Table 3 were added, the coverage check
+reached 99.5% of lines and 99.1% of branches, with three items not reached.
+Table 8 gives how each was answered. With the cases and the exclusion it
+reached 100% of 1096 lines and of 376 branches, over all twelve runs.
+
+Table 8. Coverage items not reached.
+
+================================  ============================================
+Item                              Answer
+================================  ============================================
+``cau_recip``, ``final_power``    Reciprocal cases 0 and 1 (determinants
+branch of the reciprocal pack     -2^-122 and +2^-122).
+``cau_recip``, overflow branch    Reciprocal cases 2 and 3 (``u`` and ``v``
+of the scaling multiply           overflow from finite operands).
+``cau_regs``, ``default`` arm of  Excluded in the sign-off configuration.
+the read decode                   The AHB slave decodes the whole address,
+                                  ends every unmapped one with ERROR and
+                                  forwards only the ten mapped word
+                                  addresses, so no input reaches the arm.
+================================  ============================================
+
+Each case was seen to fail once. With the expected determinant of case 0
+and the expected ``u`` of case 2 changed by one bit, ``matrix_alias`` failed
+on exactly those two values. With the reciprocal built to give the largest
+finite value on overflow, it failed on fields 12 and 13 of cases 2 and 3,
+and with the exponent of a power-of-two reciprocal one too small, on fields
+12 and 13 of cases 0 and 1.
+
+7.2 Mutants
 -----------
 
-The mutant check stops with an error while ``same_bank`` fails with no
-mutant on, so it was run with that run left out of the list. Its results
-are given in Table 7.
+The mutant check stops with an error while a run fails with no mutant on,
+so it was run with ``same_bank`` left out of the list while that run failed.
+Its results are given in Table 9. The default draw was repeated with the
+reciprocal cases and the late result buffer of the attribute store, still
+without ``same_bank``, and gave the same score and the same two survivors.
+Seed 2 was not repeated.
 
-Table 7. Mutant check without ``same_bank``.
+Table 9. Mutant check without ``same_bank``.
 
 ============  =========================  ==========================
 Draw          Mutants caught (all)       Mutants caught (control)
@@ -398,15 +460,18 @@ default       29 of 30                   19 of 20
 seed 2        28 of 30                   20 of 20
 ============  =========================  ==========================
 
-Each survivor changes nothing that the ports can show, as Table 8 explains.
+Each survivor changes nothing that the ports can show, as Table 10 explains.
 
-Table 8. Surviving mutants.
+Table 10. Surviving mutants.
 
 =====================================  ========================================
 Mutant                                 Reason
 =====================================  ========================================
 ``core_chain_end[14]`` stuck at 1      Drives ``scan_out[14]``, which has no
                                        functional meaning and is not checked.
+                                       Once the chains are stitched it
+                                       carries a chain tail, so a check of
+                                       zero would fail on the netlist.
 Reciprocal ``load`` inverted for       ``iterate_nan`` is then loaded on each
 ``iterate_nan``                        step instead, from the operand register,
                                        which holds until the next start.
@@ -423,3 +488,140 @@ in ``space_both_case``                 every reachable count (at most 8), so
                                        before the synchronized request allows
                                        a capture, and holds until the write.
 =====================================  ========================================
+
+8. Gate-level simulations
+=========================
+
+Two short simulations run on a netlist of the block in Icarus. The cell
+models are written at run time by ``scripts/gate_cells.py`` from the Liberty
+functions of the platform's slow-corner libraries, and the SRAMs use the
+models in ``rtl/macro_models``. Combinational cells and clock gates have no
+delay, and every flop changes its output 1 ps after its clock edge, so every
+clock edge of the tree lands in one time step before any data moves. A clock
+edge or an asynchronous control that is unknown leaves a flop unknown unless
+it could not have changed it.
+
+8.1 Scan shift
+--------------
+
+``scripts/scan_shift.py`` first traces every chain of a flat netlist. From
+each ``scan_in`` port it follows the SI pins flop by flop, through buffers and
+inverters, to the ``scan_out`` port, and compares the order with the chain
+order file that scan stitching writes (``scan_chains.txt``). The trace also
+requires that ``scan_en`` drives the SE pin of every scan flop and clock gate,
+that every scan flop is clocked from ``core_clk`` or ``fabric_clk`` (chain 15
+from ``fabric_clk`` only), that every scan flop lies in exactly one chain,
+and that the two flops of the core reset synchronizer are the only flops
+without scan.
+
+The testbench ``scan_shift_tb`` (``tests/gate/scan_shift_tb.sv``) then holds
+both resets asserted and every functional input idle, and sets ``scan_en``
+high. Chains 0 to 14 are shifted with ``core_clk`` alone and chain 15 with
+``fabric_clk`` alone, at 100 MHz, so a flop on the wrong clock cannot shift.
+Each chain receives the flush sequence 0011 four times and then a
+pseudo-random sequence of its own, for twice its length plus 16 cycles. From
+the cycle equal to the chain length onwards, every bit at ``scan_out`` is
+compared with the input delayed by the length that the order file gives.
+The SDFH flop has only a QN output, so the expected bit is inverted when the
+length plus the number of inverters between flops is odd. A run fails on a
+wrong or unknown bit, on a chain without flops, on fewer compared bits than
+the chain length plus 16, and on any change of ``scan_out[14:0]`` while only
+``fabric_clk`` runs.
+
+8.2 Reset with unknown values
+-----------------------------
+
+``scripts/reset_xcheck.py`` runs ``reset_xcheck_tb``
+(``tests/gate/reset_xcheck_tb.sv``) on a synthesized, placed or routed
+netlist. Both clocks run at their functional periods of 943 ps and 1876 ps,
+the second starting 311 ps later. ``core_rst_n`` and ``fabric_rst_n`` are
+asserted for 16 core cycles with ``scan_en`` low and every other input idle
+(valids and data at zero, ``ahb_trans`` IDLE, ``ahb_ready`` high). Each reset
+is released at a falling edge of its own clock. The outputs of Table 11 are
+sampled at every falling edge of their clock from the fourth core edge of
+the reset until 64 core cycles after the release, and an unknown or floating
+bit fails the run. Unknown values of ``mem_req_addr``, ``mem_req_tag``,
+``ahb_rdata`` and ``scan_out`` are counted and printed but do not fail,
+because the interface does not define them in these cycles.
+
+Table 11. Outputs that must be known during and after reset.
+
+=====================  ============  ==========================================
+Output                 Clock         Note
+=====================  ============  ==========================================
+``cand_ready``         core_clk
+``query_req_ready``    core_clk
+``query_rsp_valid``    core_clk
+``mem_req_valid``      core_clk
+``query_rsp_data``     core_clk      every bit, since it is zero without
+                                     ``query_rsp_valid``
+``ahb_readyout``       fabric_clk
+``ahb_resp``           fabric_clk
+=====================  ============  ==========================================
+
+8.3 Commands
+------------
+
+The commands of Table 12 take any netlist file. ``NETLIST`` must be flat for
+the scan shift, which rules out the synthesized netlist, and ``CHAINS`` must
+be the chain order file of the same flow run. A netlist is written from a
+database with OpenROAD as follows:
+
+.. code-block:: bash
+
+   openroad -no_init -no_splash -threads 1 -exit \
+     <(printf 'read_db %s\nwrite_verilog %s\n' DATABASE.odb NETLIST)
+
+Table 12. Commands.
+
+=====================  ========================================================
+Check                  Command
+=====================  ========================================================
+Scan shift             ``python3 scripts/scan_shift.py --netlist NETLIST
+                       --chains CHAINS --out build/gate_sims/scan_NAME``
+Reset                  ``python3 scripts/reset_xcheck.py --netlist NETLIST
+                       --out build/gate_sims/xcheck_NAME``
+Scan shift, bad input  ``scripts/scan_shift_faults.sh NETLIST CHAINS
+                       build/gate_sims/scan_faults_NAME``
+Reset, bad inputs      ``scripts/reset_xcheck_faults.sh NETLIST
+                       build/gate_sims/xcheck_faults_NAME``
+=====================  ========================================================
+
+Each check prints ``SCAN SHIFT PASS`` or ``XCHECK PASS`` and exits with 0
+only when it passes. The two scripts for bad inputs make faulty inputs under
+their work folder and exit with 0 only when the check rejects every one of
+them. ``scan_shift_faults.sh`` swaps the SI nets of the flops at position
+500 of chains 3 and 7 with awk. ``reset_xcheck_faults.sh`` leaves
+``core_rst_n`` high, then ``fabric_rst_n`` high (``--omit-reset``), and
+finally ties the RESETN pins of the reset synchronizer high with sed.
+
+8.4 Results
+-----------
+
+The results on the placed netlist (``3_place.odb``) and on the synthesized
+netlist (``1_2_yosys.v``) are given in Table 13. The times were taken on a
+loaded machine.
+
+Table 13. Gate-level results.
+
+=========================  ==================================  ===============
+Run                        Result                              Time
+=========================  ==================================  ===============
+Scan shift, placed         pass, 15,261 scan flops in 16       3.4 min
+                           chains (14 of 1011 or 1012 flops,
+                           chain 15 of 88), 1029 to 1030 bits
+                           compared in each core chain
+Scan, SI nets swapped      fails on the trace and in chains    3.1 min
+                           3 and 7 (516 of 1029 bits wrong)
+Reset, placed              pass                                22 s
+Reset, synthesized         pass                                23 s
+Reset, bad inputs          all three fail after the release,   54 s (placed),
+                           on placed and synthesized netlists  50 s (synth.)
+=========================  ==================================  ===============
+
+On the placed netlist ``scan_out`` is unknown in every sample of the reset
+run. Synthesis removes the constant flops that the RTL puts at the chain
+ends, so scan stitching drives each ``scan_out`` from the last flop of its
+chain, which is a data flop without reset. The scan shift says nothing of
+shift timing, which static timing judges in the scan mode, and it is not
+run with the resets released.

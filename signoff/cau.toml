@@ -132,3 +132,11 @@ name      = "scan_*"
 modes     = ["scan"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "cau_regs"
+text   = ["default: read_value = '0;"]
+reason = "the AHB slave ends every unmapped address with ERROR in the fabric domain and forwards only the ten mapped word addresses, so no input gives the core an unused one"

@@ -37,6 +37,30 @@ module cau_tb;
   localparam int ENTRY_FIRST   = 48;
   localparam int ENTRY_SECOND  = 112;
 
+  // Directed record 30 is a full-demand candidate of instance 14. The rays
+  // below give it a power-of-two determinant, or a scaled u or v beyond the
+  // largest finite value, which no case file holds. The block is written by
+  // python3 tb/reciprocal_records.py from the reference model.
+  localparam int RECIPROCAL_RECORD = 30;
+
+  // reciprocal_records.py begin
+  localparam int          RECIPROCAL_CASES    = 4;
+  localparam logic [31:0] RECIPROCAL_INSTANCE = 32'd14;
+  localparam logic [39:0] RECIPROCAL_TRIANGLE = 40'h40000000F8;
+  localparam logic [191:0] RECIPROCAL_RAY [RECIPROCAL_CASES] = '{
+    192'h44EB1950_BE800000_3F000000_3F400000_C0200000_3FA00000,
+    192'hC4EB1950_BE800000_3F000000_3F400000_C0200000_3FA00000,
+    192'h44FA0000_BE800000_3F000000_3F400000_5E800000_5E000000,
+    192'h44FA0000_BE800000_3F000000_3F400000_5F000000_DE000000
+  };
+  localparam logic [319:0] RECIPROCAL_FIELDS [RECIPROCAL_CASES] = '{
+    320'h0001FFFF_82800000_61B84FEC_6158CE4C_44EB1950_3E000000_3F800000_3F400000_40880000_40200000,
+    320'h0001FFFF_02800000_61B85108_6158E002_C4EB1950_3E000000_3F800000_3F400000_40880000_40200000,
+    320'h0001FFFF_82881CEA_FF2D78EC_7F800000_44FA0000_3E000000_3F800000_3F400000_DE000000_5E800000,
+    320'h0001FFFF_82881CEA_FF800000_FF800000_44FA0000_3E000000_3F800000_3F400000_DE800000_DE800000
+  };
+  // reciprocal_records.py end
+
   localparam int AHB_OKAY    = 0;
   localparam int AHB_ERROR   = 1;
   localparam int AHB_ABORTED = 2;
@@ -237,6 +261,18 @@ module cau_tb;
   task automatic push_candidate(int set, int index, int warp, int lane, int delay = 0,
                                 int mark = -1);
     candidate_queue.push_back(make_candidate(set, index, warp, lane, delay, mark));
+  endtask
+
+  task automatic push_reciprocal(int index, int warp, int lane);
+    candidate_item_t item;
+    item = make_candidate(SET_DIRECTED, RECIPROCAL_RECORD, warp, lane, 0, -1);
+    item.data[103:72] = RECIPROCAL_INSTANCE;
+    item.data[183:168] = 16'hFFFF;
+    item.data[375:184] = RECIPROCAL_RAY[index];
+    item.data[415:376] = RECIPROCAL_TRIANGLE;
+    item.fields_reset_base = RECIPROCAL_FIELDS[index];
+    item.fields_second_base = '0;
+    candidate_queue.push_back(item);
   endtask
 
   task automatic push_query(int warp, int field, logic [31:0] mask, int delay = 0,
@@ -1648,6 +1684,9 @@ module cau_tb;
     latency_max = 20;
     vertex_latency = 0;
     for (int k = 0; k < SPECIAL_COUNT; k++) push_candidate(SET_DIRECTED, SPECIAL_FIRST + k, 3, k);
+
+    // Power-of-two determinants, and scaled results that overflow
+    for (int k = 0; k < RECIPROCAL_CASES; k++) push_reciprocal(k, 3, SPECIAL_COUNT + k);
     quiesce();
     sweep(8'h08);
     check_registers();
