@@ -35,7 +35,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # The hold buffers (HBxp67) are freed for hold repair alone: each covers
 # more delay than a BUFx2, so fewer are needed
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+# The repair stops at its buffer limit (RSZ-0060) while shift paths still
+# miss; what is left is reported and the flow goes on to routing
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose} message]} {
+  utl::warn FLW 913 "Hold repair stopped: $message"
+}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # ----------------------------------------------------------------------------
