@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/plan.tcl flow/pins.tcl
 PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/scan_stitch.tcl \
                     flow/region_adopt.tcl flow/place_repair.tcl flow/stage_reports.tcl \
                     flow/layout_image.py
-CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/stage_reports.tcl
+CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/scan_restitch.tcl flow/stage_reports.tcl
 GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/stage_reports.tcl
 ROUTE_INPUTS     := flow/backend.mk
 FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl
@@ -188,9 +188,9 @@ signoff: $(STAMPS)/views
 	  > $(OWN)/design_figures_bad.log 2>&1 || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	$(CLOCK_REPORT_BAD) || status=1; \
-	$(PYTHON) scripts/scan_shift.py --netlist $(OWN)/cau_flat.v --chains $(BUILD)/place/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --netlist $(OWN)/cau_flat.v --chains $(BUILD)/cts/scan_chains.txt \
 	  --out $(OWN)/scan_shift > $(OWN)/scan_shift.log 2>&1 || status=1; \
-	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/place/scan_chains.txt $(OWN)/scan_faults \
+	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/cts/scan_chains.txt $(OWN)/scan_faults \
 	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(OWN)/cau_flat.v --out $(OWN)/xcheck \
 	  > $(OWN)/xcheck.log 2>&1 || status=1; \

@@ -61,8 +61,12 @@ or check that covers it. Bench runs are named by their ``+test=`` argument.
    * - R8
      - The sequencer region cannot hold its logic at 53%.
      - high
-     - Regions are sized from the synthesis, module by module, with fences.
-     - flow runs r02 to r07 (region densities in r07)
+     - Regions are sized from the synthesis, module by module. The memory
+       port is fenced. The sequencer, reciprocal and operand file stay in
+       their regions without fences, since fences piled their cells on the
+       fence edges and global routing overflowed there.
+     - flow runs r02 to r07 (region densities), r09 (congestion map, fences
+       removed)
    * - R9
      - The vertex buffer that the throughput needs does not fit.
      - medium

@@ -280,3 +280,63 @@ enable. Mode ``func`` holds ``scan_en`` at 0. Mode ``scan`` and the flow's own
 constraints leave it free, because OpenSTA passes no clock edge through an ICG
 whose test enable is held at 1. Mode ``scan`` therefore times the shift and
 the capture paths together at 10 ns.
+
+7. Floorplan and freeze
+=======================
+
+7.1 Outline
+-----------
+
+The RTL is frozen at commit ``d661328``, the last commit that changes
+``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it in ``runs/``.
+
+The outline is derived from the synthesized netlist of the frozen RTL by
+``flow/floorplan.py``. Utilization is the standard-cell area over the core
+area less the macro footprints, and the core is 4.5 times as long as it is
+deep. Table 7 gives the derivation.
+
+Table 7. Outline at the freeze.
+
+=======================================  ==================================
+Quantity                                 Value
+=======================================  ==================================
+Standard-cell area, synthesized          11,193.2 um2
+Macro area (8 + 3 + 1 macros)            10,374.0 um2
+Core area, 10,374.0 + 11,193.2 / 0.53    31,493.2 um2
+Core, 4.5 : 1, on the row and site grid  376.272 x 83.700 um (31,494 um2)
+Margin between die and core              2.16 um on each side
+Die                                      380.592 x 88.020 um
+Die area                                 33,499.7 um2
+=======================================  ==================================
+
+The core's depth is rounded to whole rows (0.27 um) and its length to whole
+sites (0.054 um) around the exact 376.46 x 83.66 um, so the frozen core is
+within 0.01% of the derived area.
+
+7.2 Macros and regions
+----------------------
+
+Table 8 gives the macro placement, from west to east. No macro is turned by
+90 degrees, because the macros' supply rails are horizontal M4 that only
+vertical M5 straps can join.
+
+Table 8. Macros (lower-left corner, um).
+
+==================  ===================  ==========  =======  ============
+Instance role       Master               x           y        Orientation
+==================  ===================  ==========  =======  ============
+matrix row 2        fakeram7_64x256      42.552      38.880   R0
+tag array           fakeram7_64x28       51.840      28.080   R0
+matrix rows 0, 1    fakeram7_64x256      75.816      38.880   MY
+ray store           fakeram7_64x256      157.950     38.880   R0
+banks 0 to 7        fakeram_256x64       193.212 to  23.760   MY, R0
+                                         354.834              alternating
+==================  ===================  ==========  =======  ============
+
+The memory port is fenced into the west gap (2.16 to 38.50 um). The
+sequencer, reciprocal, operand file and attribute store regions are sized
+from the synthesis at a local density of about 0.6 and reported after each
+stage, but they are not fenced, because fences made the placer pile cells
+against their edges and global routing overflowed there. The placement
+density is 0.66.

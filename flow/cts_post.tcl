@@ -32,6 +32,10 @@ set setup_margin 10
 set hold_margin  5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
+# Chains in order of clock arrival within short windows, before hold repair
+source $::env(CAU_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # The hold buffers (HBxp67) are freed for hold repair alone: each covers
 # more delay than a BUFx2, so fewer are needed
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -26,4 +26,6 @@ r05    2           detailed placement              -607.6    -7,789,517    -11.7
 r06    2           detailed placement              -0.1      -0.1          -10.6     n/a       n/a    12,097
 r07    2           detailed placement              20.1      0.0           -13.3     1.26 est  n/a    12,084
 r08    2           detailed placement (make)       20.1      0.0           -13.3     n/a       n/a    12,084
+r09    2           global route                    22.0      0.0           -12.2     0         n/a    12,013
+r10    2           clock tree (stopped, RSZ-0060)  -33.6     n/a           -87.5     n/a       n/a    n/a
 =====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
