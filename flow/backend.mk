@@ -17,6 +17,10 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(CAU_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CAU_FLOW)/grt_post.tcl
+# Repair on global-route parasitics ran over an hour without moving the
+# worst setup path (clock-gate enables) or ending its hold pass, so routing
+# starts from the tree step's repair
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Final
