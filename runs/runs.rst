@@ -8,24 +8,28 @@ Flow runs
 
 Every flow run is listed in Table 1, with a record of its own under
 ``runs/``. Timing is at the slow corner (SS), derated by 5% and with 30 ps of
-setup uncertainty, with ideal clocks. Hold is at the fast corner (FF) with
-ideal clocks, before any hold repair. No run has been routed yet, so DRC
-counts are not measured, and the overflow is the placer's weighted
-congestion estimate, where one was recorded.
+setup uncertainty. Up to r09 it is read after placement with ideal clocks,
+and hold before any hold repair. From r10 on it is read after the clock
+tree step, with propagated clocks and placement parasitics, and hold after
+hold repair. Overflow is the global router's (r07: the placer's estimate).
+The DRC count of r11 is the detailed router's own count after its first
+pass, not a deck result. Area is the standard-cell area.
 
 Table 1. Runs.
 
-=====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
-Run    Pipes       Stage reached                   WNS ps    TNS ps        Hold ps   Overflow  DRC    Area um2
-=====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
-r01    3           macro placement (STA-0560)      n/a       n/a           n/a       n/a       n/a    12,025 (synth)
-r02    2           detailed placement (DPL-0017)   n/a       n/a           n/a       n/a       n/a    10,941 (synth)
-r03    2           detailed placement (DPL-0036)   n/a       n/a           n/a       n/a       n/a    10,941 (synth)
-r04    2           detailed placement (DPL-0033)   n/a       n/a           n/a       n/a       n/a    10,941 (synth)
-r05    2           detailed placement              -607.6    -7,789,517    -11.7     n/a       n/a    12,138
-r06    2           detailed placement              -0.1      -0.1          -10.6     n/a       n/a    12,097
-r07    2           detailed placement              20.1      0.0           -13.3     1.26 est  n/a    12,084
-r08    2           detailed placement (make)       20.1      0.0           -13.3     n/a       n/a    12,084
-r09    2           global route                    22.0      0.0           -12.2     0         n/a    12,013
-r10    2           clock tree (stopped, RSZ-0060)  -33.6     n/a           -87.5     n/a       n/a    n/a
-=====  ==========  ==============================  ========  ============  ========  ========  =====  ==========
+=====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
+Run    Pipes       Stage reached                   WNS ps    TNS ps        Hold ps   Overflow  DRC     Area um2
+=====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
+r01    3           macro placement (STA-0560)      n/a       n/a           n/a       n/a       n/a     12,025 (synth)
+r02    2           detailed placement (DPL-0017)   n/a       n/a           n/a       n/a       n/a     10,941 (synth)
+r03    2           detailed placement (DPL-0036)   n/a       n/a           n/a       n/a       n/a     10,941 (synth)
+r04    2           detailed placement (DPL-0033)   n/a       n/a           n/a       n/a       n/a     10,941 (synth)
+r05    2           detailed placement              -607.6    -7,789,517    -11.7     n/a       n/a     12,138
+r06    2           detailed placement              -0.1      -0.1          -10.6     n/a       n/a     12,097
+r07    2           detailed placement              20.1      0.0           -13.3     1.26 est  n/a     12,084
+r08    2           detailed placement (make)       20.1      0.0           -13.3     n/a       n/a     12,084
+r09    2           global route                    22.0      0.0           -12.2     0         n/a     12,013
+r10    2           clock tree (stopped, RSZ-0060)  -33.6     n/a           -87.5     n/a       n/a     n/a
+r11    2           detailed route, first pass      -59.6     -613.1        -106.8    0         49,392  14,605
+=====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
+
