@@ -58,6 +58,12 @@ modes  = ["func"]
 reason = "asynchronous core reset, released through cau_reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["scan"]
+reason = "the core reset keeps its synchronizer in mode scan, whose two flops are on no chain"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_slave.cross_req", "u_regs.core_ready", "u_regs.cross_ack"]
 reason = "four-phase AHB handshake and the core-ready status"
@@ -72,8 +78,8 @@ reason = "held stable while the synchronized request or acknowledge is high"
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_trans[0]", "scan_in*"]
-reason = "NONSEQ and SEQ are served alike; scan inputs are read only once chains are stitched"
+names  = ["ahb_trans[0]"]
+reason = "NONSEQ and SEQ are served alike"
 
 # ----------------------------------------------------------------------------
 # Power
