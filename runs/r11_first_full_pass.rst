@@ -114,6 +114,28 @@ tree database, which is as far as any check could go::
     PASS  exceptions   3 of 3 items passed, 203 s
     PASS  sdc          21 of 21 items passed, 204 s
 
+The checks that read the netlist and the placement, not the wires, were
+then run with the clock tree database standing in for the final one::
+
+    PASS  placement    4 of 4 items passed, 13 s
+    FAIL  grid         6 of 7 items passed, 25 s
+          fail pins: 51248 supply pins are on no net of their kind (global_connect ...)
+    FAIL  structure    6 of 7 items passed, 32 s
+          fail listed: 1 [[allow]] names that match no finding: unread_input scan_in*
+    PASS  macros       15 of 15 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    FAIL  crossings    6 of 7 items passed, 98 s
+          fail unlisted/scan: 2 crossings with no [[crossing]] entry: core_rst_n (asynchronous) ...
+    PASS  rtl          6 of 6 items passed, 356 s
+    PASS  gatesim      24 of 24 items passed, 396 s
+
+The grid fails only because the flow ties the supply pins of the tree's
+and repair's cells in its final step, which this database has not had.
+Structure and crossings failed on the configuration, which still allowed an
+unread ``scan_in`` (read once the chains are stitched) and listed the core
+reset for mode ``func`` alone. Both entries were mended, and both checks
+then passed on the same netlist (7 of 7 and 8 of 8).
+
 The project's own checks ran on the netlist written from the same
 database. Table 3 gives their results.
 
@@ -131,14 +153,17 @@ Check                                     Result
                                           24 SRAM offsets outside 20 to 60 ps;
                                           fabric_clk skew 3.4 ps
 ``scripts/clock_report.tcl``, placed      fails as it must (no tree)
-``scripts/scan_shift.py``                 structure: 15,879 flops in 16 chains,
-                                          0 faults
+``scripts/scan_shift.py``                 pass: 15,879 flops in 16 chains, every
+                                          chain shifts its pattern back (1,071
+                                          bits compared in chain 14); also pass on
+                                          the reordered chains of section 5
 ``scripts/reset_xcheck.py``               pass, and fails on all three bad inputs
 ========================================  ===========================================
 
-The sign-off command's gatesim, equiv, rtl, structure, crossings, macros,
-grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
-clocks and electrical checks need the routed database and did not run.
+The sign-off command's routing, antenna, power, ir, drc, lvs, corners,
+parasitics, slack, clocks and electrical checks need the routed database
+and did not run. Equiv, rtl and gatesim will have to run again on the
+routed netlist.
 
 5. Chain order in the clock tree step
 =====================================

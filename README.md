@@ -33,7 +33,8 @@ Closed:
 - placement at the real clock: +20.5 ps at SS with ideal clocks, 24.0% SLVT (r11)
 - global routing without overflow (r09, r11)
 - `signoff --early` on the clock tree database: lock, placement, constrained, exceptions and sdc pass
-- the project's own checks on the clock tree database: design figures pass, the scan chains trace (15,879 flops, 16 chains), the reset check passes; the clock report fails (below)
+- on the clock tree netlist standing in for the final one: equiv, rtl, gatesim (24 of 24), macros, placement, structure and crossings pass (the last two after mending their entries)
+- the project's own checks on the clock tree database: design figures pass, the scan shift passes through all 16 chains (15,879 flops), the reset check passes; the clock report fails (below)
 - CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case
 
 Open (each is a row of `signoff/pending` or listed here):
@@ -41,7 +42,7 @@ Open (each is a row of `signoff/pending` or listed here):
 - port registers are not within 47 ps of the mean arrival, and the SRAM clock offsets spread from -69 to +73 ps against the designed 40 ps
 - the planned size: 77,936 placed cells before the tree, 97,624 after it, against about 50,000
 - detailed routing: 49,392 violations after the first pass, with the rows filled by hold buffers (69.2% utilization)
-- every sign-off check that needs the routed database: gatesim, equiv, rtl, structure, crossings, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical
+- every sign-off check that needs the routed database: grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, and equiv, rtl and gatesim again on the routed netlist
 - the clock-gate enables in the intake (-59.6 ps), which a later RTL change could register
 - the ECO revision has not been started
 
