@@ -73,3 +73,32 @@ the west end of the south edge, with an input delay of 490 ps.
 The SRAM macros are taken at full activity as 2.5 mW for each 256x64, 4 mW for
 each 64x256 and 1 mW for the 64x28 tag array. The static drop limit of 2% of
 the supply on each rail applies to the block alone.
+
+6. Hand-off views
+=================
+
+``make views`` writes the views of the block to ``build/cau``, from the
+routed database of the flow. Table 2 lists them. Each Liberty view is
+written in an OpenROAD session that has only its own corner loaded, because
+with both corners loaded the fast view takes the slow clock-to-output
+delays and hides hold misses at the top.
+
+Table 2. Hand-off views.
+
+==================  =================================================
+File                Content
+==================  =================================================
+``final.gds``       layout, streamed with the platform's layer map
+``cau.lef``         abstract for placement and routing at the top
+``cau_slow.lib``    timing model at SS
+``cau_fast.lib``    timing model at FF
+``cau.v``           netlist of the routed block
+``cau.spef``        parasitics extracted from the routed block
+``cau.sdc``         constraints of the routed block
+``synth.v``         synthesized netlist
+==================  =================================================
+
+No view has been written yet, because no routed database exists (run r11).
+The Liberty views are written from the block's own SDC, whose driving cell
+on the clock port is counted into every arc, so a top that times against
+them can see hold better than flat timing does.

@@ -42,6 +42,7 @@ def main():
     binary = os.path.join(out, "reset_xcheck.vvp")
     with open(os.path.join(out, "compile.log"), "w") as log:
         result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "reset_xcheck_tb",
+                                 "-I", os.path.dirname(BENCH),
                                  models, os.path.abspath(arguments.netlist), *MACRO_MODELS, BENCH],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:

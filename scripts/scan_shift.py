@@ -345,6 +345,7 @@ def write_chain_table(path, planned, chains):
 def simulate(netlist_path, out, models):
     binary = os.path.join(out, "scan_shift.vvp")
     compile_command = ["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", "-I", out,
+                       "-I", os.path.dirname(BENCH),
                        models, netlist_path, *MACRO_MODELS, BENCH]
     with open(os.path.join(out, "compile.log"), "w") as log:
         result = subprocess.run(compile_command, stdout=log, stderr=subprocess.STDOUT)
