@@ -151,3 +151,13 @@ proc cau_adopt_strays {} {
   }
   utl::info FLW 908 "$adopted unfenced cells inside fences joined them."
 }
+
+# Net on a scan flop's QN, made when the flop drives nothing yet
+proc cau_scan_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}

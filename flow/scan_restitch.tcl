@@ -91,14 +91,6 @@ dict for {chain insts} $chains {
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
-}
 
 # The chain's head net and the sink that carries its tail to scan_out (the
 # port itself, or the buffer that the flow put in front of it) stay as they
@@ -134,7 +126,7 @@ dict for {chain order} $orders {
   set insts [dict get $chains $chain]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net  [[[lindex $insts 0] findITerm SI] getNet]
-  set sink [tail_sink [output_net [lindex $insts end]] $scan_out]
+  set sink [tail_sink [cau_scan_output_net [lindex $insts end]] $scan_out]
   set position 0
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -143,7 +135,7 @@ dict for {chain order} $orders {
       $si disconnect
       $si connect $net
     }
-    set net [output_net $inst]
+    set net [cau_scan_output_net $inst]
     puts $report "$chain $position [$inst getName]"
     incr position
   }

@@ -177,14 +177,6 @@ lappend chains [snake [dict get $units fabric_clk]]
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
-}
 
 file mkdir $::env(CAU_BUILD)/place
 set report [open $::env(CAU_BUILD)/place/scan_chains.txt w]
@@ -211,7 +203,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   foreach unit $order {
     foreach inst $unit {
       [$inst findITerm SI] connect $net
-      set net [output_net $inst]
+      set net [cau_scan_output_net $inst]
       puts $report "$chain $position [$inst getName]"
       incr position
     }

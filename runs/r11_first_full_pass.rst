@@ -84,10 +84,12 @@ its first pass and left many violations::
 
     [INFO DRT-0199]   Number of violations = 49392.
     [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 10% with 49392 violations.
+        Completing 30% with 38031 violations.
+        Completing 40% with 38031 violations.
 
-The second pass had not ended when this record was written, so there is no
-routed database, no GDS and no hand-off view from this run yet. The 16,357
+At that rate the second pass alone would have taken about an hour, so the
+router was stopped 24 minutes into it. There is no routed database, no GDS
+and no hand-off view from this run. The 16,357
 hold buffers raised the utilization to 69.2%, and most of them sit on short
 shift paths in the already dense rows, which is the likely cause of the
 violation count.

@@ -23,8 +23,9 @@ and the clock tree with `make signoff`. That run was stopped in its
 global-route repair, which had not moved the worst path in an hour, and
 routing was continued from its clock tree database with that repair skipped
 (now the flow's setting). Detailed routing left 49,392 violations after its
-first pass, so there is no routed database, GDS or hand-off view yet, and no
-`make signoff` has run to its end.
+first pass and was stopped during the second, so there is no routed
+database, GDS or hand-off view yet, and no `make signoff` has run to its
+end.
 
 Closed:
 - RTL of every unit, reference model and self-checking testbench: lock, design and bench pass (`make test`)
