@@ -60,9 +60,14 @@ SRAMs held off          r09        before repair           WNS -239.3 ps        
 SRAMs held, reordered   r09        before repair           as above             5,053 endpoints
                                                                                 (2,690 on SI),
                                                                                 TNS -127,029 ps
+SRAMs held, no          r09        before repair           WNS -191.0 ps        7,088 endpoints
+insertion delay                                                                 (3,771 on SI),
+                                                                                TNS -183,124 ps
 ======================  =========  ======================  ===================  ===================
 
-The trunk made the gated branches 91 ps late against the ungated registers
+Building the tree with ``-no_insertion_delay`` gave more hold misses, not
+fewer, so it is not used either. The trunk made the
+gated branches 91 ps late against the ungated registers
 (the stock tree: 25 ps early) and its clock slew reached 282 ps, so it is
 not used. Reordering the chains within windows of 12 flops by falling clock
 arrival removed 39% of the shift-path misses. The remaining ones lie at
