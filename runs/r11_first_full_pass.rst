@@ -79,7 +79,9 @@ repair, which reads setup worse than the tree step did.
 ===================
 
 Global routing of the tree database without repair ended without
-overflow. Detailed routing on 6 threads needed 47 minutes and 21.8 GB for
+overflow, so its congestion report lists no tile and there is no congestion
+map to show; the layout picture after placement is
+``doc/images/cau_placed_r11.png``. Detailed routing on 6 threads needed 47 minutes and 21.8 GB for
 its first pass and left many violations::
 
     [INFO DRT-0199]   Number of violations = 49392.

@@ -40,7 +40,7 @@ Closed:
 
 Open (each is a row of `signoff/pending` or listed here):
 - the clock tree: the stock builder clocks the 195 clock gates on a tree of their own, so clock-gate enables miss setup (-59.6 ps after the tree) and shift paths miss hold; 16,357 hold buffers were inserted and hold is still -106.8 ps (r10, r11)
-- port registers are not within 47 ps of the mean arrival, and the SRAM clock offsets spread from -69 to +73 ps against the designed 40 ps
+- port registers are not within 47 ps of the mean arrival (78.5 ps), and the SRAM clock offsets spread from -79.0 to +81.7 ps at SS against the designed 40 ps
 - the planned size: 77,936 placed cells before the tree, 97,624 after it, against about 50,000
 - detailed routing: 49,392 violations after the first pass, with the rows filled by hold buffers (69.2% utilization)
 - every sign-off check that needs the routed database: grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, and equiv, rtl and gatesim again on the routed netlist
