@@ -36,7 +36,7 @@ Closed:
 - `signoff --early` on the clock tree database: lock, placement, constrained, exceptions and sdc pass
 - on the clock tree netlist standing in for the final one: equiv, rtl, gatesim (24 of 24), macros, placement, structure and crossings pass (the last two after mending their entries)
 - the project's own checks on the clock tree database: design figures pass, the scan shift passes through all 16 chains (15,879 flops), the reset check passes; the clock report fails (below)
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 passed at commit `eace8c3` in a fresh clone with an empty HOME (about 32 minutes)
 
 Open (each is a row of `signoff/pending` or listed here):
 - the clock tree: the stock builder clocks the 195 clock gates on a tree of their own, so clock-gate enables miss setup (-59.6 ps after the tree) and shift paths miss hold; 16,357 hold buffers were inserted and hold is still -106.8 ps (r10, r11)
