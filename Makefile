@@ -10,6 +10,9 @@ RESULTS   := $(BUILD)/results/asap7/cau/base
 REPORTS   := $(BUILD)/reports/asap7/cau/base
 PYTHON    ?= $(or $(PYTHON_EXE),python3)
 NUM_CORES ?= 8
+# Detailed routing runs alone and takes most of the run, so it gets more
+# threads; the count is fixed, so that a run repeats
+ROUTE_CORES ?= 12
 
 RTL_FILES ?= rtl/cau_pkg.sv $(filter-out rtl/cau_pkg.sv,$(sort $(wildcard rtl/cau*.sv)))
 
@@ -66,7 +69,7 @@ $(STAMPS)/grt.sum: FORCE
 	$(call content_hash,$@,$(GRT_INPUTS),$(PLACE_SETTINGS))
 
 $(STAMPS)/route.sum: FORCE
-	$(call content_hash,$@,$(ROUTE_INPUTS),$(PLACE_SETTINGS))
+	$(call content_hash,$@,$(ROUTE_INPUTS),$(PLACE_SETTINGS) $(ROUTE_CORES))
 
 $(STAMPS)/final.sum: FORCE
 	$(call content_hash,$@,$(FINAL_INPUTS),$(PLACE_SETTINGS))
@@ -127,7 +130,7 @@ $(STAMPS)/grt: $(STAMPS)/grt.sum $(STAMPS)/cts
 	touch $@
 
 $(STAMPS)/route: $(STAMPS)/route.sum $(STAMPS)/grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -21,6 +21,9 @@ export POST_GLOBAL_ROUTE_TCL = $(CAU_FLOW)/grt_post.tcl
 # worst setup path (clock-gate enables) or ending its hold pass, so routing
 # starts from the tree step's repair
 export SKIP_INCREMENTAL_REPAIR = 1
+# A bound on the detailed router's passes, so that a run that does not
+# converge still ends with a routed database and its violation report
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ----------------------------------------------------------------------------
 # Final

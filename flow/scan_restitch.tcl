@@ -1,16 +1,23 @@
 # ============================================================================
-# scan_restitch.tcl : chain order by clock arrival after the tree
+# scan_restitch.tcl : chain order by clock leaf net and arrival after the tree
 # ============================================================================
 # A shift path from QN to the next SI has no logic, so a capture flop clocked
-# later than its launch flop misses hold. Within short windows of each chain
-# the flops are put in order of falling clock arrival, so that every stage
-# inside a window launches no earlier than it captures. Only the stage that
-# enters each window is left to hold repair. The windows keep the location
-# order of the stitch, so the scan wires stay short.
+# later than its launch flop misses hold, and so does one on another branch
+# of the tree, where the 5% derates act on the whole unshared part of the
+# two clock paths. Within windows of each chain the flops are grouped by
+# the leaf net that clocks them, the group with the latest flop first, and
+# ordered by falling clock arrival inside each group. The windows keep the
+# location order of the stitch, so the scan wires stay local.
+# Hold misses at FF before hold repair, on the r11 placement with the stock
+# tree (run r12; 6,640 before any reordering, SI wire 60 mm as stitched):
+#   windows of 12 by arrival alone          4,689
+#   windows of 36 by leaf net and arrival   3,408   SI wire 113 mm
+#   windows of 80 by leaf net and arrival   2,839   SI wire 147 mm
+#   windows of 160 by leaf net and arrival  2,537
 source $::env(CAU_FLOW)/plan.tcl
 
 set block  [ord::get_db_block]
-set window 12
+set window 36
 
 # ----------------------------------------------------------------------------
 # Chains as stitched
@@ -72,11 +79,27 @@ dict for {chain insts} $chains {
   set units [units_of $insts]
   set order {}
   for {set first 0} {$first < [llength $units]} {incr first $window} {
+    # Flops on one clock leaf net share the tree down to that net, so a
+    # shift path between two of them loses nothing to the derates. Each
+    # window is ordered by leaf net, latest net first, and within a net by
+    # falling arrival.
     set ranked {}
+    set leaf_latest {}
     foreach unit [lrange $units $first [expr {$first + $window - 1}]] {
-      lappend ranked [list $unit [arrival [lindex $unit 0]]]
+      set head [lindex $unit 0]
+      set time [arrival $head]
+      set leaf [[[$head findITerm CLK] getNet] getName]
+      lappend ranked [list $unit $time $leaf]
+      if {![dict exists $leaf_latest $leaf] || $time > [dict get $leaf_latest $leaf]} {
+        dict set leaf_latest $leaf $time
+      }
     }
-    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    set keyed {}
+    foreach entry $ranked {
+      lassign $entry unit time leaf
+      lappend keyed [list $unit [dict get $leaf_latest $leaf] $leaf $time]
+    }
+    foreach entry [lsort -real -decreasing -index 1 [lsort -real -decreasing -index 3 $keyed]] {
       lappend order {*}[lindex $entry 0]
     }
   }
@@ -164,4 +187,4 @@ foreach net [lsort -unique $released] {
     incr removed
   }
 }
-utl::info FLW 912 "Scan chains reordered by clock arrival in windows of $window flops, $moved flops moved, $removed buffers removed."
+utl::info FLW 912 "Scan chains reordered by clock leaf net and arrival in windows of $window flops, $moved flops moved, $removed buffers removed."
