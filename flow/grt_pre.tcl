@@ -10,9 +10,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # ----------------------------------------------------------------------------
 # Capacity
 # ----------------------------------------------------------------------------
-# In run r11, with 0.25 on every layer, 30,060 of the 49,392 violations
+# In run r11, with 0.25 on every layer, 29,603 of the 49,392 violations
 # after the first detailed-routing pass lay on M2 (14,131 of them end-of-line
-# keep-outs next to cell pins) and 11,395 on M3, while M5 to M7 were under
+# keep-outs next to cell pins) and 13,395 on M3, while M5 to M7 were under
 # 30% used. Less global capacity on M2 and M3 leaves their tracks to pin
 # access and pushes the longer runs up: on the r11 tree database this took
 # the M2 demand from 298,433 to 175,320 with no overflow, for 3.7% more wire.
