@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         CAU_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
         DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route final views signoff early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route final views signoff early check-floorplan congestion-image clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -210,6 +210,12 @@ check-floorplan: $(STAMPS)/place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/cau_placed.def \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --chains $(BUILD)/place/scan_chains.txt \
 	  --config flow/config.mk
+
+# Global-route congestion heat map over the layout, run headless
+congestion-image: $(STAMPS)/grt
+	QT_QPA_PLATFORM=offscreen CAU_GRT_ODB=$(RESULTS)/5_1_grt.odb CAU_IMAGE=$(BUILD)/grt/congestion.png \
+	  openroad -gui -no_splash -threads $(NUM_CORES) flow/congestion_image.tcl > $(BUILD)/grt/congestion_image.log 2>&1
+	test -s $(BUILD)/grt/congestion.png
 
 early: $(STAMPS)/place
 	signoff run signoff/cau.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/early

@@ -18,6 +18,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# The chains are put in order of clock leaf net and arrival before any
+# repair, so that slew, capacitance and setup repair see the scan wires of
+# the new order. In run r13 the order came after setup repair, and at
+# global route a QN that also drove a long new scan wire rose in 522.9 ps
+# (core_clk -242.8 ps); in this order the same placement read -182.8 ps,
+# with TNS -46,517 ps against -144,049 ps (run r13, section 6).
+source $::env(CAU_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
 # The clock-gate enables fan out to gates that the tree has now clocked
@@ -32,9 +44,6 @@ set setup_margin 10
 set hold_margin  5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Chains in order of clock arrival within short windows, before hold repair
-source $::env(CAU_FLOW)/scan_restitch.tcl
-estimate_parasitics -placement
 
 # The hold buffers (HBxp67) are freed for hold repair alone: each covers
 # more delay than a BUFx2, so fewer are needed

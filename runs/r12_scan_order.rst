@@ -107,7 +107,9 @@ in the next full run, not here.
 ======================
 
 * ``flow/scan_restitch.tcl``: windows of 36, grouped by leaf net.
-* ``flow/grt_pre.tcl``: the layer adjustments of section 4.
+* ``flow/grt_pre.tcl``: the layer adjustments of section 4. With the new
+  chain order they overflowed two cells in run r13's first try, and were
+  then set to 0.55 on M2, 0.4 on M3 and 0.2 above (r13).
 * ``Makefile`` and ``flow/backend.mk``: detailed routing with 12 threads
   and at most 30 passes, so that a run that does not converge still ends
   with a routed database and its violation report.

@@ -13,7 +13,12 @@ and hold before any hold repair. From r10 on it is read after the clock
 tree step, with propagated clocks and placement parasitics, and hold after
 hold repair. Overflow is the global router's (r07: the placer's estimate).
 The DRC count of r11 is the detailed router's own count after its first
-pass, not a deck result. Area is the standard-cell area.
+pass, not a deck result; that of r13 is the router's count at its end, and
+the sign-off deck passed on its sample of windows. r12 was read before any
+repair; its overflow column is its global-routing trial on the r11 tree
+database. r13's setup, TNS and hold are sign-off's on extracted parasitics
+(SS; hold at SS, -101.9 ps at FF). Area is the standard-cell area, after
+the tree for r13.
 
 Table 1. Runs.
 
@@ -31,5 +36,7 @@ r08    2           detailed placement (make)       20.1      0.0           -13.3
 r09    2           global route                    22.0      0.0           -12.2     0         n/a     12,013
 r10    2           clock tree (stopped, RSZ-0060)  -33.6     n/a           -87.5     n/a       n/a     n/a
 r11    2           detailed route, first pass      -59.6     -613.1        -106.8    0         49,392  14,605
+r12    2           clock tree trials (r11 place)   -230.4    n/a           n/a       0         n/a     n/a
+r13    2           sign-off (make signoff)         -270.3    -149,800      -105.8    0         0       14,327
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -8,72 +8,79 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_placed_r11.png" width="800" alt="cau after detailed placement, run r11">
+<img src="doc/images/cau_routed_r13.png" width="800" alt="cau after detailed routing, run r13">
 
-*The block after detailed placement (run r11, written by `flow/layout_image.py`):
-memory port on the west (fenced), matrix cache, FP32 sequencer (red, unfenced),
-ray store, and the eight attribute banks in four pairs toward the east.*
+*The block after detailed routing (run r13 at commit `17e8ab6`; the picture is
+ORFS's `final_routing` view, scaled): memory port on the west, matrix cache
+and FP32 sequencer, ray store, and the eight attribute banks in four pairs
+toward the east. The placement by unit is in `doc/images/cau_placed_r11.png`
+and the global-route congestion map in `doc/images/cau_congestion_r13.png`
+(`flow/congestion_image.tcl`).*
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `d661328` with
-`FMA_PIPES` = 2 and passes all 12 bench runs, coverage and mutants. The first
-full pass (run r11) went from a clean checkout through synthesis, placement
-and the clock tree with `make signoff`. That run was stopped in its
-global-route repair, which had not moved the worst path in an hour, and
-routing was continued from its clock tree database with that repair skipped
-(now the flow's setting). Detailed routing left 49,392 violations after its
-first pass and was stopped during the second, so there is no routed
-database, GDS or hand-off view yet, and no `make signoff` has run to its
-end.
+`FMA_PIPES` = 2. Run r13 (`runs/r13_signoff_pass.rst`) is the first
+`make signoff` that ran end to end from a clean checkout with an empty
+`build/`: at commit `17e8ab6` it synthesized, placed, built the clock tree,
+routed with no violation left by the router, streamed the GDS, wrote the
+hand-off views and ran `signoff run signoff/cau.toml` whole, then the
+project's own checks. The command failed electrical (slew and
+capacitance), slack (setup, hold and scan-out hold) and ir, which were not
+yet on the pending list; they now stand in `signoff/pending` with their
+figures, and every other check that ran passed, among them drc, lvs,
+routing, equiv, gatesim and the function checks.
 
-Closed:
-- RTL of every unit, reference model and self-checking testbench: lock, design and bench pass (`make test`)
-- mutants (29 of 30 and 19 of 20) and coverage (100% of 1,096 lines and 376 branches)
+Closed (r13 unless marked):
+- RTL of every unit, reference model and self-checking testbench: lock, design and bench pass (`make test`; in r13 the sign-off bench check passed 16 of 16 items on the frozen RTL)
+- mutants (29 of 30 and 19 of 20) and coverage (100% of lines and branches, one exclusion with its reason)
 - outline frozen from the synthesis: core 376.272 x 83.700 um, die 380.592 x 88.020 um (specification, section 7)
-- placement at the real clock: +20.5 ps at SS with ideal clocks, 24.0% SLVT (r11)
-- global routing without overflow (r09, r11)
-- `signoff --early` on the clock tree database: lock, placement, constrained, exceptions and sdc pass
-- on the clock tree netlist standing in for the final one: equiv, rtl, gatesim (24 of 24), macros, placement, structure and crossings pass (the last two after mending their entries)
-- the project's own checks on the clock tree database: design figures pass, the scan shift passes through all 16 chains (15,879 flops), the reset check passes; the clock report fails (below)
+- routing: detailed routing ends with no violation (10 passes, 2 h 23 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass (`drc` read 71 of the die's 351 windows, as the command samples them)
+- sign-off on the routed views: placement, size, grid, structure, design, crossings, equiv, rtl, gatesim (24 of 24), macros, parasitics, corners, power pass
+- the project's own checks: design figures pass (93,809 cells, 67.8%, 20.8% SLVT), the scan shift passes through all 16 chains (15,879 flops) of the routed netlist, the reset check passes; the clock report fails (below)
 - CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 passed at commit `eace8c3` in a fresh clone with an empty HOME (about 32 minutes)
 
 Open (each is a row of `signoff/pending` or listed here):
-- the clock tree: the stock builder clocks the 195 clock gates on a tree of their own, so clock-gate enables miss setup (-59.6 ps after the tree) and shift paths miss hold; 16,357 hold buffers were inserted and hold is still -106.8 ps (r10, r11)
-- port registers are not within 47 ps of the mean arrival (78.5 ps), and the SRAM clock offsets spread from -79.0 to +81.7 ps at SS against the designed 40 ps
-- the planned size: 77,936 placed cells before the tree, 97,624 after it, against about 50,000
-- detailed routing: 49,392 violations after the first pass, with the rows filled by hold buffers (69.2% utilization)
-- every sign-off check that needs the routed database: grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, and equiv, rtl and gatesim again on the routed netlist
-- the clock-gate enables in the intake (-59.6 ps), which a later RTL change could register
+- setup: core_clk -270.3 ps at SS in mode func (2,106 endpoints), worst from `u_pending/issue_pointer[0]` to an SRAM write-data pin of `u_matrix_cache/u_row_2`; -242.8 ps already at global route, where a flop's QN drove a long new scan wire unrepaired (r13, section 3)
+- hold: -105.8 ps at SS and -101.9 ps at FF (2,054 endpoints at FF), the worst on a shift path; the tree step had -3.2 ps, and no repair runs after it
+- electrical: 878 pins over the 320 ps slew limit at SS, the worst on SI pins at the end of long scan wires (730.6 ps), and 2 to 3 outputs over their capacitance limit in `u_mem_port`
+- IR drop: 2.68% on VDD and 5.71% on VSS against 2%
+- the clock tree: the stock builder clocks the 195 clock gates on a tree of their own, so clock-gate enables lose setup and registers spread widely; port registers, clock-pin slew and SRAM clock offsets miss their bounds (`scripts/clock_report.tcl`, below); no trunk along mid-depth as the plan has it
+- the planned size: 77,936 placed cells before the tree, 93,809 after it (12,551 hold buffers), against about 50,000
+- a fix found in r13 is committed after it and has had no full run: the chains are now reordered before the repairs of the tree step (global-route setup -182.8 ps against -242.8 ps on the same placement)
 - the ECO revision has not been started
+
 
 ## Targets
 
-Figures are from run r11 (`runs/r11_first_full_pass.rst`) at commit `6148b3f`
-unless marked otherwise; the bench, mutant and coverage figures are from the
-sign-off command's function checks on that commit.
+Figures are from run r13 at commit `17e8ab6` (`make signoff` from a clean
+checkout) unless marked otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | +20.5 ps placed (ideal clocks); -59.6 ps after the tree | r11 |
-| fabric_clk setup | slack >= 0 at 1876 ps | +381.8 ps placed; +33.2 ps after the tree | r11 |
-| hold, FF | slack >= 0 | -106.8 ps after the tree and 16,357 hold buffers; -2.3 ps with the chains reordered (current flow, tree step alone) | r11 |
-| port registers about the mean clock arrival | within 47 ps | 78.5 ps (SS), 65.2 ps (FF) | `scripts/clock_report.tcl`, r11 tree |
-| core_clk skew | | 176.7 ps (SS), 138.6 ps (FF) | `scripts/clock_report.tcl`, r11 tree |
-| clock-pin slew, typical corner | at most 60 ps | 239.6 ps at FF on an SRAM clock pin | `scripts/clock_report.tcl`, r11 tree |
-| SRAM clock offset | about 40 ps early | -79.0 to +81.7 ps (SS) | `scripts/clock_report.tcl`, r11 tree |
-| detailed routing | no violation | 49,392 after the first pass | r11 |
-| utilization of the synthesized netlist | 53% | 53.0% (11,193.2 um2 in 31,494 um2 less 10,374 um2) | r11 floorplan |
-| utilization | | 58.6% placed, 69.2% after the tree | r11 |
-| core outline | about 4.5:1 | 376.272 x 83.700 um (4.50:1) | r11 |
-| SLVT share | at most 25% | 24.0% placed, 20.0% after the tree | r11 |
-| placed instances | about 50,000 | 77,936 cells placed | r11 |
-| global route overflow | 0 | 0 (usage 32.6%) | r11 |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | +20.5 ps placed (ideal clocks); -66.2 ps after the tree; -242.8 ps at global route; -270.3 ps routed (2,106 endpoints) | r13, sign-off `slack` |
+| fabric_clk setup | slack >= 0 at 1876 ps | +381.8 ps placed; +33.4 ps after the tree; -70.4 ps at global route | r13 |
+| hold | slack >= 0 | -3.2 ps after the tree and 12,551 hold buffers; routed -105.8 ps (SS), -101.9 ps (FF, 2,054 endpoints) | r13, sign-off `slack` |
+| scan_out hold | slack >= 0 | -16.7 ps at FF (103 of 358 endpoints) | sign-off `slack` |
+| slew | at most 320 ps | 878 pins over at SS, worst 730.6 ps on an SI pin | sign-off `electrical` |
+| capacitance | Liberty limits | 2 outputs over at SS, worst 26.35 fF against 23.04 fF | sign-off `electrical` |
+| static IR drop | at most 2% | 2.68% VDD, 5.71% VSS | sign-off `ir` |
+| port registers about the mean clock arrival | within 47 ps | 81.7 ps (SS), 68.4 ps (FF) | `scripts/clock_report.tcl`, r13 routed database, placement parasitics |
+| core_clk skew | | 176.5 ps (SS), 138.7 ps (FF); insertion 329.3 to 505.8 ps (SS) | `scripts/clock_report.tcl`, r13 |
+| clock-pin slew, typical corner | at most 60 ps | 239.6 ps at FF on an SRAM clock pin | `scripts/clock_report.tcl`, r13 |
+| SRAM clock offset | about 40 ps early | -78.6 to +81.7 ps (SS), 19 of 24 readings outside 20 to 60 ps | `scripts/clock_report.tcl`, r13 |
+| detailed routing | no violation | 0 after 10 passes; sign-off `routing`, `drc`, `lvs` pass | r13 |
+| utilization of the synthesized netlist | 53% | 53.0% (11,193.2 um2 in 31,494 um2 less 10,374 um2) | r13 floorplan |
+| utilization | | 58.6% placed, 67.8% after the tree | r13 |
+| core outline | about 4.5:1 | 376.272 x 83.700 um (4.50:1) | r13 |
+| SLVT share | at most 25% | 24.0% placed, 20.8% after the tree | r13 |
+| placed instances | about 50,000 | 77,936 cells placed, 93,809 after the tree | r13 |
+| global route overflow | 0 | 0 (usage 38.8%) | r13 |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | one-bank candidate interval | 24 | 24 | bench `same_bank` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| coverage of lines and branches | 90% | 100%, 100% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off `mutants` (r13) |
+| coverage of lines and branches | 90% | 100%, 100% | sign-off `coverage` (r13) |
 
 ## Layout of the repository
 
@@ -116,7 +123,9 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make cts grt route final       # clock tree, global and detailed routing, GDS
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC in build/cau
     make signoff                   # views, the sign-off command and the project's own checks
+                                   # (r13 ran it as: make signoff SIGNOFF_JOBS=8)
     make early                     # signoff --early on the placed database
     make check-floorplan           # floorplan and scan targets
     make check-floorplan-bad       # the same check, seen to fail on a turned SRAM
+    make congestion-image          # global-route congestion map (build/flow/grt/congestion.png)
     make unit                      # unit benches of each part
