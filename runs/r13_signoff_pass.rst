@@ -166,11 +166,25 @@ their times since the start of the run::
             note: the deck ran on 71 of the die's 351 windows; --seed draws others
     PASS  rtl          6 of 6 items passed, 1620 s
     PASS  mutants      2 of 2 items passed, 1670 s
+    PASS  exceptions   3 of 3 items passed, 2696 s
+    PASS  constrained  19 of 19 items passed, 2697 s
+    FAIL  clocks       11 of 16 items passed, 2697 s
+            fail port_skew/func/SS/core_clk: 0.11469 ns (at most 0.04715), u_mem_port/mem_req_addr[34]$_SDFFE_PN0P_/CLK at 0.5226, mean 0.4079; 436 of 1006 port registers over
+            fail slew/func/TT: 110.74 ps (at most 60), u_intake/fix_word_1[24]$_DFF_P_/CLK; 45 of 15881 pins over
+    PASS  sdc          21 of 21 items passed, 2697 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cau: run once with --record, and commit it
+    SIGNOFF FAIL cau (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The setup and hold misses in scan mode repeat those of mode func, and the
-same holds at TT. Electrical, slack and ir were not on the pending list
-when the run started, so the run fails rather than stays open; each now
-has rows in ``signoff/pending`` with these figures.
+same holds at TT. Electrical, slack, ir and clocks were not on the pending
+list when the run started, so the run fails rather than stays open; each
+now has rows in ``signoff/pending`` with these figures. The record check
+failed because ``runs/signoff.csv`` had no row: the run was not made with
+``--record``.
 
 Readings:
 

@@ -25,11 +25,13 @@ The design is **not signed off**. The RTL is frozen at commit `d661328` with
 `build/`: at commit `17e8ab6` it synthesized, placed, built the clock tree,
 routed with no violation left by the router, streamed the GDS, wrote the
 hand-off views and ran `signoff run signoff/cau.toml` whole, then the
-project's own checks. The command failed electrical (slew and
-capacitance), slack (setup, hold and scan-out hold) and ir, which were not
-yet on the pending list; they now stand in `signoff/pending` with their
-figures, and every other check that ran passed, among them drc, lvs,
-routing, equiv, gatesim and the function checks.
+project's own checks. Its last line was `SIGNOFF FAIL cau (not signed off):
+24 passed; failed: ir, slack, clocks, electrical, record`. None of these was
+on the pending list when the run started; ir, slack, clocks and electrical
+now stand in `signoff/pending` with their figures, and record failed since
+`runs/signoff.csv` had no row yet (below). Every other check passed, among
+them drc, lvs, routing, equiv, rtl, gatesim, sdc, constrained, exceptions
+and the function checks.
 
 Closed (r13 unless marked):
 - RTL of every unit, reference model and self-checking testbench: lock, design and bench pass (`make test`; in r13 the sign-off bench check passed 16 of 16 items on the frozen RTL)
@@ -45,6 +47,7 @@ Open (each is a row of `signoff/pending` or listed here):
 - hold: -105.8 ps at SS and -101.9 ps at FF (2,054 endpoints at FF), the worst on a shift path; the tree step had -3.2 ps, and no repair runs after it
 - electrical: 878 pins over the 320 ps slew limit at SS, the worst on SI pins at the end of long scan wires (730.6 ps), and 2 to 3 outputs over their capacitance limit in `u_mem_port`
 - IR drop: 2.68% on VDD and 5.71% on VSS against 2%
+- clocks (sign-off): core_clk port registers up to 114.7 ps from the mean arrival at SS against 47.15 ps (436 of 1,006), and clock-pin slew 110.7 ps at TT against 60 ps (45 pins)
 - the clock tree: the stock builder clocks the 195 clock gates on a tree of their own, so clock-gate enables lose setup and registers spread widely; port registers, clock-pin slew and SRAM clock offsets miss their bounds (`scripts/clock_report.tcl`, below); no trunk along mid-depth as the plan has it
 - the planned size: 77,936 placed cells before the tree, 93,809 after it (12,551 hold buffers), against about 50,000
 - a fix found in r13 is committed after it and has had no full run: the chains are now reordered before the repairs of the tree step (global-route setup -182.8 ps against -242.8 ps on the same placement)
@@ -65,9 +68,9 @@ checkout) unless marked otherwise.
 | slew | at most 320 ps | 878 pins over at SS, worst 730.6 ps on an SI pin | sign-off `electrical` |
 | capacitance | Liberty limits | 2 outputs over at SS, worst 26.35 fF against 23.04 fF | sign-off `electrical` |
 | static IR drop | at most 2% | 2.68% VDD, 5.71% VSS | sign-off `ir` |
-| port registers about the mean clock arrival | within 47 ps | 81.7 ps (SS), 68.4 ps (FF) | `scripts/clock_report.tcl`, r13 routed database, placement parasitics |
+| port registers about the mean clock arrival | within 47 ps | 114.7 ps (SS), 106.7 ps (TT), 100.7 ps (FF); 81.7 ps (SS) on placement parasitics | sign-off `clocks`; `scripts/clock_report.tcl` |
 | core_clk skew | | 176.5 ps (SS), 138.7 ps (FF); insertion 329.3 to 505.8 ps (SS) | `scripts/clock_report.tcl`, r13 |
-| clock-pin slew, typical corner | at most 60 ps | 239.6 ps at FF on an SRAM clock pin | `scripts/clock_report.tcl`, r13 |
+| clock-pin slew, typical corner | at most 60 ps | 110.7 ps at TT on a register clock pin (45 pins over); 239.6 ps at FF on an SRAM clock pin | sign-off `clocks`; `scripts/clock_report.tcl` |
 | SRAM clock offset | about 40 ps early | -78.6 to +81.7 ps (SS), 19 of 24 readings outside 20 to 60 ps | `scripts/clock_report.tcl`, r13 |
 | detailed routing | no violation | 0 after 10 passes; sign-off `routing`, `drc`, `lvs` pass | r13 |
 | utilization of the synthesized netlist | 53% | 53.0% (11,193.2 um2 in 31,494 um2 less 10,374 um2) | r13 floorplan |
