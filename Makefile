@@ -199,7 +199,8 @@ signoff: $(STAMPS)/views
 	  > $(OWN)/xcheck.log 2>&1 || status=1; \
 	scripts/reset_xcheck_faults.sh $(OWN)/cau_flat.v $(OWN)/xcheck_faults \
 	  > $(OWN)/xcheck_faults.log 2>&1 || status=1; \
-	tail -n 1 build/signoff/cau/report.txt 2>/dev/null || echo "signoff: no report"; \
+	$(PYTHON) -c 'import json, sys; print("signoff verdict:", json.load(open(sys.argv[1]))["verdict"])' \
+	  build/signoff/cau/report.json 2>/dev/null || { echo "signoff: no report"; status=1; }; \
 	grep -h "PASS\|FAIL" $(OWN)/*.log | grep -v "^FIGURE" | tail -n 40; \
 	exit $$status
 

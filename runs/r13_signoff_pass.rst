@@ -233,15 +233,20 @@ run's commit); no full run has been made with it.
 7. Own checks
 =============
 
-On the views of this run, read from its build folder:
+``make signoff`` ran them after the command, on the views of this run
+(``build/signoff/own``), each with its bad input, and ended with exit 1
+since the command had failed:
 
 * ``scripts/design_figures.tcl``: 93,809 cells, 14,326.7 um2 of cells,
-  67.8% of the core less the macros, 20.8% SLVT: PASS.
+  67.8% of the core less the macros, 20.8% SLVT: PASS; the placement made
+  SLVT-heavy (57.3%) fails.
 * ``scripts/scan_shift.py`` on the routed netlist: 15,879 flops traced in 16
-  chains, 0 faults; the two reset-synchronizer flops are the only ones not
-  scanned.
+  chains, 0 faults, every chain shifts its pattern through: PASS; the
+  netlist with the SI nets of two flops of different chains swapped is
+  rejected (7 faults).
 * ``scripts/reset_xcheck.py``: PASS; only the scan_out ports are unknown
-  after reset (76 samples), since they carry data flops' values.
+  after reset (76 samples), since they carry data flops' values. Its three
+  faults (no core reset, no fabric reset, the reset cut) are rejected.
 * ``scripts/clock_report.tcl`` on the routed database, with placement
   parasitics: 22 broken bounds, FAIL. core_clk skew 176.5 ps at SS and
   138.7 ps at FF (insertion 329.3 to 505.8 ps at SS), gated registers 42.9 ps
@@ -249,6 +254,11 @@ On the views of this run, read from its build folder:
   (SS) against 47.2 ps, clock-pin slew 239.6 ps at FF on the clock pin of
   ``u_matrix_cache/u_row_2``, and SRAM offsets from -78.6 to +81.7 ps at SS
   with 19 of 24 readings outside 20 to 60 ps. fabric_clk: skew 3.6 ps.
+  The placed database without a tree fails with 32 broken bounds.
+
+The Makefile's summary line printed "signoff: no report", since it read a
+``report.txt`` that the command does not write; it now prints the verdict
+from ``report.json`` and fails when that is missing.
 
 8. Left open
 ============
