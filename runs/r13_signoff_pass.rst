@@ -246,7 +246,9 @@ since the command had failed:
   rejected (7 faults).
 * ``scripts/reset_xcheck.py``: PASS; only the scan_out ports are unknown
   after reset (76 samples), since they carry data flops' values. Its three
-  faults (no core reset, no fabric reset, the reset cut) are rejected.
+  bad inputs (the simulation without the core reset, without the fabric
+  reset, and the netlist with the synchronizers' reset pins tied high) fail
+  as they should.
 * ``scripts/clock_report.tcl`` on the routed database, with placement
   parasitics: 22 broken bounds, FAIL. core_clk skew 176.5 ps at SS and
   138.7 ps at FF (insertion 329.3 to 505.8 ps at SS), gated registers 42.9 ps
