@@ -45,10 +45,12 @@ detailed route    148 min   10 passes, 12 threads, peak 34.8 GB: 38,490 violatio
                             no antenna violation (ANT-0002)
 ================  ========  =========================================================================
 
-The clock tree step and global routing repeat r11's pattern: the builder's
-tree leaves the clock gates early (the worst setup path at the tree step
-is a clock-gate enable, with 316 ps of setup skew between
-``u_mem_port/vertex_count[2]`` and ``u_intake/u_fix_gate_high/u_icg``).
+At the tree step the worst setup path already ran from
+``u_pending/issue_pointer[0]`` into the SRAM ``u_matrix_cache/u_row_2``
+(-66.2 ps), as after routing. The builder's tree leaves the clock gates
+early, as in r11: ``report_clock_skew`` gives 316.1 ps of setup skew
+between ``u_mem_port/vertex_count[2]`` (448.0 ps) and the clock pin of
+``u_intake/u_fix_gate_high/u_icg`` (161.9 ps).
 
 3. Worst paths by class at global route
 =======================================
