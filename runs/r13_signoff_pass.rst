@@ -149,6 +149,7 @@ their times since the start of the run::
     FAIL  electrical   0 of 13 items passed, 785 s
             fail slew/func/SS: 878 pins over; worst u_intake/g_slice[4].skid_part[293]$_DFF_P_/SI 0.7306 ns (at most 0.32), ...
             fail capacitance/func/SS: 2 pins over; worst u_mem_port/_12863_/Y 26.35 fF (at most 23.04), ...
+            (report.json) fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
     FAIL  slack        29 of 42 items passed, 787 s
             fail setup/func/SS: -0.27033 ns (at least 0), u_pending/issue_pointer[0]$_SDFF_PN0_/QN to u_matrix_cache/u_row_2/u_macro/wd_in[78]; 2106 of 33219 endpoints miss, by 149.8 ns in all
             fail hold/func/SS: -0.10577 ns (at least 0), u_intake/fix_word_1[22]$_DFF_P_/QN to u_intake/g_slice[1].in_part[103]$_DFF_P_/SI; 418 of 33219 endpoints miss, by 8.65 ns in all

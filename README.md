@@ -45,7 +45,7 @@ Closed (r13 unless marked):
 Open (each is a row of `signoff/pending` or listed here):
 - setup: core_clk -270.3 ps at SS in mode func (2,106 endpoints), worst from `u_pending/issue_pointer[0]` to an SRAM write-data pin of `u_matrix_cache/u_row_2`; -242.8 ps already at global route, where a flop's QN drove a long new scan wire unrepaired (r13, section 3)
 - hold: -105.8 ps at SS and -101.9 ps at FF (2,054 endpoints at FF), the worst on a shift path; the tree step had -3.2 ps, and no repair runs after it
-- electrical: 878 pins over the 320 ps slew limit at SS, the worst on SI pins at the end of long scan wires (730.6 ps), and 2 to 3 outputs over their capacitance limit in `u_mem_port`
+- electrical: 878 pins over the 320 ps slew limit at SS, the worst on SI pins at the end of long scan wires (730.6 ps), 2 to 3 outputs over their capacitance limit in `u_mem_port`, and the 16 scan_out ports reached by logic with no buffer between
 - IR drop: 2.68% on VDD and 5.71% on VSS against 2%
 - clocks (sign-off): core_clk port registers up to 114.7 ps from the mean arrival at SS against 47.15 ps (436 of 1,006), and clock-pin slew 110.7 ps at TT against 60 ps (45 pins)
 - the clock tree: the stock builder clocks the 195 clock gates on a tree of their own, so clock-gate enables lose setup and registers spread widely; port registers, clock-pin slew and SRAM clock offsets miss their bounds (`scripts/clock_report.tcl`, below); no trunk along mid-depth as the plan has it
