@@ -40,7 +40,7 @@ Closed (r13 unless marked):
 - routing: detailed routing ends with no violation (10 passes, 2 h 23 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass (`drc` read 71 of the die's 351 windows, as the command samples them)
 - sign-off on the routed views: placement, size, grid, structure, design, crossings, equiv, rtl, gatesim (24 of 24), macros, parasitics, corners, power pass
 - the project's own checks: design figures pass (93,809 cells, 67.8%, 20.8% SLVT), the scan shift passes through all 16 chains (15,879 flops) of the routed netlist, the reset check passes; the clock report fails (below)
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 passed at commit `eace8c3` in a fresh clone with an empty HOME (about 32 minutes)
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 passed at commit `4cbe0cc` in a fresh clone with an empty HOME (31 minutes)
 
 Open (each is a row of `signoff/pending` or listed here):
 - setup: core_clk -270.3 ps at SS in mode func (2,106 endpoints), worst from `u_pending/issue_pointer[0]` to an SRAM write-data pin of `u_matrix_cache/u_row_2`; -242.8 ps already at global route, where a flop's QN drove a long new scan wire unrepaired (r13, section 3)
