@@ -233,6 +233,20 @@ global route, wire                      967,369 um            967,962 um
 The flow now reorders before the repairs (``flow/cts_post.tcl``, after this
 run's commit); no full run has been made with it.
 
+The run was then made again on the same views with ``--record``, from
+commit a7132cf (the same configuration, with the pending rows above), to
+write ``runs/signoff.csv``. Its last line::
+
+    SIGNOFF FAIL cau (not signed off): 24 passed; failed: electrical; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+electrical still failed on its thirteenth item, ``port_buffers`` (the 16
+scan_out ports meet logic with no buffer between), which the first run
+listed only in ``report.json``; it has a pending row since. The recorded
+figures include setup -0.270332 ns, hold -0.105773 ns, 78,847 cells in the
+synthesized netlist, 14,326.7 um2 of cells, 778,101 um of wire and
+92.43 mW.
+
 7. Own checks
 =============
 

@@ -7,7 +7,9 @@ Flow runs
 ============
 
 Every flow run is listed in Table 1, with a record of its own under
-``runs/``. Timing is at the slow corner (SS), derated by 5% and with 30 ps of
+``runs/``. ``runs/signoff.csv`` holds the sign-off figures that the record
+check compares with; it is written by ``signoff run signoff/cau.toml
+--record`` and was last written on the views of r13. Timing is at the slow corner (SS), derated by 5% and with 30 ps of
 setup uncertainty. Up to r09 it is read after placement with ideal clocks,
 and hold before any hold repair. From r10 on it is read after the clock
 tree step, with propagated clocks and placement parasitics, and hold after

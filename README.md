@@ -29,7 +29,10 @@ project's own checks. Its last line was `SIGNOFF FAIL cau (not signed off):
 24 passed; failed: ir, slack, clocks, electrical, record`. None of these was
 on the pending list when the run started; ir, slack, clocks and electrical
 now stand in `signoff/pending` with their figures, and record failed since
-`runs/signoff.csv` had no row yet (below). Every other check passed, among
+`runs/signoff.csv` had no row yet. A second run on the same views with
+`--record` wrote that file and ended `SIGNOFF FAIL ... failed: electrical;
+open: ir, slack, clocks`: electrical's port-buffer item (the scan_out
+ports), listed only in the report, has had its pending row since. Every other check passed, among
 them drc, lvs, routing, equiv, rtl, gatesim, sdc, constrained, exceptions
 and the function checks.
 
