@@ -30,7 +30,7 @@ Table 1. Stages.
 ================  ========  =========================================================================
 Stage             Time      Figures
 ================  ========  =========================================================================
-synthesis         3 min     78,859 cells
+synthesis         3 min     78,859 cells with the 12 SRAMs (sign-off counts 78,847 without them)
 floorplan         1.6 min   die 380.592 x 88.020 um, 12 SRAMs
 placement         12 min    77,936 cells, 58.6% of the core less the macros, 24.0% SLVT;
                             core_clk +20.5 ps, fabric_clk +381.8 ps (ideal clocks); hold -12.3 ps
