@@ -242,7 +242,9 @@ write ``runs/signoff.csv``. Its last line::
 
 electrical still failed on its thirteenth item, ``port_buffers`` (the 16
 scan_out ports meet logic with no buffer between), which the first run
-listed only in ``report.json``; it has a pending row since. The recorded
+listed only in ``report.json``; it has a pending row since, and
+``signoff run signoff/cau.toml --only electrical`` on the same views at
+commit f9a7d9e reads ``OPEN  electrical   0 of 13 items passed``. The recorded
 figures include setup -0.270332 ns, hold -0.105773 ns, 78,847 cells in the
 synthesized netlist, 14,326.7 um2 of cells, 778,101 um of wire and
 92.43 mW.

@@ -32,7 +32,9 @@ now stand in `signoff/pending` with their figures, and record failed since
 `runs/signoff.csv` had no row yet. A second run on the same views with
 `--record` wrote that file and ended `SIGNOFF FAIL ... failed: electrical;
 open: ir, slack, clocks`: electrical's port-buffer item (the scan_out
-ports), listed only in the report, has had its pending row since. Every other check passed, among
+ports), listed only in the report, has had its pending row since, and
+`--only electrical` then read OPEN. No whole run has been made with the
+full pending list. Every other check passed, among
 them drc, lvs, routing, equiv, rtl, gatesim, sdc, constrained, exceptions
 and the function checks.
 
