@@ -294,3 +294,35 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   incr buffered
 }
 utl::info FLW 907 "Buffered $buffered scan_out ports."
+
+# ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+# The scan_in nets are made here too, after the flow's port buffering, so
+# each scan_in gets its own buffer at the port, between the pin and the
+# chain's head (run r16 found scan_in[6] driving its first SI pin directly)
+set buffered 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $head_net
+  incr buffered
+}
+utl::info FLW 916 "Buffered $buffered scan_in ports."
