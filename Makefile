@@ -39,7 +39,7 @@ all: place
 SYNTH_INPUTS     := $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/plan.tcl flow/pins.tcl flow/macros.tcl \
                     flow/pdn.tcl flow/scan_swap.tcl flow/check_floorplan.tcl
-PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
                     flow/region_adopt.tcl flow/place_repair.tcl flow/stage_reports.tcl \
                     flow/layout_image.py
 CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/stage_reports.tcl
