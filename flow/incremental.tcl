@@ -176,18 +176,21 @@ proc cau_destroy_changed_wires {changed_insts extra_nets} {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed routing with held nets
+# Incremental detailed routing
 # ----------------------------------------------------------------------------
-# A plain detailed_route on the routed block reworks the whole die: on this
-# design it took 29.7 GB, an hour, and stopped on a pin without an access
-# point (DRT-1231) on an untouched net. Every net that kept its wires is
-# therefore held as a special net, whose shapes the router only avoids, and
-# its own wire is detached meanwhile and put back unchanged afterwards.
-# Wires of other nets on M1 to M3 that run over a moved, resized or new cell
-# may short its pins there, and only the router can move them, so those
-# nets are rerouted too. Clock nets are always held, since the tree is
-# frozen. The cells' outlines, widened by 0.1 um, are kept in buckets of
-# 2 um.
+# The router keeps every net that still has wires: its first three passes
+# route only the nets without wires, and the later ones repair what is left
+# around them. Run r16 held the routed nets aside as special nets instead,
+# and the wires that it put back broke the rules across the die (47,293
+# markers from drt::check_drc on x 140 to 160 um, y 55 to 80 um, against
+# 69 on the router's own database), so the nets stay as the router drew
+# them.
+#
+# Wires of other nets on M1 to M3 over a moved, resized or new cell may
+# short its pins, and the pins of cells beside it may have lost the access
+# that their wires use, so the nets of those cells are routed again too.
+# The cells' outlines are widened by HALO um and kept in buckets of 2 um.
+# Clock nets keep their wires: the tree is frozen.
 proc cau_over_changed_cell {cell_boxes bucket x0 y0 x1 y1} {
   for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
     for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
@@ -205,14 +208,11 @@ proc cau_over_changed_cell {cell_boxes bucket x0 y0 x1 y1} {
   return 0
 }
 
-proc cau_route_held {cells drc_report maze_log end_iteration} {
+proc cau_release_around {cells halo_um} {
   set block [ord::get_db_block]
-  if {![grt::have_routes]} {
-    error "route: the edited database has no global routes"
-  }
-
-  set bucket 2000
-  set margin 100
+  set dbu    [$block getDbUnitsPerMicron]
+  set bucket [expr {2 * $dbu}]
+  set halo   [expr {round($halo_um * $dbu)}]
   set cell_boxes [dict create]
   set file [open $cells]
   foreach name [split [string trim [read $file]] "\n"] {
@@ -220,8 +220,8 @@ proc cau_route_held {cells drc_report maze_log end_iteration} {
       continue
     }
     set box [[$block findInst $name] getBBox]
-    set outline [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set outline [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     lassign $outline x0 y0 x1 y1
     for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
       for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
@@ -231,99 +231,113 @@ proc cau_route_held {cells drc_report maze_log end_iteration} {
   }
   close $file
 
+  # Nets of cells beside the changed ones
+  set release [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![cau_over_changed_cell $cell_boxes $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        dict set release [$net getName] $net
+      }
+    }
+  }
+
+  # Nets with wires on M1 to M3 over the changed cells
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set piece [odb::dbWirePathShape]
-  set held  {}
-  set released 0
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $release [$net getName]]} {
       continue
     }
-    set shapes {}
-    set over 0
     $paths begin $wire
-    while {[$paths getNextPath $path]} {
+    set over 0
+    while {!$over && [$paths getNextPath $path]} {
       while {[$paths getNextShape $piece]} {
         set shape [$piece cget -shape]
         if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set box [$via getBBox]
-          set level [[$via getBottomLayer] getRoutingLevel]
-          lappend shapes [list $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
-        } else {
-          set level [[$shape getTechLayer] getRoutingLevel]
-          lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          continue
         }
-        if {!$over && $level <= 3 && [$net getSigType] ne "CLOCK"} {
-          set over [cau_over_changed_cell $cell_boxes $bucket [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[[$shape getTechLayer] getRoutingLevel] > 3} {
+          continue
+        }
+        if {[cau_over_changed_cell $cell_boxes $bucket [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set over 1
+          break
         }
       }
     }
     if {$over} {
+      dict set release [$net getName] $net
+    }
+  }
+
+  set destroyed 0
+  dict for {name net} $release {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr released
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-      odb::dbSBox_create $swire {*}$item NONE
-    }
-    # The router checks the guides of special nets too, so they are kept
-    # aside with the wire
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire $guides]
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} {
-      incr unrouted
+      incr destroyed
     }
   }
-  utl::info FLW 961 "Held [llength $held] routed nets; $unrouted nets to route, $released of them over changed cells."
+  utl::info FLW 962 "[dict size $release] nets beside or over changed cells, $destroyed of them lost their wires."
+}
 
-  # The access points that the first router left on every pin are cleared,
-  # and the router finds its own for the pins of the nets it routes. A run
-  # that left them stopped with a segmentation fault in
-  # dbITerm::setAccessPoint while it wrote its result.
-  foreach iterm [$block getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-
-  log_cmd detailed_route -output_drc $drc_report -output_maze $maze_log \
-    -droute_end_iter $end_iteration -verbose 1
-
-  foreach item $held {
-    lassign $item net wire guides
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+# Routes the nets without wires. A pin that the router finds without access
+# (DRT-1231) stops it; that pin's net loses its wires and the router runs
+# again, at most TRIES times in all.
+proc cau_route_changed {drc_report maze_log end_iteration tries} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= $tries} {incr try} {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+      }
     }
-    $net clearSpecial
-    $wire attach $net
-    foreach saved $guides {
-      lassign $saved layer via_layer x0 y0 x1 y1 congested jumper to_term
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
+    utl::info FLW 963 "Detailed routing, try $try of $tries: $unrouted nets without wires."
+    set log $drc_report.try$try.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $drc_report -output_maze $maze_log \
+                         -droute_end_iter $end_iteration -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "route: detailed_route stopped: $message"
+    }
+    foreach {- pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route: no instance for the pin $pin without access"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route: no net on the pin $pin without access"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 964 "Pin $pin had no access point; its net [[$iterm getNet] getName] is routed again."
     }
   }
+  error "route: detailed_route still stopped on pins without access after $tries tries"
 }
 
 # ----------------------------------------------------------------------------

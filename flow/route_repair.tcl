@@ -39,7 +39,9 @@ cau_snapshot
 # it stopped in GlobalRouter::addDirtyNet (signal 11, run r16).
 source $::env(CAU_FLOW)/grt_pre.tcl
 log_cmd global_route -start_incremental
-set setup_margin 5
+# Rerouting the changed nets cost r16 8.2 ps of the setup that the repair
+# reached on the routed parasitics, so the repair aims 15 ps over it
+set setup_margin 15
 set hold_margin  5
 log_cmd repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -verbose
 
@@ -101,10 +103,11 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # ----------------------------------------------------------------------------
 # Detailed routing of the changed nets
 # ----------------------------------------------------------------------------
-# Held nets keep their wires; the router stops after the fifth pass, as
-# in the ECO
-cau_route_held $::env(RESULTS_DIR)/5_3_repair_cells.txt $::env(REPORTS_DIR)/5_3_repair_drc.rpt \
-  $::env(RESULTS_DIR)/5_3_repair_maze.log 5
+# Every other net keeps the wires that the router drew; the nets of cells
+# within 0.3 um of a changed cell (one row above and below) and the nets
+# with low wires over one are routed again with the changed nets
+cau_release_around $::env(RESULTS_DIR)/5_3_repair_cells.txt 0.3
+cau_route_changed $::env(REPORTS_DIR)/5_3_repair_drc.rpt $::env(RESULTS_DIR)/5_3_repair_maze.log 12 3
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 if {![design_is_routed]} {
   error "repair: the repaired database has unrouted nets"
