@@ -336,6 +336,9 @@ matrix rows, tag array, ray store   at leaf level     within 20 ps        inputs
 An early clock at an SRAM moves slack from its input paths to its output
 paths. The bank inputs have the slack to give, and their outputs need none,
 so the banks are clocked one stage (about 35 ps at SS, 20 ps at FF) ahead.
+``scripts/clock_report.tcl`` judges the offsets at SS, the corner of Table
+11 (banks 20 to 60 ps early, the others within 20 ps), and prints the FF
+figures unjudged, since one stage there is itself about 20 ps.
 The matrix, tag and ray SRAMs keep the register depth, because their write
 data and address paths are among the tightest of the block.
 

@@ -25,7 +25,11 @@ set sram_masters    {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
 set sram_count      12
 set port_spread_pct 5.0
 # SRAM clock offset ahead of the mean register arrival, by instance: the
-# banks are clocked one stage early, the others at the register depth
+# banks are clocked one stage early, the others at the register depth. The
+# specification (section 6.1, Table 11) states the offsets at the slow
+# corner, so they are judged there; the fast corner's figure is printed
+# unjudged (one stage there is about 20 ps, the lower end of the window).
+set sram_judged_corner slow
 set sram_windows {
   u_attr_store/* {20.0 60.0}
   *              {-20.0 20.0}
@@ -337,7 +341,11 @@ foreach inst [$block getInsts] {
         break
       }
     }
-    judge core_clk $corner sram_offset_ps $name $offset {*}$window
+    if {$corner eq $sram_judged_corner} {
+      judge core_clk $corner sram_offset_ps $name $offset {*}$window
+    } else {
+      emit core_clk $corner sram_offset_ps $name [format %.1f $offset]
+    }
   }
 }
 if {$srams != $sram_count} {
