@@ -139,6 +139,20 @@ proc cau_changes {report cells} {
 # ----------------------------------------------------------------------------
 # Wires of changed nets
 # ----------------------------------------------------------------------------
+# Destroys the wires of the nets in a dict of name to net; returns how many
+# of them had wires
+proc cau_destroy_wires {nets} {
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
 # A net is rerouted when its connections changed or one of its cells or pins
 # moved; its old wires are destroyed and the detailed router draws new ones
 proc cau_destroy_changed_wires {changed_insts extra_nets} {
@@ -164,14 +178,7 @@ proc cau_destroy_changed_wires {changed_insts extra_nets} {
       dict set reroute $name $net
     }
   }
-  set destroyed 0
-  dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  set destroyed [cau_destroy_wires $reroute]
   utl::info FLW 956 "[dict size $reroute] nets to reroute, $destroyed of them had wires."
 }
 
@@ -280,14 +287,7 @@ proc cau_release_around {cells halo_um} {
     }
   }
 
-  set destroyed 0
-  dict for {name net} $release {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  set destroyed [cau_destroy_wires $release]
   utl::info FLW 962 "[dict size $release] nets beside or over changed cells, $destroyed of them lost their wires."
 }
 
@@ -320,9 +320,14 @@ proc cau_route_changed {drc_report maze_log end_iteration tries} {
       error "route: detailed_route stopped: $message"
     }
     foreach {- pin} $pins {
-      set pin [string map {\\ ""} $pin]
+      # The router prints the database's name, escapes included; a name
+      # printed without them is escaped as the database keeps it
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\[ \] \\]} [string map {\\ ""} $inst_name]]]
+      }
       if {$inst eq "NULL"} {
         error "route: no instance for the pin $pin without access"
       }
