@@ -265,8 +265,19 @@ utl::info FLW 906 "Stitched [llength $chains] scan chains of $lengths flops."
 # ----------------------------------------------------------------------------
 # The flow buffers ports before the chains exist, so each scan_out gets its
 # own buffer here, placed at the port, between the chain's tail and the pin
+proc cau_port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 set buffered 0
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_out getNet]
@@ -279,13 +290,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
     continue
   }
-  set inst [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set inst [cau_port_buffer $scan_out "scan_out_buffer_$chain"]
   set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
   $scan_out disconnect
   $scan_out connect $port_net
@@ -306,16 +311,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set first [lindex $loads 0]
+  if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
     continue
   }
-  set inst [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
-  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set inst [cau_port_buffer $scan_in "scan_in_buffer_$chain"]
   set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
   foreach iterm $loads {
     $iterm disconnect
