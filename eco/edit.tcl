@@ -87,7 +87,7 @@ foreach port $::eco_return_ports {
     $bpin setPlacementStatus $status
   }
 }
-utl::info FLW 951 "Moved $ports return pins to $pin_layer on the south edge, $span_from to $span_to um."
+utl::info FLW 981 "Moved $ports return pins to $pin_layer on the south edge, $span_from to $span_to um."
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -104,7 +104,7 @@ foreach port $::eco_return_ports {
     lappend moved [$inst getName]
   }
 }
-utl::info FLW 952 "Moved [llength $moved] port buffers behind the return pins."
+utl::info FLW 982 "Moved [llength $moved] port buffers behind the return pins."
 
 # ----------------------------------------------------------------------------
 # Repair scope
@@ -173,7 +173,7 @@ while {[llength $front]} {
     }
   }
 }
-utl::info FLW 953 "Repair scope: [dict size $scope_insts] cells, [dict size $scope_nets] nets."
+utl::info FLW 983 "Repair scope: [dict size $scope_insts] cells, [dict size $scope_nets] nets."
 
 foreach inst [$block getInsts] {
   if {![dict exists $scope_insts [$inst getName]]} {

@@ -118,7 +118,7 @@ proc cau_changes {report cells} {
   }
   set changed [expr {$added + $removed + $resized + $moved}]
   set summary "$added added, $removed removed, $resized resized, $moved moved, $changed in all"
-  utl::info FLW 955 "Changed cells: $summary."
+  utl::info FLW 965 "Changed cells: $summary."
 
   set file [open $report w]
   puts $file "Changed cells: $summary"
@@ -179,7 +179,7 @@ proc cau_destroy_changed_wires {changed_insts extra_nets} {
     }
   }
   set destroyed [cau_destroy_wires $reroute]
-  utl::info FLW 956 "[dict size $reroute] nets to reroute, $destroyed of them had wires."
+  utl::info FLW 966 "[dict size $reroute] nets to reroute, $destroyed of them had wires."
 }
 
 # ----------------------------------------------------------------------------
