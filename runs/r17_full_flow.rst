@@ -70,3 +70,61 @@ Placement has 2,080 more cells than in r16, the tie cells and the 16
 ``scan_in`` buffers among them, and 1.1 ps more setup slack. The tree
 step built 8 stretches, 34 taps, 23 branch buffers, 1,285 leaf drivers and
 82 gate clones, and stopped on no name clash.
+
+4. Global route
+===============
+
+The stage took 45 minutes, against 1 h 34 min in r16, and ended with no
+overflow (36.19% of the resources used, 909,637 um of wire). Its repair
+rounds and threshold swaps ended as Table 2 gives, read from the repair's
+own tables (core_clk, SS).
+
+Table 2. Global-route repair steps.
+
+=====================================  =========  ==========================
+Step                                   WNS ps     Cells changed
+=====================================  =========  ==========================
+before repair                                     1,446 endpoints under 20 ps
+round 1 setup                          +8.7       214 resized, 53 buffers
+round 1 hold                                      399 hold buffers
+round 2 setup                          -9.1       654 resized, 23 buffers
+round 2 hold                                      425 hold buffers
+threshold swaps                        -6.2       638 resized in all
+=====================================  =========  ==========================
+
+Table 3. Stage figures at global route.
+
+============================  ========  =======  ========  ========  =======  ======
+Stage                         WNS ps    TNS ps   Failing   Hold ps   Cells    SLVT
+============================  ========  =======  ========  ========  =======  ======
+global route, three steps     -6.2      -19.9    6         -15.6     88,270   24.7%
+============================  ========  =======  ========  ========  =======  ======
+
+The six failing endpoints all start at ``u_pending/issue_pointer[5]``. The
+worst ends on the enable of ``u_intake/g_slice[2].u_head_gate/u_icg_clone_17``
+(1082.7 ps arrival against 1076.5 ps required): the launch register is
+clocked at 342.3 ps and the gate clone at 200.4 ps, and the enable crosses
+``u_pending`` and ``u_intake`` through 24 stages. The others end on
+``u_mem_port/vertex_address`` registers. The flow's margin of 20 ps before
+routing is missed by 26.2 ps. In r16 the same stage ended at +6.1 ps with
+1 h 34 min of repair.
+
+``scripts/clock_report.tcl`` on ``5_1_grt.odb`` (placement estimates) gave
+the figures of Table 4.
+
+Table 4. Clock tree at global route, ps.
+
+===========================  ======================  ======================  ================
+Figure                       SS                      FF                      Aim
+===========================  ======================  ======================  ================
+insertion mean (min, max)    283.5 (251.5, 312.8)    197.8 (174.4, 222.9)    about 200 at SS
+skew                         61.3                    48.5
+port registers about mean    23.0                    18.7                    47.2
+local skew, 2,000 paths      82.5                    67.8                    30
+clock-pin slew               64.6                    61.7                    60 (TT)
+hold buffers                 4,164 (4.8%)                                    5%
+bank SRAM offsets            33.2 to 40.4            20.3 to 27.1            20 to 60 at SS
+other SRAM offsets           -13.3 to 10.4           -15.3 to 9.4            -20 to 20 at SS
+===========================  ======================  ======================  ================
+
+The congestion map is ``doc/images/cau_congestion_r17.png``.
