@@ -82,6 +82,38 @@ proc cau_legalize_changed {moved} {
   check_placement -verbose
 }
 
+# Standard cells that overlap another one in their row. In run r17 the
+# threshold swaps at the end of the global-route repair also upsized 147
+# cells, which no legalization followed, and ten of them overlapped a
+# neighbour in the routed database.
+proc cau_overlapping_cells {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [$master isFiller] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set overlapping {}
+  dict for {y cells} $rows {
+    set reach -1
+    set last ""
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x0 x1 name
+      if {$x0 < $reach} {
+        lappend overlapping $name $last
+      }
+      if {$x1 > $reach} {
+        set reach $x1
+        set last $name
+      }
+    }
+  }
+  return [lsort -unique $overlapping]
+}
+
 # ----------------------------------------------------------------------------
 # Changes
 # ----------------------------------------------------------------------------

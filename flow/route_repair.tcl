@@ -73,7 +73,11 @@ if {[catch {cau_mend_hold $hold_margin 100 3} message]} {
   utl::warn FLW 975 "Hold mending stopped: $message"
 }
 
-cau_legalize_changed {}
+# Cells that the global-route stage left overlapping are placed again too,
+# and count as moved, so that their nets are routed again
+set overlapping [cau_overlapping_cells]
+utl::info FLW 976 "[llength $overlapping] cells overlap a neighbour before legalization."
+cau_legalize_changed $overlapping
 lassign [cau_changes $::env(REPORTS_DIR)/5_3_repair_changes.txt $::env(RESULTS_DIR)/5_3_repair_all.txt] \
   changed_insts added removed resized moved changed
 
