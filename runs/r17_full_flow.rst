@@ -128,3 +128,31 @@ other SRAM offsets           -13.3 to 10.4           -15.3 to 9.4            -20
 ===========================  ======================  ======================  ================
 
 The congestion map is ``doc/images/cau_congestion_r17.png``.
+
+5. Detailed routing
+===================
+
+Detailed routing ran on 12 threads for 45 minutes (peak 32.5 GB), against
+1 h 30 min in r16. The passes went from 31,935 violations after the first
+to 4,982, 3,931, 128 and 3, and then stayed at one to four through the
+64th pass, which ended with one short on M1 at (23.993, 84.686) um between
+``u_mem_port/net10266`` and ``u_mem_port/_09417_``, with 749,293 um of wire
+and 1,047,709 vias.
+
+The short has a placement cause. ``check_placement`` on ``5_1_grt.odb``
+finds ten pairs of overlapping cells, all left by the threshold swaps that
+end the global-route repair (``repair_timing -sequence vt_swap``): that
+call also upsized 147 cells (``RSZ-0051``: 638 resized, 147 up, 491 VT),
+and no legalization follows it. One pair is the short's:
+``u_mem_port/place10267`` (BUFx12f, x 23.058 to 24.030 um) over
+``u_mem_port/_14607_`` (AND3x1, x 23.706 to 24.030 um) in the row at
+y 84.510 um, where a V1 of ``_09417_`` lands on the buffer's output pin.
+The same ten pairs stopped the first start of the routed repair stage with
+``DPL-0033``, since it locks every cell that it did not change before it
+legalizes. The repair stage now places the overlapping cells again with
+its own changes and routes their nets again (``cau_overlapping_cells``,
+``FLW-0976``); on ``5_2_route.odb`` the 20 cells moved 3.5 um in all,
+1.3 um at most. The threshold-swap step of the global-route stage itself
+is left as it ran, so that this run rebuilds from its commit; it needs a
+legalization after it, or a sequence without the upsizing, in the next
+run.
