@@ -13,8 +13,7 @@ NUM_CORES ?= 8
 # Detailed routing runs alone and takes most of the run, so it gets more
 # threads; the count is fixed, so that a run repeats
 ROUTE_CORES ?= 12
-# The repair after routing reroutes only the changed nets, with the others
-# held; the ECO's routing of that kind peaked near 16 GB on four threads
+# The repair after routing routes every net again on its global route
 REPAIR_CORES ?= 8
 
 RTL_FILES ?= rtl/cau_pkg.sv $(filter-out rtl/cau_pkg.sv,$(sort $(wildcard rtl/cau*.sv)))
@@ -144,7 +143,7 @@ $(STAMPS)/route: $(STAMPS)/route.sum $(STAMPS)/grt
 	touch $@
 
 # The last violations are repaired on the routed database with extracted
-# parasitics, and only the changed nets are routed again
+# parasitics, and every net is routed again on its global route
 $(STAMPS)/repair: $(STAMPS)/repair.sum $(STAMPS)/route
 	$(ROUTE_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_3_repair run

@@ -5,9 +5,9 @@ ECO         := build/cau_eco
 ECO_RESULTS := $(BUILD)/results/asap7/cau/eco
 ECO_BUDGET  ?= 2500
 ECO_CORES   ?= 4
-# Detailed routing of the changed nets, with the others held, peaked near
-# 14 GB on four threads
-ECO_ROUTE_CORES ?= 4
+# Every net is routed again, which took 45 minutes on twelve threads for the
+# base revision
+ECO_ROUTE_CORES ?= 8
 # Where routers share a machine, detailed routing runs under this prefix,
 # such as flock on a lock file
 ROUTE_LOCK ?=

@@ -9,11 +9,7 @@ eco_load $::env(RESULTS_DIR)/eco_1_edit.odb
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# Every other net keeps the wires that the base revision's router drew; the
-# nets of cells within 0.3 um of a changed cell and the nets with low wires
-# over one are routed again with the changed nets
-cau_release_around $::env(RESULTS_DIR)/eco_cells.txt 0.3
-cau_route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_maze.log 12 3
+cau_route_again $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_maze.log
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -105,13 +105,9 @@ cau_destroy_changed_wires $rewire {}
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_repair_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed routing of the changed nets
+# Detailed routing
 # ----------------------------------------------------------------------------
-# Every other net keeps the wires that the router drew; the nets of cells
-# within 0.3 um of a changed cell (one row above and below) and the nets
-# with low wires over one are routed again with the changed nets
-cau_release_around $::env(RESULTS_DIR)/5_3_repair_cells.txt 0.3
-cau_route_changed $::env(REPORTS_DIR)/5_3_repair_drc.rpt $::env(RESULTS_DIR)/5_3_repair_maze.log 12 3
+cau_route_again $::env(REPORTS_DIR)/5_3_repair_drc.rpt $::env(RESULTS_DIR)/5_3_repair_maze.log
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 if {![design_is_routed]} {
   error "repair: the repaired database has unrouted nets"
