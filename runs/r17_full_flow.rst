@@ -156,3 +156,34 @@ its own changes and routes their nets again (``cau_overlapping_cells``,
 is left as it ran, so that this run rebuilds from its commit; it needs a
 legalization after it, or a sequence without the upsizing, in the next
 run.
+
+6. Routed repair stage
+======================
+
+On the routed database with extracted parasitics, before any repair, the
+worst setup slack was -44.1 ps (15 failing endpoints, TNS -103.7 ps) and
+the worst hold slack -1.0 ps at FF. Every failing path starts at
+``u_pending/issue_pointer[2]`` and ends on write data of
+``u_matrix_cache/u_rows_01`` (``wd_in[107]`` the worst). It crosses
+``u_mem_port/wire17495``, a BUFx24 that the global-route repair put on a
+net of 102 loads (79.2 fF), and reaches ``u_mem_port/_12646_`` 207.5 ps
+later on the routed wire.
+
+The stage started three times:
+
+* at f5837ba it stopped on ``DPL-0033`` before routing,
+  on the ten overlapping pairs of section 5;
+* at the overlap fix, the threshold swaps took setup from -20.2 to
+  +15.2 ps (34 swaps, two pin swaps), ``repair_design`` added 26 buffers
+  and resized 6 cells, setup repair found no endpoint under its 15 ps
+  margin, and hold repair added 126 buffers (hold +5.1 ps); 202 cells
+  changed in all. The router then kept the 87,000 routed nets and routed
+  the 3,238 nets without wires: the changed nets, those of cells within
+  0.3 um of them and those with M1 to M3 wires over them. Its first pass
+  counted 1,136,879 violations at 30% and 2,992,692 at its end, reported
+  10,743 broken nets (``checkConnectivity break``), and the process ended
+  on signal 11 after 13 minutes. The router's own incremental mode cannot
+  serve this design, as a plain ``detailed_route`` on r13's routed database
+  had shown before (29.7 GB, an hour, ``DRT-1231`` on an untouched net);
+* at aa8f99b every signal net loses its wires and is routed again on its
+  global route, the changed nets on the incremental global router's.
