@@ -183,7 +183,8 @@ The stage started three times:
   counted 1,136,879 violations at 30% and 2,992,692 at its end, reported
   10,743 broken nets (``checkConnectivity break``), and the process ended
   on signal 11 after 13 minutes. The router's own incremental mode cannot
-  serve this design, as a plain ``detailed_route`` on r13's routed database
-  had shown before (29.7 GB, an hour, ``DRT-1231`` on an untouched net);
+  serve this design, as a plain ``detailed_route`` on the ECO's edit of r13's
+  database had shown before (29.7 GB, an hour, ``DRT-1231`` on an
+  untouched net, ``runs/eco_r13_trial.rst``);
 * at aa8f99b every signal net loses its wires and is routed again on its
   global route, the changed nets on the incremental global router's.
