@@ -39,7 +39,9 @@ to 8):
   removal in global placement joins the tie nets that the floorplan step
   had kept apart. r16 had 47 tie nets of up to 65 loads, and their routed
   pins made its 63 slew misses. This run inserted 2,236 TIELO and 50 TIEHI
-  cells there.
+  cells there. The step's own check passed on ``3_place.odb`` and failed
+  (``1 tie cells still drive more than one load``) on a copy in which one
+  load was moved to another tie cell's net.
 * The routed repair stage and the ECO no longer hold the routed nets as
   special nets. The router keeps every net that has wires and routes those
   without; the nets of the changed cells, of cells within 0.3 um of them,
