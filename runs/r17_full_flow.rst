@@ -190,3 +190,27 @@ The stage started three times:
   untouched net, ``runs/eco_r13_trial.rst``);
 * at aa8f99b every signal net loses its wires and is routed again on its
   global route, the changed nets on the incremental global router's.
+
+At aa8f99b the stage ran through in about 70 minutes (eight threads). The
+repair steps were those of the second start, with the same figures, since
+its inputs had not changed. Detailed routing of all 89,802 signal nets
+took 59.6 minutes (peak 34.4 GB): 32,144 violations after the first pass,
+then 4,778, 3,804, 180, 3 and 0.
+
+Table 5. Routed repair stage (core_clk, SS; hold at FF).
+
+====================================  =========  =========  ========================
+Step                                  Setup ps   Hold ps    Cells changed
+====================================  =========  =========  ========================
+routed, extracted, before repair      -44.1      -1.0
+threshold swaps in place              +15.2                 34 swapped
+slew, setup and hold repair                      +5.1       26 buffers, 126 hold
+                                                            buffers, 6 resized
+overlapping cells placed again                              10 moved
+after routing again, extracted        +6.3       +4.0       202 changed in all
+====================================  =========  =========  ========================
+
+Routing again cost 8.9 ps of setup, within the repair's aim of 15 ps. The
+worst path is still ``u_pending/issue_pointer[2]`` to the write data of
+``u_matrix_cache/u_rows_01``. The routed picture is
+``doc/images/cau_routed_r17.png`` (ORFS's ``final_routing`` view, scaled).
