@@ -214,3 +214,62 @@ Routing again cost 8.9 ps of setup, within the repair's aim of 15 ps. The
 worst path is still ``u_pending/issue_pointer[2]`` to the write data of
 ``u_matrix_cache/u_rows_01``. The routed picture is
 ``doc/images/cau_routed_r17.png`` (ORFS's ``final_routing`` view, scaled).
+
+7. Sign-off of the base revision
+================================
+
+``signoff run signoff/cau.toml --record`` on the views of r17 ended::
+
+    SIGNOFF FAIL cau (not signed off): 15 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, power, ir, parasitics, slack, electrical;
+    open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Gatesim, equiv, rtl, structure, crossings, power, ir, parasitics and slack
+failed only on pending rows of r16 under which nothing failed any more:
+the tree's net names let Yosys and Icarus read the routed netlist, setup is
+met at +6.3 ps, and static drop is 1.51% on VDD and 1.77% on VSS. Those
+rows are removed. What still fails:
+
+* ``electrical``: 41 pins over 320 ps at SS (18 at TT, 46 at FF), worst
+  ``u_fp_seq/_3300_/A1`` at 351.6 ps on ``u_fp_seq/operand[329]``, an
+  INVx1 that drives two loads over 38 um. The routed repair mended 39 slew
+  misses on the first routing's parasitics; routing every net again after
+  it changed the wires, and nothing repaired slew after that.
+* ``routing`` and ``drc``: Min_Area on M2 (22,414), Corner_Spacing on M3
+  (6,452) and M4 (3,251), V1.M2.EN.2 (24,739), M3.S.6 (1,711) and M2.S.6
+  (258), on a database that the router had routed afresh with no
+  violation. r16 counted the same rules in the same numbers, so they were
+  not made by r16's held routing, as its record had supposed; the probe of
+  r16 saw the held routing's own damage on top of them.
+* ``lvs`` (``gds/wires``): nine database wires on M2 are missing from the
+  GDS. The first is a 3 nm jog of ``u_query/_0198_``, written in
+  ``6_final.def`` as ``( 224580 * ) ( 224577 * 0 )``, a point with zero
+  extension.
+
+The ECO revision was routed beside the sign-off, and its detailed routing,
+at 30.6 GB, was stopped by the kernel's out-of-memory killer while the
+sign-off used about 13 GB. It was started again alone after the base's
+sign-off.
+
+The project's checks on the views: scan shift, the reset check with
+unknown values and design figures pass, and each fault run fails as it
+must. ``scripts/clock_report.tcl`` fails on four bounds: local skew
+108.6 ps at SS and 88.2 ps at FF against 30 ps, ``u_matrix_cache/u_rows_01``
+23.6 ps late at SS against 20 ps, and clock-pin slew 60.6 ps at FF on
+``u_attr_store/g_bank[0].u_bank/g_entry[3].u_gate/u_icg``.
+
+8. Next run
+===========
+
+* Slew after the final routing: a ``repair_design`` on the extraction
+  after routing, with its changed nets routed again, or a slew margin in
+  the routed repair that covers the change of the wires.
+* The sign-off's routing and DRC rules: find which of them the router's
+  rules leave out on this design, beginning with Min_Area on M2 and
+  V1.M2.EN.2, and why stock blocks show none.
+* The zero-extension jogs that the GDS drops.
+* The threshold swaps that end the global-route stage need a legalization
+  after them, since they also upsize.
+* Machine memory: the ECO's routing (about 31 GB) cannot run beside a
+  sign-off run; ``make -j2 signoff`` must order them.

@@ -9,7 +9,7 @@ Flow runs
 Every flow run is listed in Table 1, with a record of its own under
 ``runs/``. ``runs/signoff.csv`` holds the sign-off figures that the record
 check compares with; it is written by ``signoff run signoff/cau.toml
---record`` and was last written on the views of r16. Timing is at the slow corner (SS), derated by 5% and with 30 ps of
+--record``. Timing is at the slow corner (SS), derated by 5% and with 30 ps of
 setup uncertainty. Up to r09 it is read after placement with ideal clocks,
 and hold before any hold repair. From r10 on it is read after the clock
 tree step, with propagated clocks and placement parasitics, and hold after
@@ -22,10 +22,11 @@ database. r13's setup, TNS and hold are sign-off's on extracted parasitics
 (SS; hold at SS, -101.9 ps at FF). Area is the standard-cell area, after
 the tree for r13 and r14. r14 gives its trial t3 on the r13 placement: WNS
 and TNS at global route with no repair after the tree step, hold after the
-tree step's repair. r16's setup, TNS and hold are sign-off's on extracted
-parasitics; its DRC entry is the routed repair stage's router count (9), to
-which the held routing's broken wires add thousands of faults in sign-off
-``routing`` and ``drc`` (``runs/r16_full_flow.rst``).
+tree step's repair. r16's and r17's setup, TNS and hold are sign-off's on extracted
+parasitics. Their DRC entries are the routed repair stage's router counts
+(9 and 0), to which the sign-off's ``routing`` and ``drc`` add thousands of
+faults on rules that the router does not count (``runs/r17_full_flow.rst``,
+section 7). The last ``--record`` was written on the views of r17.
 
 Table 1. Runs.
 
@@ -48,5 +49,6 @@ r13    2           sign-off (make signoff)         -270.3    -149,800      -105.
 r14    2           tree trials, global route       -56.1     -28,132       1.3       0         n/a     12,933
 r15    2           global route (stopped)          -32.6     -8,315        -18.8     0         n/a     13,169
 r16    2           sign-off (make -j2 signoff)     -2.5      -4.2          4.6       0         9+      13,194
+r17    2           sign-off, base revision         6.3       0.0           4.0       0         0+      13,296
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -2,19 +2,20 @@ name,figure,value
 cau,bench_candidate_interval,24
 cau,bench_fma_pipes,2
 cau,bench_query_latency,4
-cau,cell_area_um2,13193.7
+cau,cell_area_um2,13295.6
 cau,core_area_um2,31494
 cau,die_area_um2,33499.7
 cau,excepted_endpoints,296
 cau,exceptions,13
 cau,fma_slot_cycles,48
-cau,hold_slack_ns,0.004628
+cau,hold_slack_ns,0.003989
 cau,max_delays_ns,0.943
 cau,period_ns,0.943
-cau,setup_slack_ns,-0.002466
+cau,power_mw,88.0196
+cau,setup_slack_ns,0.006283
 cau,synth_cells,78847
-cau,timed_endpoints,83477
-cau,wire_length_um,749100
+cau,timed_endpoints,83474
+cau,wire_length_um,748843
 cau_eco,bench_candidate_interval,24
 cau_eco,bench_fma_pipes,2
 cau_eco,bench_query_latency,4
