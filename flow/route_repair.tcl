@@ -54,8 +54,12 @@ log_cmd repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_
 # (RSZ-0074 on u_matrix_cache/net21308, run r16).
 log_cmd estimate_parasitics -placement
 cau_read_spef $::env(RESULTS_DIR)/5_3_repair_before.spef
+# Routing every net again after the repair changes wire lengths: r17 ended
+# with 41 pins over the 320 ps slew limit at SS (worst 351.6 ps, 10% over)
+# after a repair_design without margin had mended them on the first
+# routing's parasitics, so slew and capacitance are repaired with 20% margin
 foreach step {
-  {repair_design -verbose}
+  {repair_design -slew_margin 20 -cap_margin 20 -verbose}
   {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning -verbose}
 } {
   if {[catch {log_cmd {*}[subst $step]} message]} {
@@ -114,15 +118,20 @@ if {![design_is_routed]} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics after the repair
-# ----------------------------------------------------------------------------
-report_routed after
-
-# ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before the extraction below: extract_parasitics
+# drops the router's patches, and run r17, which wrote it after, lost all
+# but 1,038 of them (against 173,700 in the ECO revision's database, which
+# was not extracted), so that the sign-off routing check found 22,414
+# Min_Area markers on M2 at the bare via stacks
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics after the repair
+# ----------------------------------------------------------------------------
+report_routed after
