@@ -273,3 +273,80 @@ must. ``scripts/clock_report.tcl`` fails on four bounds: local skew
   after them, since they also upsize.
 * Machine memory: the ECO's routing (about 31 GB) cannot run beside a
   sign-off run; ``make -j2 signoff`` must order them.
+
+9. ECO revision and its sign-off
+================================
+
+``make signoff-cau-eco NUM_CORES=8 SIGNOFF_JOBS=6`` ran alone on r17's base
+database (commit 0ec05f2, ECO scripts as of aa8f99b). The edit moved the
+138 return pins to M5 on the south edge, 3 to 23 um, with their port
+buffers, and added 36 hold buffers: 174 changed cells of the 2,500 allowed
+(36 added, 0 removed, 0 resized, 138 moved). Every signal net was then
+routed again on its global routes.
+
+Return and query paths, worst slack in ps, from the ECO's port reports
+(``ports_base``, ``ports_edit`` on the base's extraction, ``ports_final``
+on the ECO's own extraction):
+
+=======================  ==========  ==========  ===========
+group, check, corner     base        after edit  routed ECO
+=======================  ==========  ==========  ===========
+return setup SS          112.7       112.7       -22.2 (6)
+return hold FF           5.5         10.0        10.9
+query setup SS           236.7       236.7       240.8
+query hold FF            27.8        27.8        28.1
+=======================  ==========  ==========  ===========
+
+The worst routed return path is ``mem_rtn_data[121]`` to
+``u_mem_port/return_data[121]``: the port buffer ``hold24637``
+(HB4xp67) moved with its pin to the south edge and now drives the rest of
+its hold chain at the west edge over a long wire, 11.7 fF at 209 ps slew
+and 200 ps of delay. The edit read the base's SPEF alone, in which that
+net kept its old, short wire, so the repair saw nothing to mend.
+
+``signoff run signoff/cau_eco.toml`` ended::
+
+    SIGNOFF FAIL cau_eco (not signed off): 24 passed; failed: routing, drc,
+    lvs, slack; open: electrical; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+* ``routing``, ``drc`` and ``lvs`` passed every rule and failed only on
+  the pending rows of the base, under which nothing failed. The ECO's
+  database is written straight after routing, without extraction, and its
+  DEF holds 173,700 of the router's patches; the base's ``6_final.def``
+  holds 1,038. The routed repair of the base extracted parasitics before
+  writing its database, and ``extract_parasitics`` drops the router's
+  patches (``signoff help layout``, routing). Both databases come from
+  the same router on the same rules, so the dropped patches are the
+  likely cause of the base's Min_Area, corner-spacing and V1.M2.EN.2
+  markers and of its missing M2 jogs; run r18, whose repair writes the
+  database before extracting, is the test of it.
+* ``slack``: setup -19.2 ps at SS, 7 endpoints, all return registers,
+  as above.
+* ``electrical``: 64 pins over 320 ps at SS (33 at TT, 50 at FF), worst
+  ``u_mem_port/return_data[0]$_DFF_P_/SE`` at 354.5 ps; 32 of them are
+  scan-enable pins of the return registers, whose net the full reroute
+  drew anew.
+* ``frozen``: 5 of 5 items passed; ``goals`` passed with 174 changed
+  cells.
+
+The project's checks on the ECO views: scan shift, the reset check and
+design figures pass. ``scripts/clock_report.tcl`` fails on local skew
+(113.1 ps SS, 91.9 ps FF), ``u_matrix_cache/u_rows_01`` at -24.0 ps, clock
+pin slew 60.7 ps at FF, and hold buffers at 5.0% against 5.0% (the base's
+tree is frozen, so these are the base's figures).
+
+Routed picture of the ECO revision: ``doc/images/cau_eco_routed_r17.png``
+(ORFS's ``final_routing`` view, scaled); the return pins are the group at
+the west end of the south edge.
+
+10. Changes for the next run
+============================
+
+* The routed repair writes its database before the extraction that reports
+  it, and repairs slew and capacitance with 20% margin ahead of the full
+  reroute.
+* The ECO's edit takes placement estimates before reading the base's SPEF,
+  so that nets of moved and new cells are estimated again, repairs slew
+  and capacitance over the whole design with 20% margin, and gives the
+  port paths 30 ps of setup margin.
