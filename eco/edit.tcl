@@ -19,6 +19,12 @@ cau_snapshot
 source $::env(CAU_FLOW)/grt_pre.tcl
 log_cmd global_route -start_incremental
 
+# Placement estimates under the base's SPEF, as in the routed repair, so
+# that nets which the repair changes are estimated again. Estimating ahead
+# of the incremental router stopped repair_design with EST-0104.
+log_cmd estimate_parasitics -placement
+cau_read_spef $::env(CAU_ECO_BASE_SPEF)
+
 # ----------------------------------------------------------------------------
 # Return pins
 # ----------------------------------------------------------------------------
@@ -105,6 +111,34 @@ foreach port $::eco_return_ports {
   }
 }
 utl::info FLW 982 "Moved [llength $moved] port buffers behind the return pins."
+
+# The nets of the moved pins and buffers are estimated from placement: with
+# the base's SPEF alone, the net from each moved port buffer back to its hold
+# chain at the west edge kept its old, short wire, the repair saw +112.7 ps
+# on the return paths, and routed they missed by 22.2 ps (run r17)
+set estimated [dict create]
+foreach name $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $estimated [$net getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    dict set estimated [$net getName] 1
+  }
+}
+utl::info FLW 984 "[dict size $estimated] nets of the moved pins and buffers estimated from placement."
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# Every net is routed again after the edit, which in r17 took 32 scan-enable
+# pins of the return registers over the 320 ps slew limit at SS (worst
+# 354.5 ps), so slew and capacitance are repaired over the whole design with
+# 20% margin, as in the base revision's routed repair. Clock nets are left
+# alone by repair_design.
+log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # ----------------------------------------------------------------------------
 # Repair scope
@@ -213,13 +247,14 @@ set_false_path -to $other_outputs
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The base's extracted parasitics stay on every net, the clock tree's above
-# all, since estimates move the register arrivals that the port budgets
-# count from. The moved nets keep their old, shorter wires until the router
-# draws the new ones, which only adds hold margin.
+# The base's extracted parasitics stay on every unchanged net, the clock
+# tree's above all, since estimates move the register arrivals that the port
+# budgets count from. Nets of moved and new cells take placement estimates,
+# and the return paths get 30 ps of setup margin for the difference between
+# those and the routed wires.
 eco_port_report moved
 
-set setup_margin 20
+set setup_margin 30
 set hold_margin  10
 log_cmd repair_design
 log_cmd repair_timing -setup -setup_margin $setup_margin -verbose

@@ -346,7 +346,18 @@ the west end of the south edge.
 * The routed repair writes its database before the extraction that reports
   it, and repairs slew and capacitance with 20% margin ahead of the full
   reroute.
-* The ECO's edit takes placement estimates before reading the base's SPEF,
-  so that nets of moved and new cells are estimated again, repairs slew
-  and capacitance over the whole design with 20% margin, and gives the
-  port paths 30 ps of setup margin.
+* The ECO's edit estimates the nets of the moved pins and port buffers
+  from placement (276 nets) over the base's SPEF, repairs slew and
+  capacitance over the whole design with 20% margin, and gives the port
+  paths 30 ps of setup margin.
+
+The new edit step was tried alone on r17's base database (variant
+``ecotest``, 4 threads, about 6 minutes). With the moved nets estimated,
+the port report after the moves reads -15.5 ps on the return paths at SS
+(5 endpoints), close to the -22.2 ps that routing gave in section 9, where
+the old edit read +112.7 ps. The repair then ended at +56.5 ps setup at SS
+and +12.9 ps hold at FF on the return paths, query paths unchanged, with
+293 changed cells (124 added, 59 resized, 110 moved). The slew pass
+inserted 123 buffers and resized 35 cells. The trial was not routed; the
+edit's first form, estimating before the incremental router started,
+stopped with EST-0104.
