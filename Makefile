@@ -27,7 +27,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
         CAU_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
         DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route repair final views signoff early check-floorplan congestion-image ir-map grid-report clean FORCE
+.PHONY: all synth floorplan place cts grt route repair fix final views signoff early check-floorplan congestion-image ir-map grid-report clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -46,6 +46,8 @@ GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post
 ROUTE_INPUTS     := flow/backend.mk
 REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/grt_pre.tcl \
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
+FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/incremental.tcl flow/incremental_route.tcl \
+                    flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl flow/mode_sdc.tcl scripts/pin_table.tcl
 
 SYNTH_SETTINGS     := $(RTL_FILES) $(DONT_USE)
@@ -78,6 +80,9 @@ $(STAMPS)/route.sum: FORCE
 
 $(STAMPS)/repair.sum: FORCE
 	$(call content_hash,$@,$(REPAIR_INPUTS),$(PLACE_SETTINGS) $(REPAIR_CORES))
+
+$(STAMPS)/fix.sum: FORCE
+	$(call content_hash,$@,$(FIX_INPUTS),$(PLACE_SETTINGS) $(REPAIR_CORES))
 
 $(STAMPS)/final.sum: FORCE
 	$(call content_hash,$@,$(FINAL_INPUTS),$(PLACE_SETTINGS))
@@ -132,6 +137,7 @@ $(STAMPS)/cts: $(STAMPS)/cts.sum $(STAMPS)/place
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 repair: $(STAMPS)/repair
+fix: $(STAMPS)/fix
 
 $(STAMPS)/grt: $(STAMPS)/grt.sum $(STAMPS)/cts
 	$(ORFS) clean_route
@@ -150,12 +156,32 @@ $(STAMPS)/repair: $(STAMPS)/repair.sum $(STAMPS)/route
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@
 
+# What the repair stage's full reroute left is repaired on its extraction,
+# and only the changed nets and their surroundings are routed again. A round
+# repairs on the extraction of the round before it; rounds go on until one
+# ends with setup and hold met, FIX_ROUNDS at most, and the last one is the
+# routed database.
+FIX_ROUNDS ?= 3
+$(STAMPS)/fix: $(STAMPS)/fix.sum $(STAMPS)/repair
+	rm -f $(RESULTS)/5_4_fix_*
+	round=1; while :; do \
+	  $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) CAU_FIX_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
+	    RUN_LOG_NAME_STEM=5_4_fix_$$round run || exit 1; \
+	  read setup hold < $(RESULTS)/5_4_fix_$${round}_slack.txt || exit 1; \
+	  echo "fix round $$round: setup $$setup ps, hold $$hold ps"; \
+	  cp $(RESULTS)/5_4_fix_$$round.odb $(RESULTS)/5_route.odb; \
+	  if awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s >= 0 && h >= 0) }'; then break; fi; \
+	  if [ $$round -ge $(FIX_ROUNDS) ]; then echo "fix: setup or hold still missed after $$round rounds"; break; fi; \
+	  round=$$((round + 1)); \
+	done
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Final database, GDS and hand-off views
 # ----------------------------------------------------------------------------
 final: $(STAMPS)/final
 
-$(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/repair
+$(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/fix
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -5,8 +5,9 @@ ECO         := build/cau_eco
 ECO_RESULTS := $(BUILD)/results/asap7/cau/eco
 ECO_BUDGET  ?= 2500
 ECO_CORES   ?= 4
-# Every net is routed again, which took 45 minutes on twelve threads for the
-# base revision
+# Only the changed nets and their surroundings are routed again, but the
+# router still loads the whole design: 32 GB in run r18, so it must not run
+# beside a sign-off run
 ECO_ROUTE_CORES ?= 8
 # Where routers share a machine, detailed routing runs under this prefix,
 # such as flock on a lock file
@@ -17,7 +18,7 @@ ECO_FLOW := $(ORFS) FLOW_VARIANT=eco CAU_ECO_BUDGET=$(ECO_BUDGET) \
             CAU_ECO_BASE=$(CURDIR)/$(RESULTS)/6_final.odb \
             CAU_ECO_BASE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
 
-ECO_INPUTS := eco/eco.mk eco/constraints.patch eco/procs.tcl eco/edit.tcl eco/route.tcl eco/report.tcl \
+ECO_INPUTS := eco/eco.mk eco/constraints.patch eco/procs.tcl eco/edit.tcl eco/route.tcl eco/report.tcl flow/incremental_route.tcl \
               $(wildcard constraints/*.sdc) flow/grt_pre.tcl flow/plan.tcl flow/final_pre.tcl \
               flow/incremental.tcl flow/mode_sdc.tcl scripts/pin_table.tcl
 
@@ -68,7 +69,7 @@ $(STAMPS)/eco: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.sdc  $(ECO)/cau.sdc
 	$(call MODE_SDC,eco,$(ECO)/constraints,$(ECO))
 	mkdir -p $(ECO)/script
-	cp eco/*.tcl eco/eco.mk eco/constraints.patch flow/incremental.tcl $(ECO)/script/
+	cp eco/*.tcl eco/eco.mk eco/constraints.patch flow/incremental.tcl flow/incremental_route.tcl $(ECO)/script/
 	cp $(ECO_RESULTS)/cau.lef      $(ECO)/cau.lef
 	cp $(ECO_RESULTS)/cau_slow.lib $(ECO)/cau_slow.lib
 	cp $(ECO_RESULTS)/cau_fast.lib $(ECO)/cau_fast.lib

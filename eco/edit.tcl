@@ -131,16 +131,6 @@ foreach name $moved {
 utl::info FLW 984 "[dict size $estimated] nets of the moved pins and buffers estimated from placement."
 
 # ----------------------------------------------------------------------------
-# Slew and capacitance
-# ----------------------------------------------------------------------------
-# Every net is routed again after the edit, which in r17 took 32 scan-enable
-# pins of the return registers over the 320 ps slew limit at SS (worst
-# 354.5 ps), so slew and capacitance are repaired over the whole design with
-# 20% margin, as in the base revision's routed repair. Clock nets are left
-# alone by repair_design.
-log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
-
-# ----------------------------------------------------------------------------
 # Repair scope
 # ----------------------------------------------------------------------------
 # Only the cells and nets between the return pins and their first registers,
@@ -256,7 +246,10 @@ eco_port_report moved
 
 set setup_margin 30
 set hold_margin  10
-log_cmd repair_design
+# Only the changed nets are routed again (eco/route.tcl), so slew elsewhere
+# stays as the base left it; the port nets get 10% of slew margin for the
+# difference between their estimates and their routes
+log_cmd repair_design -slew_margin 10 -cap_margin 10
 log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
 
 # A hold buffer goes in front of a register's data pin, so the registers at
