@@ -1,0 +1,155 @@
+..  ==========================================================================
+..  r18_routed_fix.rst : routed repair written before extraction, with slew
+..  margin, and a last repair routed incrementally
+..  ==========================================================================
+
+===========================================================================
+r18: Routed repair written before extraction, and an incremental last fix
+===========================================================================
+
+1. Run
+======
+
+r18 starts from r17's databases up to detailed routing (``build/`` of
+r17, stamps of synthesis to detailed routing current), since only the
+stages after detailed routing changed:
+
+* ``make signoff-cau NUM_CORES=8 SIGNOFF_JOBS=6`` at commit 2e58a0c ran the
+  routed repair stage again, then the final stage and the views.
+* The fix stage (``flow/route_fix.tcl``, new) was added while that ran,
+  and ``make fix NUM_CORES=8`` ran it on the repair stage's database.
+  The base revision's sign-off of the repair stage's views was stopped
+  after 22 minutes, when the fix stage's router (32 GB) and the sign-off
+  (16 GB) had taken the machine's memory, so the repair stage alone has
+  no sign-off.
+
+Stage figures are the flow's own reports: slow corner, 5% derates,
+propagated clocks, hold at FF, on extracted parasitics.
+
+2. Changes against r17
+======================
+
+* The routed repair writes its database before the extraction that
+  reports it (``runs/r17_full_flow.rst``, section 9: ``extract_parasitics``
+  drops the router's patches, and r17's base kept 1,038 of them).
+* The routed repair's ``repair_design`` takes 20% slew and capacitance
+  margin ahead of its full reroute, since the reroute took 41 pins over
+  the slew limit in r17.
+
+3. Routed repair stage
+======================
+
+The repair steps started from the same routed database as r17, so the
+figures before repair are r17's: setup -44.1 ps (15 endpoints, TNS
+-103.7 ps), hold -1.0 ps at FF.
+
+Table 1. Routed repair stage, r18.
+
+====================================  =========  =========  ==========================
+Step                                  Setup ps   Hold ps    Cells changed
+====================================  =========  =========  ==========================
+routed, extracted, before repair      -44.1      -1.0
+threshold swaps in place                                    34 swapped, 2 pin swaps
+slew and capacitance, 20% margin                            121 buffers, 67 resized
+                                                            (170 slew, 3 capacitance)
+setup, 15 ps margin                                         none needed
+hold, 5 ps margin                                           128 hold buffers
+after routing every net again         -53.3      -5.0       368 changed in all
+====================================  =========  =========  ==========================
+
+249 cells were added, 101 resized and 18 moved; 84 cells overlapped a
+neighbour before legalization. Routing all 89,540 signal nets again
+took about 60 minutes at eight threads (peak 34.2 GB): 32,440 violations
+after the first pass, then 4,987, 3,970, 132, 11, 4, 4 and 0.
+
+Setup fell from the repair's aim to -53.3 ps (13 endpoints, TNS
+-305.8 ps), against +6.3 ps in r17. The worst path is
+``u_pending/issue_pointer[4]`` to write data ``wd_in[91]`` of
+``u_matrix_cache/u_rows_01``: the slew repair put a BUFx24,
+``u_mem_port/wire24531``, at the end of the chain that drives a net of
+107 loads (79.5 fF), and the routed wire takes 170.2 ps to the farthest
+of them. The margin moved the fault from slew to setup: a repair before
+a full reroute cannot know the routes it will get.
+
+4. Fix stage, round 1
+=====================
+
+The fix stage (``flow/route_fix.tcl``) read the repair stage's database,
+which holds the router's patches, and its extraction. It repaired slew
+without margin, setup with 10 ps of margin and hold with 3 ps, and routed
+only the nets of the changed cells and the nets beside or over them
+(``flow/incremental_route.tcl``). The stage took 45 minutes at eight
+threads; detailed routing took 26 minutes (peak 35.2 GB), since each of
+its passes still visits the whole die.
+
+Table 2. Fix stage, round 1.
+
+====================================  =========  =========  ==========================
+Step                                  Setup ps   Hold ps    Cells changed
+====================================  =========  =========  ==========================
+repair stage's database, extracted    -53.3      -5.0
+slew                                                        1 buffer (the 107-load net)
+setup, threshold swaps                                      7 swapped
+hold                                                        3 hold buffers
+routed again, extracted               -37.5      +2.6       10 changed in all
+====================================  =========  =========  ==========================
+
+Six of the ten changed cells were threshold swaps in place and kept their
+wires; 8 nets of the changed cells and 139 nets beside or over them lost
+their wires, and 164 nets were routed. The router counted 726 violations
+after its first pass, then 72, 48, 5, 1 and 0. r17's incremental attempt,
+on a database extracted in the same session, had counted 2,992,692 and
+ended on signal 11 (``runs/r17_full_flow.rst``, section 6): a database
+with its patches routes incrementally.
+
+Setup stayed at -37.5 ps (10 endpoints, TNS -197.3 ps). The worst path is
+the one of section 3, now ``u_pending/issue_pointer[0]`` to ``wd_in[87]``
+of ``u_matrix_cache/u_rows_01``; the 107-load net, behind the new buffer
+``u_mem_port/wire24775``, still takes 136.2 ps to its farthest load. The
+repair saw setup met with 10 ps to spare after seven threshold swaps:
+once a cell on a net changes, the resizer estimates that net again from
+placement, and the estimate of the 107-load net is a fraction of its
+routed delay.
+
+5. Fix stage, round 2
+=====================
+
+Round 2 read round 1's database and extraction with the stage as
+committed at 142647c, which splits a signal net of more than 48 loads
+whose driver misses setup into groups of at most 24 loads by location,
+each behind a BUFx6f at the group's centre (``cau_split_fanout``).
+
+Table 3. Fix stage, round 2.
+
+====================================  =========  =========  ==========================
+Step                                  Setup ps   Hold ps    Cells changed
+====================================  =========  =========  ==========================
+round 1's database, extracted         -37.5      +2.6
+high-fanout split                                           5 buffers
+                                                            (``u_mem_port/net24773``,
+                                                            107 loads, 5 groups)
+setup, threshold swaps                                      1 swapped
+hold                                                        1 hold buffer
+routed again, extracted               +11.1      +3.8       7 changed in all
+====================================  =========  =========  ==========================
+
+Eight nets of the changed cells and 206 nets beside or over them lost
+their wires, and 216 nets were routed: 782 violations after the first
+pass, then 58, 33, 2, 2 and 0 (24.8 minutes of routing, peak 33.6 GB; 45
+minutes for the round). Setup is met by 11.1 ps at SS with no failing
+endpoint, the worst class now register to ``cau_matrix_cache``; hold is
+met by 3.8 ps at FF (flow report, one extraction read for each corner).
+
+How the routed database was made differs from what the committed flow
+does from an empty ``build/``, and is stated here in full:
+
+* Round 1 ran with the stage before its rounds and the high-fanout split
+  were written (commit 2e58a0c plus the stage's first form, which wrote
+  ``5_4_fix.odb``); its files were renamed to round 1's names by hand.
+* Round 2 was started by hand, with ``CAU_FIX_ROUND=2``, through the same
+  ORFS ``run`` target that the Makefile uses.
+* The fix stage's content hash was then brought up to date and its stamp
+  touched by hand, so that ``make`` went on from the final stage.
+
+The committed flow runs the split in round 1 already, so a clean run
+takes other rounds than these and may end at other figures.
