@@ -38,10 +38,12 @@ The outline, the clock tree, the logic and every other pin are the same in
 both, and the ECO's sign-off compares them with the base's routed database.
 The ECO touches no clock buffer, clock gate or flop. It repairs only the paths
 from the return pins to their first registers and from the query response
-registers to their pins. Tried on run r13's routed database, it moved 138
-port buffers and added 444 hold buffers, 582 changed cells in all, and met
-both new budgets on sign-off parasitics with at least 2.0 ps of hold slack
-(ECO trial on the routed database of run r13).
+registers to their pins, and routes only the changed nets and the nets beside
+or over the changed cells. In run r18 it moved 138 port buffers and swapped
+the threshold flavour of 28 of them, 138 changed cells in all, and met both
+new budgets on its own extraction: return paths +60.0 ps setup at SS and
++12.4 ps hold at FF, query paths +239.4 ps and +28.0 ps (ECO stage's port
+report, run r18; sign-off figures are in section 8).
 
 2. Ports
 ========
@@ -89,7 +91,8 @@ through logic alone (Rockling-CAU Interface, section 1).
 ``make pin-tables`` writes the per-pin table of each revision, with the pin,
 its edge, its layer and its position along the edge in um from the die's
 south-west corner, to ``build/cau/pins.csv`` and ``build/cau_eco/pins.csv``.
-In the ECO trial on r13 the two tables differ in the 138 return pins alone.
+In run r18 the two tables differ in the 138 return pins alone (``diff`` of
+the sorted tables).
 
 3. Clocks and resets
 ====================

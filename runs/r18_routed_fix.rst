@@ -153,3 +153,44 @@ does from an empty ``build/``, and is stated here in full:
 
 The committed flow runs the split in round 1 already, so a clean run
 takes other rounds than these and may end at other figures.
+
+6. ECO revision
+===============
+
+``make eco NUM_CORES=8`` ran on the fixed base database at commit 4c374bb.
+The edit (``eco/edit.tcl``) moved the 138 return pins to M5 on the south
+edge, 3 to 23 um, with their port buffers, and estimated the 276 nets of
+the moved pins and buffers from placement over the base's SPEF. The
+repair then swapped 28 cells' threshold flavour on the return paths;
+no hold buffer was needed. Changed cells: 0 added, 0 removed, 28
+resized, 110 moved (28 of the 138 moved buffers were also resized and
+count once), 138 in all of the 2,500 allowed.
+
+``eco/route.tcl`` routed only the nets of the changed cells and the nets
+beside or over them (290 nets, 14 of which had wires): 371 violations
+after the first pass, then 21, 19, 2, 2 and 0 (23.5 minutes, peak
+31.7 GB; edit and route took 35 minutes together, against about 65 for
+r17's full reroute).
+
+Table 4. Return and query paths of the ECO revision, worst slack in ps
+(port reports of the ECO stage; the first three on the base's
+extraction with placement estimates for changed nets, the last on the
+ECO's own extraction).
+
+=======================  ==========  ===========  ==========  ===========
+group, check, corner     base        pins moved   after edit  routed ECO
+=======================  ==========  ===========  ==========  ===========
+return setup SS          113.7       -22.1 (9)    56.5        60.0
+return hold FF           6.7         10.3         10.3        12.4
+query setup SS           239.9       239.9        239.9       239.4
+query hold FF            28.0        28.0         28.0        28.0
+=======================  ==========  ===========  ==========  ===========
+
+The base column reads the base's paths against the ECO's budgets (return
+inputs at 490 ps, query outputs at 515 ps). The worst routed return path
+is ``mem_rtn_data[42]`` to ``u_mem_port/return_data[42]``: the moved
+port buffer ``hold24675`` (HB4xp67) drives 4.8 fF to the rest of its
+hold chain in 147.8 ps. The routed picture of the ECO revision is
+``doc/images/cau_eco_routed_r18.png``, and of the base revision
+``doc/images/cau_routed_r18.png`` (ORFS's ``final_routing`` views,
+scaled).

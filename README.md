@@ -128,12 +128,16 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make synth floorplan place     # through detailed placement
     make cts grt route             # clock tree, global and detailed routing
     make repair                    # repair on extracted parasitics, every net routed again, fill
+    make fix                       # last repair on the repair stage's extraction, changed nets
+                                   # routed alone, in rounds (FIX_ROUNDS, default 3)
     make final views               # GDS; GDS, LEF, Liberty and SPEF per corner, netlist,
                                    # SDC per mode and pin table in build/cau
     make eco                       # ECO revision on the base's routed database, views in build/cau_eco
-    make -j2 signoff               # both revisions: the sign-off command on cau and cau_eco
+    make signoff                   # both revisions: the sign-off command on cau and cau_eco
                                    # with --record, and the project's own checks on both
-                                   # (r17 ran it as: make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6)
+                                   # (NUM_CORES=8 SIGNOFF_JOBS=6). Run it without -j: the ECO's
+                                   # router (about 33 GB) and a sign-off run (about 16 GB) do
+                                   # not fit this machine's 47 GB side by side.
     make pin-tables                # pin, edge, layer and position of each revision
     make early                     # signoff --early on the placed database
     make check-floorplan           # floorplan and scan targets
