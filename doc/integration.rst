@@ -166,11 +166,11 @@ hold in both modes, in both revisions and in the sign-off port checks.
 5. Power
 ========
 
-The sign-off power check gave 92.4 mW on the routed views of run r13, in mode
-``func`` at its typical corner, with the activity of the testbench's workload
-run and extracted parasitics. The figure is an estimate, because the SRAMs'
-part rests on their abstract models (section 6). No power figure has been
-taken on the ECO revision.
+The sign-off power check gave 88.0 mW on the routed views of the base revision
+of run r18 and 88.1 mW on its ECO revision, in mode ``func`` at its typical
+corner, with the activity of the testbench's workload run and extracted
+parasitics; the SRAMs take 68.8 mW of it. The figure is an estimate, because
+the SRAMs' part rests on their abstract models (section 6).
 
 Table 4 gives the layers of the grid, with each pitch counted from one VDD
 strap to the next. The tag array has straps of its own on M5 (0.216 um at
@@ -204,11 +204,13 @@ Database and grid                                     VDD              VSS      
 ====================================================  ===============  ===============  ==============
 r13 as routed, full run                               2.68% (18.8 mV)  5.71% (40.0 mV)  r13
 r13 routed, grid of ``flow/pdn.tcl`` rebuilt on it    1.48% (10.3 mV)  1.78% (12.5 mV)  ir_grid, trial
+r18 base revision, sign-off                           1.50% (10.5 mV)  1.77% (12.4 mV)  r18
+r18 ECO revision, sign-off                            1.50% (10.5 mV)  1.77% (12.4 mV)  r18
 ====================================================  ===============  ===============  ==============
 
 The second row is a trial of the drop alone, not a full run (Power grid: the
-static drop of r13 and its fix). Both rows are estimates for the reason
-above. The drop of the ECO revision has not been measured.
+static drop of r13 and its fix); the r18 rows are the sign-off ``ir``
+logs of each rail. Every row is an estimate for the reason above.
 
 The ``ir`` check counts each SRAM's power twice, which is an open weakness.
 It charges each macro its Liberty power at the core clock, about 2.99 mW,
@@ -292,35 +294,31 @@ nets with every other net held, and the views.
 8. Open items
 =============
 
-Neither revision is signed off. Table 8 gives every item that
-``signoff/pending`` holds open, with its figure and the run that gave it
-(run r16, ``make -j2 signoff`` from an empty ``build/``). A later run
-replaces the figure of a row, and a row goes once its item passes.
+Neither revision is signed off, and release 1.0 has not been made. Run r18
+(``runs/r18_routed_fix.rst``) passed every sign-off check of both
+revisions but on four ``signoff/pending`` rows that nothing failed under
+any more (routing, drc, lvs, slew); those rows are removed, and
+``signoff run --release`` on both levels followed (section 7 of the
+record, and the README). Table 8 gives what stays open, with its figure
+and the run that gave it.
 
 Table 8. Open items.
 
 ===============================================  ============================================  =======
 Item                                             Figure                                        Run
 ===============================================  ============================================  =======
-routed netlist readable by Yosys and Icarus      tree buffers named like their nets, 1,069     r16
-rtl, structure, crossings, equiv, power, ir      not run, netlist unreadable                   r16
-gate simulation of the routed netlist            not run, netlist unreadable                   r16
-parasitics of the tree's leaf nets               1,069 nets partial                            r16
-routing, DRC, LVS after the routed repair        thousands of faults from the held routing     r16
-core_clk setup, mode func, SS                    -2.5 ps, 2 endpoints                          r16
-slew, at most 320 ps                             63 pins over at SS, worst 402.2 ps            r16
-buffers at the ports                             ``scan_in[6]`` without one                    r16
-local skew on register paths, 30 ps              61.3 ps at SS, 46.3 ps at FF                  r16
-SRAM clock offsets, banks 20 to 60 ps early      17.8 to 19.4 ps at FF                         r16
-scan shift and reset check                       not run, netlist unreadable                   r16
-static drop, grid alone                          1.48% VDD, 1.78% VSS                          ir_grid
+local skew on register paths, aim 30 ps          107.1 ps at SS, 90.9 ps at FF                 r18
+SRAM clock offset of ``u_rows_01``, 20 ps        20.9 ps late at SS                            r18
+clock-pin slew at FF, aim 60 ps                  60.5 ps on one clock gate                     r18
+release from a clean checkout                    not run on the present flow (about 6 h)       r18
+routed database made partly by hand              fix rounds and stamp, as the record states    r18
+``ir`` counts each SRAM's power twice            see section 5                                 r13
 ===============================================  ============================================  =======
 
-Hold at every corner in both modes, the ``scan_out`` hold, capacitance and
-the clock check (port registers within 16.3 ps of the mean arrival at SS,
-clock-pin slew within 60 ps) pass in r16. The ECO revision of r16 moved the
-138 return pins and their port buffers and met both new budgets with no
-other change (return +142.0 ps setup at SS and +29.7 ps hold at FF, query
-+217.9 ps and +28.3 ps, flow reports); its sign-off shares the base's misses,
-since its routing and netlist come from the base. The double count of SRAM
-power in the ``ir`` check (section 5) also stays open.
+The three clock rows are aims of the project's clock report; the
+sign-off ``clocks`` check (port registers within 47 ps of the mean
+arrival, clock-pin slew at TT) passes. Setup is met by 11.1 ps in the
+base revision and 10.4 ps in the ECO revision, hold by 3.8 ps at FF,
+static drop is 1.50% on VDD and 1.77% on VSS, and routing, DRC and LVS pass on
+both. The ECO revision met both new budgets with 138 changed cells by
+its own count (166 by the sign-off's).

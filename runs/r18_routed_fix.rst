@@ -194,3 +194,56 @@ hold chain in 147.8 ps. The routed picture of the ECO revision is
 ``doc/images/cau_eco_routed_r18.png``, and of the base revision
 ``doc/images/cau_routed_r18.png`` (ORFS's ``final_routing`` views,
 scaled).
+
+7. Sign-off of both revisions
+=============================
+
+``make signoff-cau`` and ``make signoff-cau-eco`` (``NUM_CORES=8
+SIGNOFF_JOBS=6``, sign-off with ``--record``) ran side by side on the views
+of the fixed base (commit 4c374bb) and of the ECO revision. A first start
+with ``--record --release`` stopped at once on ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``.
+They ended::
+
+    SIGNOFF FAIL cau (not signed off): 24 passed; failed: routing, drc,
+    lvs, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+    SIGNOFF FAIL cau_eco (not signed off): 25 passed; failed: routing, drc,
+    lvs, electrical; not applicable: antenna, rebuilt, levels, faults,
+    record
+
+In both, the four failed checks failed only on their ``signoff/pending``
+rows, under which nothing failed any more (``nothing fails under the
+pending row ...: remove the row``): the routing check's trace found no
+marker, the DRC windows and the GDS trace passed, and no pin is over the
+slew limit at any corner. Those rows are removed. Every other check
+passed, among them slack, clocks, power, ir, equiv, gatesim, rtl,
+structure, crossings, frozen and goals (ECO).
+
+Table 5. Sign-off figures, r18.
+
+=============================  ==============  ==============
+Figure                         cau             cau_eco
+=============================  ==============  ==============
+setup slack, worst             +11.1 ps        +10.4 ps
+hold slack, worst              +3.8 ps (FF)    +3.8 ps (FF)
+static IR drop, worst rail     1.77%           1.77%
+power, TT, workload            88.0 mW         88.1 mW
+clock slew, worst              46.3 ps         46.3 ps
+changed cells (ECO goal)                       166 of 2,500
+wire length                    747,985 um      752,133 um
+=============================  ==============  ==============
+
+The ECO's changed-cell figure is the sign-off's own count against the
+base's routed database (166); the ECO stage counted 138.
+
+The project's checks on both revisions: scan shift, the reset check with
+unknown values and design figures pass (88,529 cells, 24.7% SLVT). The
+clock report fails on the same aims as in r17: local skew 107.1 ps at SS
+and 90.9 ps at FF against 30 ps, ``u_matrix_cache/u_rows_01`` 20.9 ps
+late at SS against 20 ps, and clock-pin slew 60.5 ps at FF on one clock
+gate against 60 ps (ECO: 107.8, 91.6, 21.5 and 60.4).
+
+``signoff run --release`` on both levels followed, after the stale rows
+were removed (section 8).

@@ -26,7 +26,12 @@ tree step's repair. r16's and r17's setup, TNS and hold are sign-off's on extrac
 parasitics. Their DRC entries are the routed repair stage's router counts
 (9 and 0), to which the sign-off's ``routing`` and ``drc`` add thousands of
 faults on rules that the router does not count (``runs/r17_full_flow.rst``,
-section 7). The last ``--record`` was written on the views of r17.
+section 7). r18 reused r17's databases through detailed routing; its
+setup, TNS and hold are sign-off's on the base revision (ECO: +10.4 ps
+setup), its DRC entry is both the fix stage's router count and the
+sign-off's ``routing`` and ``drc`` checks, which pass on both revisions
+(``runs/r18_routed_fix.rst``). The last ``--record`` was written on the
+views of r18.
 
 Table 1. Runs.
 
@@ -50,5 +55,6 @@ r14    2           tree trials, global route       -56.1     -28,132       1.3  
 r15    2           global route (stopped)          -32.6     -8,315        -18.8     0         n/a     13,169
 r16    2           sign-off (make -j2 signoff)     -2.5      -4.2          4.6       0         9+      13,194
 r17    2           sign-off, base revision         6.3       0.0           4.0       0         0+      13,296
+r18    2           sign-off, both revisions        11.1      0.0           3.8       0         0       13,316
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 
