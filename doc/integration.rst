@@ -294,13 +294,12 @@ nets with every other net held, and the views.
 8. Open items
 =============
 
-Neither revision is signed off, and release 1.0 has not been made. Run r18
-(``runs/r18_routed_fix.rst``) passed every sign-off check of both
-revisions but on four ``signoff/pending`` rows that nothing failed under
-any more (routing, drc, lvs, slew); those rows are removed, and
-``signoff run --release`` on both levels followed (section 7 of the
-record, and the README). Table 8 gives what stays open, with its figure
-and the run that gave it.
+Both revisions of run r18 (``runs/r18_routed_fix.rst``) pass the sign-off
+command with the release bars: ``SIGNOFF PASS cau`` and ``SIGNOFF PASS
+cau_eco`` (``signoff run --release``, commit 954a5fc). Release 1.0 has not
+been made, since no clean-checkout run of the present flow has been made and
+r18's routed database was made partly by hand. Table 8 gives what stays
+open, with its figure and the run that gave it.
 
 Table 8. Open items.
 

@@ -247,3 +247,33 @@ gate against 60 ps (ECO: 107.8, 91.6, 21.5 and 60.4).
 
 ``signoff run --release`` on both levels followed, after the stale rows
 were removed (section 8).
+
+8. Release bars
+===============
+
+With the four stale rows removed (commit 954a5fc), ``signoff run
+signoff/cau.toml --release`` and ``signoff run signoff/cau_eco.toml
+--release`` (``-j 6`` each, side by side, about 49 minutes) on the same
+views ended::
+
+    SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+    SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Release 1.0 is not made from this run: its routed database came from fix
+rounds run partly by hand (section 5), and the release asks for one
+``make signoff`` from a clean checkout of the release commit, which takes
+about six hours on this machine and was not run.
+
+9. Next run
+===========
+
+* ``make signoff`` from a clean checkout with an empty ``build/``, with the
+  fix stage as committed (its split in round 1), then the release bars on
+  both levels and the ``v1.0`` tag if both pass.
+* A shared procedure for the repair steps and swap test that
+  ``flow/route_repair.tcl`` and ``flow/route_fix.tcl`` both write out.
+* The clock aims: local skew (30 ps), ``u_rows_01``'s offset and the
+  clock-pin slew at FF.

@@ -8,85 +8,100 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_routed_r17.png" width="800" alt="cau after detailed routing, run r17">
+<img src="doc/images/cau_routed_r18.png" width="800" alt="cau after detailed routing, run r18">
 
-*The block after the routed repair stage (run r17 at commit `aa8f99b`;
+*The base revision as routed (run r18, views at commit `4c374bb`;
 ORFS's `final_routing` view, scaled): memory port on the west, matrix
 cache and FP32 sequencer, ray store, and the eight attribute banks in four
-pairs toward the east. The global-route congestion map is
-`doc/images/cau_congestion_r17.png`.*
+pairs toward the east. The ECO revision is `doc/images/cau_eco_routed_r18.png`,
+with the return pins at the west end of the south edge.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL
-is frozen at commit `d661328` with `FMA_PIPES` = 2. The last sign-off is run
-r17 (`runs/r17_full_flow.rst`), started from an empty `build/`. Its flow ran
-at commit `75eba3d` to detailed routing and its routed repair stage, final
-database, views and sign-off of the base revision at commit `aa8f99b`. The
-sign-off of the base revision ended
-`SIGNOFF FAIL cau (not signed off): 15 passed; failed: gatesim, equiv, rtl,
-structure, crossings, power, ir, parasitics, slack, electrical; open:
-routing, drc, lvs`. Of the failed checks, all but `electrical` failed only
-on `signoff/pending` rows of r16 that nothing failed under any more, and
-those rows are removed. The ECO revision's routing was stopped by the
-machine's memory limit while the base revision's sign-off ran beside it,
-so the ECO revision has no r17 sign-off yet. `signoff run --release` was
-not run on either level.
+Both revisions pass the sign-off command with the release bars
+(`SIGNOFF PASS` on `cau` and `cau_eco`, run r18's views, commit `954a5fc`),
+and the project's own checks pass but for three clock aims of
+`scripts/clock_report.tcl`. Release 1.0 has not been made and `v1.0` is not
+tagged: no `make signoff` has yet run from a clean checkout with an empty
+`build/` on the present flow, and r18's routed database was made partly by
+hand (below). The RTL is frozen at commit `d661328` with `FMA_PIPES` = 2.
 
-What r17 closed against r16: the routed netlist reads in Yosys and Icarus
-(rtl, structure, crossings, equiv, power, gate simulation, scan shift and
-reset check pass), setup is met (+6.3 ps), the `scan_in` port buffers are
-in place, and the tie cells no longer make slew misses.
+The last sign-off is run r18 (`runs/r18_routed_fix.rst`). It reused run
+r17's databases through detailed routing, and ran the routed repair stage
+(commit `2e58a0c`), the new fix stage (two rounds, the first by an earlier
+form of the stage, the second and the stamp by hand, as the record states),
+the final stage, views, the ECO revision and the sign-off of both revisions
+(commit `4c374bb`). Both sign-off runs (with `--record`) failed only on four
+`signoff/pending` rows that nothing failed under any more (routing, drc,
+lvs, slew):
 
-Closed:
-- RTL of every unit, reference model and self-checking testbench: sign-off lock, design, bench (16 of 16), coverage and mutants pass (r17)
-- setup at SS in both modes on extracted parasitics, +6.3 ps; hold at SS, TT and FF in both modes, shift paths and `scan_out` included, +4.0 ps (r17)
-- rtl, structure, crossings, equiv, gate simulation of the routed netlist, power (88.0 mW at TT on the workload), parasitics (r17)
-- static IR drop 1.51% on VDD and 1.77% on VSS against 2% (r17)
-- the designed core_clk tree: sign-off `clocks` passes (port registers about the mean arrival, clock-pin slew at TT), hold buffers 4.8% of the cells at global route
-- capacitance, port buffers, sdc, constrained, exceptions, placement, grid, design, corners, macros and goals pass (r17)
-- scan shift, reset check with unknown values, design figures and their fault runs pass (r17)
+    SIGNOFF FAIL cau (not signed off): 24 passed; failed: routing, drc, lvs, electrical; ...
+    SIGNOFF FAIL cau_eco (not signed off): 25 passed; failed: routing, drc, lvs, electrical; ...
+
+Those rows are removed (commit `954a5fc`), and `signoff run --release` was
+then run on both levels at that commit. Its last lines:
+
+    SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+What r18 closed against r17: the sign-off routing, DRC and LVS checks pass
+on both revisions. Their thousands of markers in r16 and r17 came chiefly from the
+routed repair extracting parasitics before writing its database, which
+dropped all but 1,038 of the router's patches (r18 keeps 173,561); the database is now
+written first. With the patches kept, the router's incremental mode works,
+and a fix stage after the routed repair routes only the changed nets: it
+took setup from -53.3 ps to +11.1 ps in two rounds, the second after
+splitting a 107-load net on every failing path. Slew passes at every
+corner. The ECO revision now estimates its moved nets, repairs its return
+paths before routing (-22.1 to +56.5 ps) and routes only its changed nets.
+
+Closed (sign-off, r18, both revisions unless marked):
+- RTL of every unit, reference model and self-checking testbench: lock, design, bench (16 of 16), coverage and mutants pass
+- setup at SS in both modes on extracted parasitics: +11.1 ps (base), +10.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +3.8 ps
+- routing (router's checker afresh and trace: no marker), drc, lvs (GDS traced to the cells' pins)
+- slew, capacitance and port buffers at every corner (electrical)
+- rtl, structure, crossings, equiv, gate simulation of the routed netlist, power (88.0 mW at TT on the workload), parasitics, sdc, constrained, exceptions, placement, grid, design, corners, macros
+- static IR drop 1.50% on VDD and 1.77% on VSS against 2%
+- ECO revision: frozen (clock tree, logic, outline, pins but the moved ones) and its goal of at most 2,500 changed cells (166); return inputs at 490 ps and query outputs at 515 ps met
+- the sign-off `clocks` check (port registers about the mean arrival, clock-pin slew at TT)
+- scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 16 minutes on this machine at commit `75eba3d`
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass, about 17 minutes on this machine at commit `4c374bb`
 
 Open (rows of `signoff/pending`, or listed here):
-- routing and drc: the sign-off rules find Min_Area on M2, corner spacing on M3 and M4, V1 enclosure by M2 and corner spacing on M2 and M3 by the thousand, although the router ends with no violation; r17 routed every net afresh and got the same rules, so the cause lies in the router's rules or in the GDS and is not yet found
-- lvs: 9 database wires on M2 missing from the GDS, 3 nm jogs with zero extension in the DEF
-- slew: 41 pins over 320 ps at SS (worst 351.6 ps), made by routing every net again after the repair
-- local skew 108.6 ps at SS against 30 ps, `u_matrix_cache/u_rows_01` 23.6 ps late at SS against 20 ps, clock-pin slew 60.6 ps at FF (`scripts/clock_report.tcl`)
-- the flow's margin of 20 ps before routing: global route ended at -6.2 ps; the threshold swaps that end the global-route stage also upsize cells with no legalization after them (ten overlapping pairs, mended in the routed repair)
-- the ECO revision: no r17 sign-off (its routing was stopped by the memory limit); in r16 it met both new port budgets with 138 moved cells
-- release 1.0: no tag, since the release bars cannot pass with the misses above
+- local skew 107.1 ps at SS against the aim of 30 ps, `u_matrix_cache/u_rows_01` 20.9 ps late at SS against 20 ps, and clock-pin slew 60.5 ps at FF on one clock gate against 60 ps (`scripts/clock_report.tcl`; the sign-off checks pass)
+- release 1.0: a `make signoff` from a clean checkout of the release commit, about six hours on this machine, has not been run on the present flow; r18's database was made partly by hand (above), so its figures are not yet those of a clean run
+- the flow's margin of 20 ps before routing: global route ended at -6.2 ps in r17 (r18 reused it); the threshold swaps that end the global-route stage upsize cells with no legalization after them (mended in the routed repair)
+- the routed repair stage's slew margin of 20% put a buffer on the 107-load net and lost 59 ps of setup to its full reroute; the fix stage recovers it, but the repair stage and the fix stage's first round could be made cheaper
+- `flow/scan_stitch.tcl` and `flow/place_repair.tcl` both use message id FLW-0907
+- repeated code: the repair steps and the test for threshold swaps in place are written out both in `flow/route_repair.tcl` and in `flow/route_fix.tcl`, and the loop that destroys a net's wires in `flow/incremental.tcl` and `flow/incremental_route.tcl` (the `duplicates` tool); a shared procedure is not yet written, since neither stage could be run again in this round
+- the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
 
 ## Targets
 
-Figures are from run r17 (base revision, commit `aa8f99b` for the routed
-stages), sign-off on extracted parasitics unless marked. The ECO rows are
-from run r16.
+Figures are from run r18's sign-off (views at commit `4c374bb`) on
+extracted parasitics unless marked.
 
-| Target | Limit | Measured (r17) | Source |
+| Target | Limit | Measured (r18) | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | +6.3 ps; +22.8 placed, +9.9 after the tree, -6.2 at global route, -44.1 routed before repair (flow reports) | sign-off `slack` |
-| hold, SS/TT/FF, both modes | slack >= 0 | +4.0 ps | sign-off `slack` |
-| slew | at most 320 ps | 41 pins over at SS, worst 351.6 ps | sign-off `electrical` |
-| capacitance, port buffers | Liberty limits; a buffer at each port | met | sign-off `electrical` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | base +11.1 ps, ECO +10.4 ps; r17's flow: +22.8 placed, +9.9 after the tree, -6.2 at global route, -44.1 routed; r18: -53.3 after the routed repair, -37.5 and +11.1 after the fix rounds (flow reports) | sign-off `slack` |
+| hold, SS/TT/FF, both modes | slack >= 0 | +3.8 ps (FF) | sign-off `slack` |
+| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met | sign-off `electrical` |
 | port registers about the mean clock arrival | within 47 ps | met | sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | met at TT; 60.6 ps at FF | sign-off `clocks`; `scripts/clock_report.tcl` |
-| core_clk insertion | about 200 ps at SS | 283.5 ps mean at global route | `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | 108.6 ps (SS), 88.2 ps (FF) | `scripts/clock_report.tcl` |
-| hold buffers | a few per cent of cells | 4.8% at global route | `scripts/clock_report.tcl` |
-| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | banks met; `u_rows_01` 23.6 ps late | `scripts/clock_report.tcl` |
-| static IR drop | at most 2% | 1.51% VDD, 1.77% VSS | sign-off `ir` |
-| power, TT, workload | | 88.0 mW | sign-off `power` |
-| routing, DRC, LVS | no violation | router 0; sign-off rules fail by the thousand, 9 wires missing from the GDS | sign-off `routing`, `drc`, `lvs` |
-| global route overflow | 0 | 0 (36.2% used) | flow |
-| SLVT share | at most 25% | 24.7% at global route | flow; `scripts/design_figures.tcl` |
-| cells | ceiling 100,000 | 80,097 placed, 88,270 at global route | flow |
+| clock-pin slew, typical corner | at most 60 ps | met at TT (worst clock slew 46.3 ps); 60.5 ps at FF | sign-off `clocks`; `scripts/clock_report.tcl` |
+| local skew on register paths | at most 30 ps | 107.1 ps (SS), 90.9 ps (FF) | `scripts/clock_report.tcl` |
+| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | banks met; `u_rows_01` 20.9 ps late | `scripts/clock_report.tcl` |
+| static IR drop | at most 2% | 1.50% VDD, 1.77% VSS (12.4 mV) | sign-off `ir` |
+| power, TT, workload | | 88.0 mW (ECO 88.1 mW) | sign-off `power` |
+| routing, DRC, LVS | no violation | met, both revisions | sign-off `routing`, `drc`, `lvs` |
+| global route overflow | 0 | 0 (r17, reused) | flow |
+| SLVT share | at most 25% | 24.7% | `scripts/design_figures.tcl` |
+| cells | ceiling 100,000 | 88,529 | `scripts/design_figures.tcl` |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
-| ECO: return input 490 ps, query output 515 ps | slack >= 0 | r16: return +142.0 ps setup, +29.7 ps hold; query +217.9 ps, +28.3 ps (flow report on the ECO's SPEF) | `eco/report.tcl` |
-| ECO changed data-path instances | at most 2,500 | r16: 138 moved | `eco/edit.tcl` |
+| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +60.0 ps setup, +12.4 ps hold; query +239.4 ps, +28.0 ps (ECO stage's report on its extraction); sign-off setup +10.4 ps over the whole block | `eco/report.tcl`; sign-off `slack` |
+| ECO changed data-path instances | at most 2,500 | 166 (sign-off), 138 (ECO stage: 28 resized, 110 moved) | sign-off `goals`; `eco/edit.tcl` |
 
 ## Layout of the repository
 
@@ -98,6 +113,7 @@ from run r16.
 | `tests/` | case files, the unit benches of each part and the gate-level benches |
 | `constraints/` | SDC files by mode (`func`, `scan`) and the flow's own |
 | `flow/` | ORFS settings, Tcl hooks and the floorplan generator |
+| `eco/` | the ECO revision's edit, routing and report scripts and its constraint patch |
 | `scripts/` | the project's own checks: floorplan, design figures, clock report, scan shift, reset with unknown values |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, testbench |
