@@ -66,7 +66,7 @@ Closed (sign-off, r18, both revisions unless marked):
 - the sign-off `clocks` check (port registers about the mean arrival, clock-pin slew at TT)
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass, about 17 minutes on this machine at commit `4c374bb`
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass, about 18 minutes on this machine at commit `274d9b0`
 
 Open (rows of `signoff/pending`, or listed here):
 - local skew 107.1 ps at SS against the aim of 30 ps, `u_matrix_cache/u_rows_01` 20.9 ps late at SS against 20 ps, and clock-pin slew 60.5 ps at FF on one clock gate against 60 ps (`scripts/clock_report.tcl`; the sign-off checks pass)
