@@ -259,8 +259,11 @@ VERDICT = $(PYTHON) -c 'import json, sys; print(sys.argv[2], "verdict:", json.lo
 	  $(1)/report.json $(2) 2>/dev/null || { echo "$(2): no sign-off report"; status=1; }
 
 # Each revision is judged at its own budgets, with the figures recorded by
-# --record in the same run; under make -j2 the base's sign-off starts while
-# the ECO is built. signoff fails if either revision or any own check fails.
+# --record in the same run. Under `make -j2 signoff` the base's sign-off
+# waits for the ECO revision and then both sign-offs run side by side: a
+# sign-off run (about 16 GB) beside the ECO's detailed routing (about 33 GB)
+# does not fit in this machine's 48 GB. signoff fails if either revision or
+# any own check fails.
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff-cau signoff-cau-eco
@@ -268,7 +271,7 @@ signoff: signoff-cau signoff-cau-eco
 	tail -n 1 $(OWN)/signoff_cau.log $(OWN_ECO)/signoff_cau_eco.log
 	grep -H "PASS\|FAIL" $(OWN)/*.log $(OWN_ECO)/*.log | grep -v "FIGURE\|signoff_cau" | tail -n 60
 
-signoff-cau: $(STAMPS)/views
+signoff-cau: $(STAMPS)/views $(if $(filter signoff,$(MAKECMDGOALS)),| $(STAMPS)/eco)
 	rm -rf $(OWN)
 	mkdir -p $(OWN)
 	status=0; \

@@ -296,3 +296,51 @@ proc cau_mend_hold {margin setup_spare rounds} {
   }
   return $count
 }
+
+# Hold repair with the hold buffers allowed for the pass, then the mending
+# of what it left; ids are the message ids of the two warnings
+proc cau_repair_hold {hold_margin setup_margin ids} {
+  lassign $ids id_repair id_mend
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_passes 10 -verbose} message]} {
+    utl::warn FLW $id_repair "Hold repair stopped: $message"
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {[catch {cau_mend_hold $hold_margin 100 3} message]} {
+    utl::warn FLW $id_mend "Hold mending stopped: $message"
+  }
+}
+
+# Legalizes the changed cells and those left overlapping, lists the changes
+# against the snapshot, and returns the cells whose nets are routed again,
+# also written one a line to cells_file: a cell that only changed its
+# threshold flavour in place keeps its wires. ids are the message ids of
+# the overlap count and the count of swaps in place.
+proc cau_cells_to_reroute {changes_report all_cells cells_file ids} {
+  lassign $ids id_overlap id_swaps
+  set overlapping [cau_overlapping_cells]
+  utl::info FLW $id_overlap "[llength $overlapping] cells overlap a neighbour before legalization."
+  cau_legalize_changed $overlapping
+  set changed_insts [lindex [cau_changes $changes_report $all_cells] 0]
+  set rewire {}
+  foreach inst $changed_insts {
+    set name [$inst getName]
+    if {[dict exists $::cau_start_cells $name]} {
+      lassign [dict get $::cau_start_cells $name] master x y orient
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $now 0] ""]
+          && [lrange $now 1 end] eq [list $x $y $orient]} {
+        continue
+      }
+    }
+    lappend rewire $inst
+  }
+  set file [open $cells_file w]
+  foreach inst $rewire {
+    puts $file [$inst getName]
+  }
+  close $file
+  utl::info FLW $id_swaps "[expr {[llength $changed_insts] - [llength $rewire]}] threshold swaps in place keep their wires."
+  return $rewire
+}

@@ -75,7 +75,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERC
 cau_adopt_strays
 detailed_placement
 optimize_mirroring
-utl::info FLW 907 "Placement violations after repair: [check_placement -verbose]."
+utl::info FLW 918 "Placement violations after repair: [check_placement -verbose]."
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -153,43 +153,10 @@ foreach step {
     utl::warn FLW 985 "[lindex $step 0] stopped: $message"
   }
 }
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-  -max_passes 10 -verbose} message]} {
-  utl::warn FLW 986 "Hold repair stopped: $message"
-}
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {cau_mend_hold $hold_margin 100 3} message]} {
-  utl::warn FLW 987 "Hold mending stopped: $message"
-}
+cau_repair_hold $hold_margin $setup_margin {986 987}
 
-set overlapping [cau_overlapping_cells]
-utl::info FLW 988 "[llength $overlapping] cells overlap a neighbour before legalization."
-cau_legalize_changed $overlapping
-lassign [cau_changes ${out}_changes.txt ${out}_all.txt] \
-  changed_insts added removed resized moved changed
-
-# A cell that only changed its threshold flavour in place keeps its wires
-set rewire {}
-foreach inst $changed_insts {
-  set name [$inst getName]
-  if {[dict exists $::cau_start_cells $name]} {
-    lassign [dict get $::cau_start_cells $name] master x y orient
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $now 0] ""]
-        && [lrange $now 1 end] eq [list $x $y $orient]} {
-      continue
-    }
-  }
-  lappend rewire $inst
-}
 set cells_file ${out}_cells.txt
-set file [open $cells_file w]
-foreach inst $rewire {
-  puts $file [$inst getName]
-}
-close $file
-utl::info FLW 989 "[expr {[llength $changed_insts] - [llength $rewire]}] threshold swaps in place keep their wires."
+set rewire [cau_cells_to_reroute ${out}_changes.txt ${out}_all.txt $cells_file {988 989}]
 cau_destroy_changed_wires $rewire {}
 cau_release_around $cells_file 0.3
 log_cmd global_route -end_incremental -congestion_report_file ${out}_congestion.rpt

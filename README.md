@@ -149,11 +149,13 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make final views               # GDS; GDS, LEF, Liberty and SPEF per corner, netlist,
                                    # SDC per mode and pin table in build/cau
     make eco                       # ECO revision on the base's routed database, views in build/cau_eco
-    make signoff                   # both revisions: the sign-off command on cau and cau_eco
+    make -j2 signoff               # both revisions: the sign-off command on cau and cau_eco
                                    # with --record, and the project's own checks on both
-                                   # (NUM_CORES=8 SIGNOFF_JOBS=6). Run it without -j: the ECO's
-                                   # router (about 33 GB) and a sign-off run (about 16 GB) do
-                                   # not fit this machine's 47 GB side by side.
+                                   # (NUM_CORES=8 SIGNOFF_JOBS=6). Under `make signoff` the
+                                   # base's sign-off waits for the ECO revision, since the ECO's
+                                   # router (about 33 GB) and a sign-off run (about 16 GB) do not
+                                   # fit this machine's 47 GB side by side; with -j2 the two
+                                   # sign-offs then run side by side.
     make pin-tables                # pin, edge, layer and position of each revision
     make early                     # signoff --early on the placed database
     make check-floorplan           # floorplan and scan targets
