@@ -280,9 +280,28 @@ foreach clock $clocks {
 # Local skew and hold buffers
 # ----------------------------------------------------------------------------
 # Clock skew on the worst setup path of each of the worst endpoints between
-# two core_clk registers, SRAMs included
+# two core_clk registers, SRAMs included: the launch clock arrival less the
+# capture clock arrival less the reconvergence credit, with the 5% derates
+# on the unshared clock paths. The STA's clk_skew of a path end also adds
+# the clock's setup uncertainty (a path from a register to itself reads
+# the 30 ps uncertainty and nothing else), and that uncertainty is a margin
+# for jitter and the tree's estimate, not skew, so it is set to zero for
+# this measure; being the same on every core_clk path, it changes no path's
+# rank. Runs up to r18 counted it and so read 30 ps high.
 set launch  [all_registers -clock core_clk -clock_pins]
 set capture [all_registers -clock core_clk -data_pins]
+set_clock_uncertainty -setup 0 [get_clocks core_clk]
+# A register's path to itself shares the whole clock path, so it must read
+# about 0: the check of the measure
+set self_skew ""
+set self_register {u_fp_seq/u_recip/remainder\[7\]$_DFF_P_}
+foreach path_end [find_timing_paths -path_delay max -corner [lindex $corners 0] -group_path_count 1 \
+                    -from [get_cells $self_register] -to [get_pins $self_register/D]] {
+  set self_skew [expr {abs([$path_end clk_skew]) * 1e12}]
+}
+if {$self_skew eq "" || $self_skew > 1.0} {
+  give_up "a register's path to itself reads a local skew of '$self_skew' ps, not about 0"
+}
 foreach corner $corners {
   set worst 0.0
   set worst_end -
