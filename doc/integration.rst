@@ -306,7 +306,7 @@ Table 8. Open items.
 ===============================================  ============================================  =======
 Item                                             Figure                                        Run
 ===============================================  ============================================  =======
-local skew on register paths, aim 30 ps          107.1 ps at SS, 90.9 ps at FF                 r18
+local skew on register paths, aim 30 ps          77.1 ps at SS, 60.9 ps at FF                  r18
 SRAM clock offset of ``u_rows_01``, 20 ps        20.9 ps late at SS                            r18
 clock-pin slew at FF, aim 60 ps                  60.5 ps on one clock gate                     r18
 release from a clean checkout                    not run on the present flow (about 6 h)       r18

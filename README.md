@@ -69,12 +69,11 @@ Closed (sign-off, r18, both revisions unless marked):
 - CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass, about 18 minutes on this machine at commit `274d9b0`
 
 Open (rows of `signoff/pending`, or listed here):
-- local skew 107.1 ps at SS against the aim of 30 ps, `u_matrix_cache/u_rows_01` 20.9 ps late at SS against 20 ps, and clock-pin slew 60.5 ps at FF on one clock gate against 60 ps (`scripts/clock_report.tcl`; the sign-off checks pass)
+- local skew 77.1 ps at SS against the aim of 30 ps (the clock report counted core_clk's 30 ps setup uncertainty up to r18 and read 107.1 ps; corrected at commit `b9ad344`), `u_matrix_cache/u_rows_01` 20.9 ps late at SS against 20 ps, and clock-pin slew 60.5 ps at FF on one clock gate against 60 ps (`scripts/clock_report.tcl`; the sign-off checks pass)
 - release 1.0: a `make signoff` from a clean checkout of the release commit, about six hours on this machine, has not been run on the present flow; r18's database was made partly by hand (above), so its figures are not yet those of a clean run
 - the flow's margin of 20 ps before routing: global route ended at -6.2 ps in r17 (r18 reused it); the threshold swaps that end the global-route stage upsize cells with no legalization after them (mended in the routed repair)
 - the routed repair stage's slew margin of 20% put a buffer on the 107-load net and lost 59 ps of setup to its full reroute; the fix stage recovers it, but the repair stage and the fix stage's first round could be made cheaper
-- `flow/scan_stitch.tcl` and `flow/place_repair.tcl` both use message id FLW-0907
-- repeated code: the repair steps and the test for threshold swaps in place are written out both in `flow/route_repair.tcl` and in `flow/route_fix.tcl`, and the loop that destroys a net's wires in `flow/incremental.tcl` and `flow/incremental_route.tcl` (the `duplicates` tool); a shared procedure is not yet written, since neither stage could be run again in this round
+- repeated code: the loop that destroys a net's wires stands in both `flow/incremental.tcl` and `flow/incremental_route.tcl`, and the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the hold repair and the list of cells to route again are shared procedures since commit `187c083`
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
 
 ## Targets
@@ -89,7 +88,7 @@ extracted parasitics unless marked.
 | slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met | sign-off `electrical` |
 | port registers about the mean clock arrival | within 47 ps | met | sign-off `clocks` |
 | clock-pin slew, typical corner | at most 60 ps | met at TT (worst clock slew 46.3 ps); 60.5 ps at FF | sign-off `clocks`; `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | 107.1 ps (SS), 90.9 ps (FF) | `scripts/clock_report.tcl` |
+| local skew on register paths | at most 30 ps | 77.1 ps (SS), 60.9 ps (FF), r18's views read by the report of commit `b9ad344` | `scripts/clock_report.tcl` |
 | SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | banks met; `u_rows_01` 20.9 ps late | `scripts/clock_report.tcl` |
 | static IR drop | at most 2% | 1.50% VDD, 1.77% VSS (12.4 mV) | sign-off `ir` |
 | power, TT, workload | | 88.0 mW (ECO 88.1 mW) | sign-off `power` |
