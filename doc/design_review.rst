@@ -255,8 +255,11 @@ K2 and K4 do not hold as stated, and their rows give the reason.
        of setup and hold beyond the skew.
      - medium
      - Open. The local skew measured on the worst setup paths, derate
-       included, is 80.6 ps at SS (r14 t3) against the aim of 30 ps, and
-       placement has not yet been timed with it.
+       included, is 54.1 ps at SS at the tree step and 76.8 ps routed (r19)
+       against the aim of 30 ps; the derates alone take about 21 ps of it
+       on a path across the trunk's center, and three tree trials (r20)
+       came no nearer than 53.3 ps. Placement has not yet been timed with
+       it.
      - local skew in the clock report; setup at the tree step and at
        global route in every run record
    * - K6

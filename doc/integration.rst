@@ -39,11 +39,12 @@ both, and the ECO's sign-off compares them with the base's routed database.
 The ECO touches no clock buffer, clock gate or flop. It repairs only the paths
 from the return pins to their first registers and from the query response
 registers to their pins, and routes only the changed nets and the nets beside
-or over the changed cells. In run r18 it moved 138 port buffers and swapped
-the threshold flavour of 28 of them, 138 changed cells in all, and met both
-new budgets on its own extraction: return paths +60.0 ps setup at SS and
-+12.4 ps hold at FF, query paths +239.4 ps and +28.0 ps (ECO stage's port
-report, run r18; sign-off figures are in section 8).
+or over the changed cells. In run r19 it moved 138 port buffers, swapped
+the threshold flavour of 28 of them and added one hold buffer, 139 changed
+cells in all, and met both new budgets on its own extraction: return paths
++59.6 ps setup at SS and +13.2 ps hold at FF, query paths +239.9 ps and
++28.0 ps (ECO stage's port report, run r19; sign-off figures are in
+section 8).
 
 2. Ports
 ========
@@ -91,7 +92,7 @@ through logic alone (Rockling-CAU Interface, section 1).
 ``make pin-tables`` writes the per-pin table of each revision, with the pin,
 its edge, its layer and its position along the edge in um from the die's
 south-west corner, to ``build/cau/pins.csv`` and ``build/cau_eco/pins.csv``.
-In run r18 the two tables differ in the 138 return pins alone (``diff`` of
+In run r19 the two tables differ in the 138 return pins alone (``diff`` of
 the sorted tables).
 
 3. Clocks and resets
@@ -167,7 +168,7 @@ hold in both modes, in both revisions and in the sign-off port checks.
 ========
 
 The sign-off power check gave 88.0 mW on the routed views of the base revision
-of run r18 and 88.1 mW on its ECO revision, in mode ``func`` at its typical
+of run r19 and 88.1 mW on its ECO revision, in mode ``func`` at its typical
 corner, with the activity of the testbench's workload run and extracted
 parasitics; the SRAMs take 68.8 mW of it. The figure is an estimate, because
 the SRAMs' part rests on their abstract models (section 6).
@@ -204,12 +205,12 @@ Database and grid                                     VDD              VSS      
 ====================================================  ===============  ===============  ==============
 r13 as routed, full run                               2.68% (18.8 mV)  5.71% (40.0 mV)  r13
 r13 routed, grid of ``flow/pdn.tcl`` rebuilt on it    1.48% (10.3 mV)  1.78% (12.5 mV)  ir_grid, trial
-r18 base revision, sign-off                           1.50% (10.5 mV)  1.77% (12.4 mV)  r18
-r18 ECO revision, sign-off                            1.50% (10.5 mV)  1.77% (12.4 mV)  r18
+r19 base revision, sign-off                           1.50% (10.5 mV)  1.77% (12.4 mV)  r19
+r19 ECO revision, sign-off                            1.50% (10.5 mV)  1.77% (12.4 mV)  r19
 ====================================================  ===============  ===============  ==============
 
 The second row is a trial of the drop alone, not a full run (Power grid: the
-static drop of r13 and its fix); the r18 rows are the sign-off ``ir``
+static drop of r13 and its fix); the r19 rows are the sign-off ``ir``
 logs of each rail. Every row is an estimate for the reason above.
 
 The ``ir`` check counts each SRAM's power twice, which is an open weakness.
@@ -294,30 +295,28 @@ nets with every other net held, and the views.
 8. Open items
 =============
 
-Both revisions of run r18 (``runs/r18_routed_fix.rst``) pass the sign-off
-command with the release bars: ``SIGNOFF PASS cau`` and ``SIGNOFF PASS
-cau_eco`` (``signoff run --release``, commit 954a5fc). Release 1.0 has not
-been made, since no clean-checkout run of the present flow has been made and
-r18's routed database was made partly by hand. Table 8 gives what stays
-open, with its figure and the run that gave it.
+Release 1.0 (tag ``v1.0``) rests on run r19 (``runs/r19_clean_release.rst``),
+one ``make -j2 signoff`` from a clean checkout of commit 187c083. Both
+revisions pass the sign-off command, with ``--record`` in the run and with
+the release bars after it (``signoff run --release``). Table 8 gives what
+stays open, with its figure and the run that gave it.
 
 Table 8. Open items.
 
 ===============================================  ============================================  =======
 Item                                             Figure                                        Run
 ===============================================  ============================================  =======
-local skew on register paths, aim 30 ps          77.1 ps at SS, 60.9 ps at FF                  r18
-SRAM clock offset of ``u_rows_01``, 20 ps        20.9 ps late at SS                            r18
-clock-pin slew at FF, aim 60 ps                  60.5 ps on one clock gate                     r18
-release from a clean checkout                    not run on the present flow (about 6 h)       r18
-routed database made partly by hand              fix rounds and stamp, as the record states    r18
+local skew on register paths, aim 30 ps          76.8 ps at SS, 60.5 ps at FF                  r19
+SRAM clock offset of ``u_rows_01``, 20 ps        20.6 ps late at SS                            r19
+clock-pin slew at FF, aim 60 ps                  60.4 ps on one clock gate                     r19
 ``ir`` counts each SRAM's power twice            see section 5                                 r13
 ===============================================  ============================================  =======
 
-The three clock rows are aims of the project's clock report; the
-sign-off ``clocks`` check (port registers within 47 ps of the mean
-arrival, clock-pin slew at TT) passes. Setup is met by 11.1 ps in the
-base revision and 10.4 ps in the ECO revision, hold by 3.8 ps at FF,
-static drop is 1.50% on VDD and 1.77% on VSS, and routing, DRC and LVS pass on
-both. The ECO revision met both new budgets with 138 changed cells by
-its own count (166 by the sign-off's).
+The three clock rows are aims of the project's clock report, and each has
+three tree trials on record (``runs/r20_clock_trials.rst``), none of them
+routed yet. The sign-off ``clocks`` check (port registers within 47 ps of
+the mean arrival, clock-pin slew at TT) passes. Setup is met by 10.3 ps in
+the base revision and 11.2 ps in the ECO revision, hold by 2.6 ps at FF,
+static drop is 1.50% on VDD and 1.77% on VSS, and routing, DRC and LVS
+pass on both. The ECO revision met both new budgets with 139 changed cells
+by its own count (167 by the sign-off's).

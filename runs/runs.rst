@@ -30,8 +30,12 @@ section 7). r18 reused r17's databases through detailed routing; its
 setup, TNS and hold are sign-off's on the base revision (ECO: +10.4 ps
 setup), its DRC entry is both the fix stage's router count and the
 sign-off's ``routing`` and ``drc`` checks, which pass on both revisions
-(``runs/r18_routed_fix.rst``). The last ``--record`` was written on the
-views of r18.
+(``runs/r18_routed_fix.rst``). r19 is the first run of
+the whole flow from a clean checkout with no step by hand; its setup, TNS
+and hold are sign-off's on the base revision (ECO: +11.2 ps setup), and
+its pre-route figures equal r17's. r20 gives its trial t1 at the tree
+step on r19's placement (``runs/r20_clock_trials.rst``). The last
+``--record`` was written on the views of r19.
 
 Table 1. Runs.
 
@@ -56,5 +60,7 @@ r15    2           global route (stopped)          -32.6     -8,315        -18.8
 r16    2           sign-off (make -j2 signoff)     -2.5      -4.2          4.6       0         9+      13,194
 r17    2           sign-off, base revision         6.3       0.0           4.0       0         0+      13,296
 r18    2           sign-off, both revisions        11.1      0.0           3.8       0         0       13,316
+r19    2           sign-off, clean make signoff    10.3      0.0           2.6       0         0       13,316
+r20    2           tree trials (r19 place)         10.2      0.0           3.0       n/a       n/a     n/a
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 
