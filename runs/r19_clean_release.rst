@@ -213,3 +213,21 @@ to the fix stage, the final stage and the ECO), checked by writing each
 stamps. The commits after 187c083 change the clock report, the records
 and the documents only, so ``make signoff`` at the release commit
 rebuilds r19's databases.
+
+9. Release bars
+===============
+
+``signoff run signoff/cau.toml --release`` and ``signoff run
+signoff/cau_eco.toml --release`` (``-j 6`` each, side by side, about 40
+minutes) ran from the project at commit 0c81201, which holds r19's
+recorded figures, on r19's views and with the locked limits beside the
+project. The lock and record checks passed, and they ended::
+
+    SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+    SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Release 1.0 is tagged on the commit that records this. The three clock
+aims of section 7 stay open with it.
