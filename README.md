@@ -51,10 +51,14 @@ met the SRAM window and the clock-pin slew aim after detailed routing
 (`u_rows_01` -13.3 ps, 55.9 ps at FF) and cut local skew to 63.7 ps at SS,
 but its run r22 stopped in detailed routing on one unrouted net, where
 two cells that the global-route stage's last step left overlapping touch
-pin to pin. None of it has been through the routed repair or sign-off,
-so the flow files at the head of `main` are those of r19 (every stage's
-content hash equals r19's) and the changes are kept as patches under
-`runs/r21/`, with the legalization that the global-route stage lacks.
+pin to pin. Commit `339255c` applies trial g3's changes and a legalization after the
+global-route stage's threshold swaps (trial gl, -1.5 ps at global route
+with no overlapping cell) to the flow, so from that commit on the stage
+hashes from the tree step onward differ from r19's and `make` at the head
+does not rebuild release 1.0; the tag does. Run r23, one
+`make -j2 signoff` of commit `339255c`, carries these changes through
+routing, the routed repair, the ECO and sign-off; until its record lands,
+every figure below is r19's.
 
 Closed (sign-off, r19, both revisions unless marked):
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16), coverage and mutants pass
