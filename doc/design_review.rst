@@ -260,6 +260,9 @@ K2 and K4 do not hold as stated, and their rows give the reason.
        on a path across the trunk's center, and three tree trials (r20)
        came no nearer than 53.3 ps; r21's trial g3 (see K7) read 63.7 ps
        after detailed routing. Placement has not yet been timed with it.
+       Under g3 (runs r23, r24) the worst routed paths, from the intake to
+       the memory port, launch 39 ps after they capture, and the fix stage
+       left them at -23.1 ps.
      - local skew in the clock report; setup at the tree step and at
        global route in every run record
    * - K6
@@ -280,8 +283,10 @@ K2 and K4 do not hold as stated, and their rows give the reason.
        router's clock layer range binds the trunk, tap and branch nets;
        held to M5 to M7 in run r21's trial g3, they read 63.7 ps of local
        skew at SS after detailed routing against 81.7 ps for r19 at the
-       same point, with every SRAM in its window. That run has not been
-       through the routed repair or sign-off, and the flow keeps M2 to M7.
+       same point, with every SRAM in its window. Runs r23 and r24 carried
+       it through detailed routing (no violation) and the routed repair
+       (-26.3 ps), and the fix stage left setup at -23.1 ps, so the flow
+       keeps M2 to M7 and r19's tree.
      - arrival at the taps on extracted parasitics, and the layers and
        length of each trunk net after detailed routing
    * - K8

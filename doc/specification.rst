@@ -347,8 +347,9 @@ table allows no double width on M4 to M7 (M5 takes 0.024, 0.12 or 0.216 um,
 M6 0.032, 0.16 or 0.288 um), so the width stays at its minimum. The global
 router gives its clock layer range to the clock nets that drive no register
 (the trunk, tap and branch nets), and ``flow/grt_pre.tcl`` sets that range
-to M2 to M7, the signal range, so the trunk is not held to M5 and M6. Run
-r21 tried M5 to M7; its record gives the outcome.
+to M2 to M7, the signal range, so the trunk is not held to M5 and M6. Runs
+r21, r23 and r24 tried M5 to M7; their records give the outcome (less
+local skew, but setup left at -23.1 ps after the fix stage).
 
 The aims of the tree are given in Table 12. They are measured by
 ``scripts/clock_report.tcl`` at both corners on placement parasitics, and the

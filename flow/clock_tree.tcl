@@ -495,11 +495,7 @@ proc cau_tree_build {} {
 # ----------------------------------------------------------------------------
 # Drivers whose loads see more than the limit at the slow corner are
 # upsized one step a round. An earlier balancing pass that also downsized
-# early drivers left 135.7 ps on register clock pins. A tap, branch, leaf
-# or SRAM buffer that is already a BUFx24 gets a second buffer of its own
-# kind, which takes the farther half of its loads. The step after
-# legalization (flow/cts_post.tcl) runs the same repair again at a lower
-# limit on the cells where they finally stand.
+# early drivers left 135.7 ps on register clock pins.
 set ::cau_tree_ladders {
   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -536,29 +532,6 @@ proc cau_tree_load_slew {inst} {
   return $worst
 }
 
-proc cau_tree_split_driver {inst} {
-  set block [ord::get_db_block]
-  set output [[$inst findITerm Y] getNet]
-  set items {}
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      lappend items [concat [cau_tree_pin_point $load] [list $load]]
-    }
-  }
-  if {[llength $items] < 2} {
-    return {}
-  }
-  set half [expr {([llength $items] + 1) / 2}]
-  lassign [cau_tree_split $items $half 1e9] kept moved
-  lassign [cau_tree_nearest {*}[cau_tree_centroid $moved]] x y
-  set name "[$inst getName]_split"
-  set net [cau_tree_buffer $name [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
-  foreach item $moved {
-    cau_tree_connect [lindex $item 2] $net
-  }
-  return [$block findInst $name]
-}
-
 proc cau_tree_repair_slew {} {
   set_propagated_clock [all_clocks]
   set drivers {}
@@ -579,90 +552,14 @@ proc cau_tree_repair_slew {} {
         set worst_driver "[$inst getName] ([[$inst getMaster] getName])"
       }
       if {$slew > $::cau_tree_slew_limit} {
-        if {[cau_tree_step $inst]} {
-          incr resized
-        } elseif {[regexp {^core_clk_(tap|branch|leaf|sram)_[0-9_]+$} [$inst getName]]} {
-          set split [cau_tree_split_driver $inst]
-          if {$split ne ""} {
-            lappend drivers $split
-            incr resized
-          }
-        }
+        incr resized [cau_tree_step $inst]
       }
     }
-    utl::info FLW 956 [format "Clock slew round %d: worst %.1f ps after %s against %.1f ps, %d drivers upsized or split." \
+    utl::info FLW 956 [format "Clock slew round %d: worst %.1f ps after %s against %.1f ps, %d drivers upsized." \
       $round $worst $worst_driver $::cau_tree_slew_limit $resized]
     if {!$resized} {
       break
     }
-  }
-}
-
-# ----------------------------------------------------------------------------
-# SRAM offset
-# ----------------------------------------------------------------------------
-# u_matrix_cache/u_rows_01 arrived 12.3 ps after the register mean at the
-# tree step and 20.6 ps after it on the routed views of run r19, against a
-# window of -20 to 20 ps; its branch buffer also drives registers. Trial t1
-# of run r20 upsized that branch and read +1.1 ps at the tree step.
-proc cau_tree_arrival {iterm} {
-  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-
-# SRAMs at the register depth that arrive late against the register mean
-# get their branch driver, then their own buffer, upsized one step a round.
-# A step is kept only where it brings the SRAM closer to the mean, since a
-# larger SRAM buffer also loads its branch more.
-proc cau_tree_sram_offset {inst} {
-  estimate_parasitics -placement
-  set sum 0.0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell_name [[[$pin instance] cell] name]
-    if {[string match fakeram* $cell_name] || [string match ICG* $cell_name]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count - [cau_tree_arrival [$inst findITerm clk]]}]
-}
-
-proc cau_tree_driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-}
-
-proc cau_tree_balance_srams {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [string match u_attr_store/* [string map {\\ ""} [$inst getName]]]} {
-      continue
-    }
-    set offset [cau_tree_sram_offset $inst]
-    set start $offset
-    set buffer [cau_tree_driver_of [$inst findITerm clk]]
-    set branch [cau_tree_driver_of [$buffer findITerm A]]
-    foreach driver [list $branch $branch $buffer $buffer] {
-      if {$offset > -5.0} {
-        break
-      }
-      set master [[$driver getMaster] getName]
-      if {![cau_tree_step $driver]} {
-        continue
-      }
-      set next [cau_tree_sram_offset $inst]
-      if {$next > $offset} {
-        set offset $next
-      } else {
-        $driver swapMaster [cau_tree_master $master]
-      }
-    }
-    utl::info FLW 958 [format "SRAM %s from %.1f to %.1f ps against the register mean at SS." \
-      [$inst getName] $start $offset]
   }
 }
 

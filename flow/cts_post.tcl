@@ -16,19 +16,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Clock slew on legalized cells
-# ----------------------------------------------------------------------------
-# Legalization moves clock cells that the tree put at one centroid: six
-# ICGx8DC gates of one bank went 8 um north, and their clock pins rose from
-# 53.7 to 62.5 ps at SS, past the 60 ps aim at FF (run r20, trial t0). The
-# tree's slew repair runs again on the legalized cells with 58 ps at SS;
-# in trial t3 of run r20 the worst clock pin then read 57.3 ps at SS and
-# 54.7 ps at FF.
-set ::cau_tree_slew_limit 58.0
-cau_tree_repair_slew
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
 # The chains are put in order of clock leaf net and arrival before any

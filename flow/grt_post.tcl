@@ -52,16 +52,6 @@ cau_grt_repair 2
 # and holds what it gains.
 repair_timing -setup -sequence vt_swap -setup_margin 20 -max_passes 10 -verbose
 
-# The swaps leave cells overlapping (19 in run r21's trial g3, where two
-# overlapping pins then stood unrouted in detailed routing), so the cells
-# are legalized once more
-global_route -start_incremental
-cau_adopt_strays
-detailed_placement -max_displacement {200 80}
-global_route -end_incremental
-utl::info FLW 919 "Placement violations after the threshold swaps: [check_placement -verbose]."
-estimate_parasitics -global_routing
-
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -5,14 +5,7 @@
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
-# The -clock range binds the clock nets that drive no register, that is the
-# trunk, tap and branch nets; leaf nets take the signal range. On r19's
-# routed views the center's trunk net ran 146 of its 287 um on M3 and M4,
-# and its west load arrived 14.5 ps after its east load. Global routes of
-# r19's tree step, read by scripts/clock_report.tcl on global-route
-# estimates, gave 87.4 ps of local skew at SS with M2 to M7 for those nets
-# and 65.1 ps with M5 to M7 (run r21, section 2).
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # ----------------------------------------------------------------------------
 # Capacity

@@ -141,19 +141,13 @@ cau_split_fanout 48 24 BUFx6f_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Slew and capacitance without margin, so that only the pins over their
 # limits change; then setup with a margin of 10 ps for the rerouted nets,
-# and hold.
-#
-# No input pins are swapped. A swap takes both input nets' extracted
-# parasitics away and judges them on placement estimates: in run r23 the
-# first round's two swaps and the second round's four read as +38.8 and
-# +23.7 ps, and the rounds' extractions gave -13.2 ps (from -26.3 ps,
-# with 15 threshold swaps) and then -25.5 ps.
+# and hold
 set setup_margin 10
 set hold_margin  3
 foreach step {
   {repair_design -verbose}
-  {repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -skip_pin_swap -verbose}
-  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning -skip_pin_swap -verbose}
+  {repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -verbose}
+  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning -verbose}
 } {
   if {[catch {log_cmd {*}[subst $step]} message]} {
     utl::warn FLW 985 "[lindex $step 0] stopped: $message"

@@ -37,7 +37,15 @@ its pre-route figures equal r17's. r20 gives its trial t1 at the tree
 step on r19's placement (``runs/r20_clock_trials.rst``). r21 gives its
 own global-route stage, stopped before detailed routing; r22 carried r21's
 trial g3 into detailed routing, which stopped on one unrouted net, and its
-WNS, TNS and hold are g3's at global route (``runs/r21_clock_layers.rst``).
+WNS, TNS and hold are g3's at global route (``runs/r21_clock_layers.rst``). r23
+carried g3 and the legalization after the global-route stage's swaps
+through detailed routing and the routed repair, and was stopped in the fix
+stage, whose pin swaps, judged on placement estimates, made setup worse;
+its WNS, TNS and hold are those of the fix stage's second round, its DRC
+entry is the router's count, and its area is the global-route stage's.
+r24 took r23's databases through the routed repair and ran the fix stage
+without pin swaps; it was stopped after one round, as the repair left
+could not close the gap (``runs/r23_g3_full_flow.rst``, section 6).
 The last ``--record`` was written on the views of r19.
 
 Table 1. Runs.
@@ -67,5 +75,7 @@ r19    2           sign-off, clean make signoff    10.3      0.0           2.6  
 r20    2           tree trials (r19 place)         10.2      0.0           3.0       n/a       n/a     n/a
 r21    2           global route (stopped)          -75.0     -36,216       -26.0     0         n/a     13,280
 r22    2           detailed route (unrouted net)   -1.3      -1.8          4.1       0         0       13,264
+r23    2           fix stage (stopped, round 2)    -25.5     -2,138.0      3.9       0         0       13,264
+r24    2           fix stage (stopped, round 1)    -23.1     -1,089.2      3.9       0         0       13,264
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -48,17 +48,19 @@ tried the tree's slew repair after legalization, an upsized branch for
 `u_rows_01`, and the trunk, tap and branch nets held to M5 to M7 in
 global routing. The best of them, trial g3 (slew repair and layer range),
 met the SRAM window and the clock-pin slew aim after detailed routing
-(`u_rows_01` -13.3 ps, 55.9 ps at FF) and cut local skew to 63.7 ps at SS,
-but its run r22 stopped in detailed routing on one unrouted net, where
-two cells that the global-route stage's last step left overlapping touch
-pin to pin. Commit `339255c` applies trial g3's changes and a legalization after the
-global-route stage's threshold swaps (trial gl, -1.5 ps at global route
-with no overlapping cell) to the flow, so from that commit on the stage
-hashes from the tree step onward differ from r19's and `make` at the head
-does not rebuild release 1.0; the tag does. Run r23, one
-`make -j2 signoff` of commit `339255c`, carries these changes through
-routing, the routed repair, the ECO and sign-off; until its record lands,
-every figure below is r19's.
+(`u_rows_01` -13.3 ps, 55.9 ps at FF) and cut local skew to 63.7 ps at SS.
+Runs r23 and r24 (`runs/r23_g3_full_flow.rst`) carried g3, with a
+legalization after the global-route stage's threshold swaps, through the
+full flow: detailed routing ended with no violation in five passes and
+the routed repair at -26.3 ps (r19: -53.3 ps), but the fix stage did not
+close it. With pin swaps, judged on placement estimates of the swapped
+nets, its rounds ended at -13.2 and then -25.5 ps (r23); without them,
+at -23.1 ps after one round (r24), on long SLVT paths from the intake to
+the memory port whose launch clock runs 39 ps behind the capture clock.
+Neither run reached the views, so the flow files at the head of `main`
+are again those of r19 (every stage's content hash, synthesis to the ECO,
+equals r19's) and `make` rebuilds release 1.0; the g3 flow is kept as
+three patches under `runs/r21/` and `runs/r23/`.
 
 Closed (sign-off, r19, both revisions unless marked):
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16), coverage and mutants pass
@@ -75,11 +77,12 @@ Closed (sign-off, r19, both revisions unless marked):
 - CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass, about 40 minutes on this machine at commit `b9ad344` beside the release run (about 18 minutes alone)
 
 Open (rows of `signoff/pending`, or listed here):
-- local skew 76.8 ps at SS and 60.5 ps at FF against the aim of 30 ps (r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there, not yet signed off
-- `u_matrix_cache/u_rows_01` clocked 20.6 ps late at SS against 20 ps; r21's branch upsizing put it on the register mean at the tree step but took global route to -75.0 ps; trial g3 reads -13.3 ps after detailed routing, not yet signed off
-- clock-pin slew 60.4 ps at FF on one clock gate against 60 ps; trial g3 reads 55.9 ps at FF after detailed routing, not yet signed off
+- local skew 76.8 ps at SS and 60.5 ps at FF against the aim of 30 ps (r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- `u_matrix_cache/u_rows_01` clocked 20.6 ps late at SS against 20 ps; r21's branch upsizing put it on the register mean at the tree step but took global route to -75.0 ps; trial g3 reads -13.3 ps after detailed routing, and its full-flow runs r23 and r24 missed setup in the fix stage
+- clock-pin slew 60.4 ps at FF on one clock gate against 60 ps; trial g3 reads 55.9 ps at FF after detailed routing, and its full-flow runs r23 and r24 missed setup in the fix stage
 - the flow's margin of 20 ps before routing: global route ends at -6.2 ps in r19, and r21's trials show the stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again
-- the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; at global route in trial gl it left no overlap for 0.2 ps of setup, and it has not been routed)
+- the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
+- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19 closed in one round without needing more
 - the routed repair stage routes every net again and loses 59 ps of setup to it, which the fix stage recovers in one round; an incremental reroute there would save about 40 minutes
 - repeated code: the loop that destroys a net's wires stands in both `flow/incremental.tcl` and `flow/incremental_route.tcl`, and the ECO's routing step repeats a part of the routed repair (the `duplicates` tool)
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
