@@ -260,9 +260,9 @@ K2 and K4 do not hold as stated, and their rows give the reason.
        on a path across the trunk's center, and three tree trials (r20)
        came no nearer than 53.3 ps; r21's trial g3 (see K7) read 63.7 ps
        after detailed routing. Placement has not yet been timed with it.
-       Under g3 (runs r23, r24) the worst routed paths, from the intake to
-       the memory port, launch 39 ps after they capture, and the fix stage
-       left them at -23.1 ps.
+       Under g3 (runs r23, r24) the worst routed path, from the intake to
+       the memory port, ended at -23.1 ps against +79.9 ps in r19's views:
+       12 ps of the loss is in its clock and 91 ps in its data path.
      - local skew in the clock report; setup at the tree step and at
        global route in every run record
    * - K6

@@ -115,10 +115,8 @@ stopped.
 
 The worst path after round 1 (read on round 1's database with its
 extraction) runs from ``u_intake/head_lookup[1]`` to
-``u_mem_port/vertex_address[0][13]``: every cell on it is SLVT, five of
-its wires take 20 to 49 ps each across the block from the intake to the
-memory port, and its launch clock arrives 39.0 ps after its capture clock
-(288.2 against 249.2 ps, with 7.5 ps of reconvergence credit).
+``u_mem_port/vertex_address[0][13]``, and every cell on it is SLVT.
+Section 6 compares it with r19.
 
 5. What r23 decided
 ===================
@@ -173,8 +171,37 @@ ps), but the repair that is left, threshold swaps and upsizing on paths
 whose cells are SLVT already, recovers 3 ps of the 26 ps. r23's round 1
 came out better on ``cau_mem_port`` than r24's, by its 15 threshold swaps
 and the two pin swaps together, which the rounds do not separate. The
-worst class is the memory port's address path of section 4, whose launch
-clock runs 39 ps behind its capture clock under the g3 tree.
+worst class is the memory port's address path of section 4.
+
+Table 5. The path from ``u_intake/head_lookup[1]`` to
+``u_mem_port/vertex_address[0][13]`` on r19's views and on r24's round 1,
+each on its own extraction (SS, derated; ``runs/r23/path_compare.tcl``),
+in ps.
+
+=====================================  ==========  ==========  =========
+Point                                  r19 views   r24 fix 1   change
+=====================================  ==========  ==========  =========
+launch clock at ``head_lookup[1]``     282.5       286.6       +4.1
+data at ``place10768/A``               778.8       816.6       +37.8
+data at ``place10767/A``               846.5       898.3       +51.8
+data at ``u_mem_port/_14056_/B``       896.7       958.7       +62.0
+data at ``u_mem_port/place10245/A``    986.0       1046.3      +60.3
+data at the D pin                      1080.0      1174.9      +94.9
+capture clock (network)                255.8       247.7       -8.1
+slack                                  +79.9       -23.1       -103.0
+=====================================  ==========  ==========  =========
+
+The placement is r19's, so the 103 ps are lost after it: 12.2 ps in the
+clock (launch later, capture earlier) and 90.8 ps in the data path. Of
+the data path's part, the two long nets between the intake and the memory
+port (``place10768`` to ``place10767`` and on to ``u_mem_port``) take
+24 ps more; two cells are entered on another input pin than in r19
+(``_08729_`` on B against C, ``_08733_`` on A1 against A2); and from
+``u_mem_port/place10245`` to the D pin the path passes three buffers
+(``rebuffer22013``, ``rebuffer21996``, ``split22014``) where r19's passes
+one (``rebuffer22224``), 34.6 ps more. The
+setup loss of the g3 runs is therefore mostly not the clock tree's skew
+but the repair and routing of the data path after placement.
 
 7. State of the flow
 ====================
@@ -189,11 +216,12 @@ and ``runs/r23/fix_skip_pin_swap.patch``, applied in that order.
 What r23 and r24 show for the next attempt: the g3 tree routes with no
 violation and leaves the routed repair at -26.3 ps, but the fix stage
 cannot close that, because the worst paths are long SLVT paths whose
-setup is set by the launch and capture arrivals. The fix stage either
-needs a repair that sees routed wires (its second repair fails on
-``GRT-0703``, and global-route estimates crash on buffer insertion), or
-the tree must not put the memory port's capture clock ahead of the
-intake's launch clock.
+slack the repairs and the routing after placement left 91 ps below r19's
+on the same placement (Table 5). The fix stage needs a repair that sees
+routed wires (its second repair fails on ``GRT-0703``, and global-route
+estimates crash on buffer insertion), and the stages between placement
+and the fix stage need to be read path by path against r19's for why the
+same long nets route slower under g3.
 
 No clock report, layout picture or congestion map was made for r23 or
 r24, since neither reached the views.
