@@ -195,11 +195,14 @@ The placement is r19's, so the 103 ps are lost after it: 12.2 ps in the
 clock (launch later, capture earlier) and 90.8 ps in the data path. Of
 the data path's part, the two long nets between the intake and the memory
 port (``place10768`` to ``place10767`` and on to ``u_mem_port``) take
-24 ps more; two cells are entered on another input pin than in r19
-(``_08729_`` on B against C, ``_08733_`` on A1 against A2); and from
-``u_mem_port/place10245`` to the D pin the path passes three buffers
-(``rebuffer22013``, ``rebuffer21996``, ``split22014``) where r19's passes
-one (``rebuffer22224``), 34.6 ps more. The
+24 ps more; the worst path enters two cells by another input than in
+r19 (``_08729_`` by B against C, ``_08733_`` by A1 against A2), though
+their connections are r19's at every stage, so it takes another branch
+of the same logic; and from ``u_mem_port/place10245`` to the D pin it
+passes three buffers (``rebuffer22013``, ``rebuffer21996``,
+``split22014``) where r19's passes one (``rebuffer22224``), 34.6 ps more.
+All four buffers are the global-route stage's: each is in that stage's
+database of its own run and in neither tree-step database. The
 setup loss of the g3 runs is therefore mostly not the clock tree's skew
 but the repair and routing of the data path after placement.
 
