@@ -58,7 +58,8 @@ nets, its rounds ended at -13.2 and then -25.5 ps (r23); without them,
 at -23.1 ps after one round (r24). Its worst path, from the intake to
 the memory port, had +79.9 ps in r19's views on the same placement: under
 g3 its clock costs 12 ps more and its data path 91 ps more (slower long
-nets, other input pins on two cells, two more buffers near its end).
+nets, and two more buffers near its end from the global-route stage's
+repair).
 Neither run reached the views, so the flow files at the head of `main`
 are again those of r19 (every stage's content hash, synthesis to the ECO,
 equals r19's) and `make` rebuilds release 1.0; the g3 flow is kept as
