@@ -131,7 +131,9 @@ Section 6 compares it with r19.
   (``dpl::Opendp::pointOffMacro``) as the high-fanout split inserted its
   first buffer; it is not in the flow.
 * The g3 tree, with the legalization after the swaps, routes cleanly and
-  leaves the routed repair 27 ps better off than r19's tree.
+  ends the routed repair 27 ps above r19's run (-26.3 against -53.3
+  ps); which of the tree, the layers and the legalization made that
+  difference was not separated.
 
 6. r24: the fix stage without pin swaps
 =======================================
@@ -203,8 +205,22 @@ passes three buffers (``rebuffer22013``, ``rebuffer21996``,
 ``split22014``) where r19's passes one (``rebuffer22224``), 34.6 ps more.
 All four buffers are the global-route stage's: each is in that stage's
 database of its own run and in neither tree-step database. The
-setup loss of the g3 runs is therefore mostly not the clock tree's skew
-but the repair and routing of the data path after placement.
+setup loss of the g3 runs on their routed databases is therefore mostly
+not the clock tree's skew but the repair and routing of the data path
+after placement.
+
+The same script on each run's global-route database, routed globally
+again in its own session with that run's layer script (``CAU_GLOBAL_ROUTE``
+set to ``flow/grt_pre.tcl`` of commit 187c083 for r19 and of commit
+339255c for g3), reads the path at +3.1 ps for r19 and -21.0 ps for g3.
+There the data paths are alike (866.5 against 869.1 ps from the launch
+clock pin to the D pin) and the clock takes 21.2 ps more under g3 (launch
+331.1 and 315.3 ps, capture 295.1 and 258.1 ps). The path's launch register
+is still an SDFHx1 there; the repairs after global routing recovered 76.8
+ps of it in r19 and lost 2.1 ps in g3. Global-route estimates of the
+clock are unstable between sessions (``runs/r21_clock_layers.rst``), so
+these two figures place the difference between the runs in the repairs on
+the routed database more than in the tree.
 
 7. State of the flow
 ====================
