@@ -59,7 +59,8 @@ at -23.1 ps after one round (r24). Its worst path, from the intake to
 the memory port, had +79.9 ps in r19's views on the same placement: under
 g3 its clock costs 12 ps more and its data path 91 ps more (slower long
 nets, and two more buffers near its end from the global-route stage's
-repair).
+repair). At global route the same path read +3.1 ps in r19 and -21.0 ps
+under g3, so most of the gap opened in routing and the repairs after it.
 Neither run reached the views, so the flow files at the head of `main`
 are again those of r19 (every stage's content hash, synthesis to the ECO,
 equals r19's) and `make` rebuilds release 1.0; the g3 flow is kept as
