@@ -11,7 +11,7 @@
 # short its pins, and the pins of cells beside it may have lost the access
 # that their wires use, so the nets of those cells are routed again too.
 # The cells' outlines are widened by HALO um and kept in buckets of 2 um.
-# Clock nets keep their wires: the tree is frozen.
+# Clock nets keep their wires: the tree is frozen. Needs incremental.tcl.
 proc cau_over_changed_cell {cell_boxes bucket x0 y0 x1 y1} {
   for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
     for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
@@ -101,14 +101,7 @@ proc cau_release_around {cells halo_um} {
     }
   }
 
-  set destroyed 0
-  dict for {name net} $release {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  set destroyed [cau_destroy_wires $release]
   utl::info FLW 990 "[dict size $release] nets beside or over changed cells, $destroyed of them lost their wires."
 }
 

@@ -16,6 +16,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CAU_FLOW)/plan.tcl
 source $::env(CAU_FLOW)/incremental.tcl
 source $::env(CAU_FLOW)/incremental_route.tcl
+source $::env(CAU_FLOW)/clock_trim.tcl
 set ::cau_stage fix
 
 # Round ROUND reads the database and extraction that the round before it
@@ -154,6 +155,14 @@ foreach step {
   }
 }
 cau_repair_hold $hold_margin $setup_margin {986 987}
+
+# ----------------------------------------------------------------------------
+# SRAM clock offsets
+# ----------------------------------------------------------------------------
+# After the repair, whose view of the clock nets is their extraction: a
+# resized clock cell would be timed on placement estimates of its nets
+# (flow/clock_trim.tcl)
+cau_clock_trim
 
 set cells_file ${out}_cells.txt
 set rewire [cau_cells_to_reroute ${out}_changes.txt ${out}_all.txt $cells_file {988 989}]
