@@ -157,7 +157,9 @@ $(STAMPS)/repair: $(STAMPS)/repair.sum $(STAMPS)/route
 	touch $@
 
 # What the repair stage's full reroute left is repaired on its extraction,
-# and only the changed nets and their surroundings are routed again. A round
+# SRAM clock offsets outside their windows are trimmed after the repair
+# (flow/clock_trim.tcl), and only the changed nets and their surroundings
+# are routed again. A round
 # repairs on the extraction of the round before it; rounds go on until one
 # ends with setup and hold met, FIX_ROUNDS at most, and the last one is the
 # routed database.

@@ -342,6 +342,16 @@ figures unjudged, since one stage there is itself about 20 ps.
 The matrix, tag and ray SRAMs keep the register depth, because their write
 data and address paths are among the tightest of the block.
 
+The tree is built on placement estimates, and routing moves the offsets by
+a few picoseconds. After its repair, each round of the fix stage therefore
+reads the offsets on the round's extraction (``flow/clock_trim.tcl``): an
+SRAM outside its window, or within 2 ps of its edge, gets the driver of its
+clock buffer one size up when it is late, and its clock buffer one size
+down when it is early, and the round routes the resized cell's nets again.
+The SRAM's buffer itself stays at BUFx12f when the SRAM is late, since on
+r19's routed wires every other size of it clocked ``u_rows_01`` later
+(``runs/r25_clock_trim.rst``, section 2).
+
 The trunk nets carry a non-default rule of double spacing. The kit's width
 table allows no double width on M4 to M7 (M5 takes 0.024, 0.12 or 0.216 um,
 M6 0.032, 0.16 or 0.288 um), so the width stays at its minimum. The global

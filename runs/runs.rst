@@ -46,7 +46,11 @@ entry is the router's count, and its area is the global-route stage's.
 r24 took r23's databases through the routed repair and ran the fix stage
 without pin swaps; it was stopped after one round, as the repair left
 could not close the gap (``runs/r23_g3_full_flow.rst``, section 6).
-The last ``--record`` was written on the views of r19.
+r25 took r19's databases through the routed repair and ran the fix stage
+with the SRAM clock trim after its repair; its setup, TNS and hold are
+sign-off's on the base revision (ECO: +6.4 ps setup)
+(``runs/r25_clock_trim.rst``). The last ``--record`` was written on the
+views of r25.
 
 Table 1. Runs.
 
@@ -77,5 +81,6 @@ r21    2           global route (stopped)          -75.0     -36,216       -26.0
 r22    2           detailed route (unrouted net)   -1.3      -1.8          4.1       0         0       13,264
 r23    2           fix stage (stopped, round 2)    -25.5     -2,138.0      3.9       0         0       13,264
 r24    2           fix stage (stopped, round 1)    -23.1     -1,089.2      3.9       0         0       13,264
+r25    2           sign-off, both revisions        5.5       0.0           2.6       0         0       13,316
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 
