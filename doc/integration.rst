@@ -207,10 +207,12 @@ r13 as routed, full run                               2.68% (18.8 mV)  5.71% (40
 r13 routed, grid of ``flow/pdn.tcl`` rebuilt on it    1.48% (10.3 mV)  1.78% (12.5 mV)  ir_grid, trial
 r19 base revision, sign-off                           1.50% (10.5 mV)  1.77% (12.4 mV)  r19
 r19 ECO revision, sign-off                            1.50% (10.5 mV)  1.77% (12.4 mV)  r19
+r25 base revision, sign-off                           1.50% (10.5 mV)  1.77% (12.4 mV)  r25
+r25 ECO revision, sign-off                            1.50% (10.5 mV)  1.77% (12.4 mV)  r25
 ====================================================  ===============  ===============  ==============
 
 The second row is a trial of the drop alone, not a full run (Power grid: the
-static drop of r13 and its fix); the r19 rows are the sign-off ``ir``
+static drop of r13 and its fix); the r19 and r25 rows are the sign-off ``ir``
 logs of each rail. Every row is an estimate for the reason above.
 
 The ``ir`` check counts each SRAM's power twice, which is an open weakness.
@@ -295,28 +297,35 @@ nets with every other net held, and the views.
 8. Open items
 =============
 
-Release 1.0 (tag ``v1.0``) rests on run r19 (``runs/r19_clean_release.rst``),
-one ``make -j2 signoff`` from a clean checkout of commit 187c083. Both
-revisions pass the sign-off command, with ``--record`` in the run and with
-the release bars after it (``signoff run --release``). Table 8 gives what
-stays open, with its figure and the run that gave it.
+Release 1.1 (tag ``v1.1``) rests on run r25 (``runs/r25_clock_trim.rst``),
+whose databases up to the routed repair are those of run r19
+(``runs/r19_clean_release.rst``, release 1.0, tag ``v1.0``), one
+``make -j2 signoff`` from a clean checkout of commit 187c083: every stage's
+content hash from synthesis to the routed repair is the same at r25's
+commit 2534490. r25's fix stage trims the SRAM clock offsets after its
+repair. Both revisions pass the sign-off command, with ``--record`` in the
+run and with the release bars after it (``signoff run --release``).
+Table 8 gives what stays open, with its figure and the run that gave it.
 
 Table 8. Open items.
 
 ===============================================  ============================================  =======
 Item                                             Figure                                        Run
 ===============================================  ============================================  =======
-local skew on register paths, aim 30 ps          76.8 ps at SS, 60.5 ps at FF                  r19
-SRAM clock offset of ``u_rows_01``, 20 ps        20.6 ps late at SS                            r19
-clock-pin slew at FF, aim 60 ps                  60.4 ps on one clock gate                     r19
+local skew on register paths, aim 30 ps          76.8 ps at SS, 60.5 ps at FF                  r25
+clock-pin slew at FF, aim 60 ps                  60.4 ps on one clock gate                     r25
 ``ir`` counts each SRAM's power twice            see section 5                                 r13
 ===============================================  ============================================  =======
 
-The three clock rows are aims of the project's clock report, and each has
-three tree trials on record (``runs/r20_clock_trials.rst``), none of them
-routed yet. The sign-off ``clocks`` check (port registers within 47 ps of
-the mean arrival, clock-pin slew at TT) passes. Setup is met by 10.3 ps in
-the base revision and 11.2 ps in the ECO revision, hold by 2.6 ps at FF,
-static drop is 1.50% on VDD and 1.77% on VSS, and routing, DRC and LVS
+The two clock rows are aims of the project's clock report, with four
+tree attempts on record (``runs/r20_clock_trials.rst``,
+``runs/r21_clock_layers.rst``, ``runs/r23_g3_full_flow.rst``); the best,
+trial g3, has no views. Every SRAM clock is in its window at SS
+(``u_rows_01`` at -15.3 ps, 20.6 ps late in r19). The sign-off ``clocks``
+check (port registers within 47 ps of the mean arrival, clock-pin slew at
+TT on register clock pins) passes. Setup is met by 5.5 ps in the base
+revision and 6.4 ps in the ECO revision, on the write data into
+``u_rows_01``, whose clock the trim moved 5 ps earlier; hold by 2.6 ps at
+FF. Static drop is 1.50% on VDD and 1.77% on VSS, and routing, DRC and LVS
 pass on both. The ECO revision met both new budgets with 139 changed cells
 by its own count (167 by the sign-off's).

@@ -27,7 +27,9 @@ stage that already repairs there with the extraction of each round.
 ``build/cau/final.odb``, extracts the database again with the routed
 wires, and reads the offset, slews and slack (both corners, 5% derates).
 The wires are those routed for the old cells, so a trial shows the
-direction and size of a change, not the routed result.
+direction and size of a change, not the routed result. Given a master
+that does not exist (``BUFx99_ASAP7_75t_SL``), the script stopped with
+exit code 2 before any change.
 
 Table 1. Trials on r19's views (offset: ahead of the mean register arrival,
 SS; setup over both corners, SS worst; hold at FF).
@@ -160,3 +162,21 @@ Every SRAM is in its window at SS. The other two aims are as they were:
 the trim changed no net of the registers' clock paths but the branch
 net of the intake's gates, and those registers' arrivals moved by a few
 picoseconds only.
+
+5. Release bars
+===============
+
+``signoff run signoff/cau.toml --release`` and ``signoff run
+signoff/cau_eco.toml --release`` (``-j 6`` each, side by side, 40
+minutes) ran from the project at commit 535bb32, which holds r25's
+recorded figures, on r25's views and with the locked limits beside the
+project. The lock and record checks passed, and they ended::
+
+    SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+    SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Release 1.1 is tagged on the commit that records this. Local skew and the
+one clock gate's pin slew stay open with it (``signoff/pending``).

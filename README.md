@@ -8,104 +8,101 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_routed_r19.png" width="800" alt="cau after detailed routing, run r19">
+<img src="doc/images/cau_routed_r25.png" width="800" alt="cau after detailed routing, run r25">
 
-*The base revision as routed (run r19, `make -j2 signoff` from a clean
-checkout of commit `187c083`; ORFS's `final_routing` view, scaled): memory
-port on the west, matrix cache and FP32 sequencer, ray store, and the eight
-attribute banks in four pairs toward the east. The ECO revision is
-`doc/images/cau_eco_routed_r19.png`, with the return pins at the west end
+*The base revision as routed (run r25, `make -j2 signoff` of commit
+`2534490`; ORFS's `final_routing` view, scaled): memory port on the west,
+matrix cache and FP32 sequencer, ray store, and the eight attribute banks in
+four pairs toward the east. The ECO revision is
+`doc/images/cau_eco_routed_r25.png`, with the return pins at the west end
 of the south edge.*
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. It rests on run r19, one
-`make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of
-commit `187c083` with an empty `build/` (`runs/r19_clean_release.rst`).
-Every stage's content hash at the tagged commit equals r19's, so `make`
-there rebuilds r19's databases. The RTL is frozen at commit `d661328`
+The figures below are from run r25 (`runs/r25_clock_trim.rst`), one
+`make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` of commit `2534490` in a
+fresh clone whose build was a copy of run r19's. r19 was the run from a
+clean checkout with an empty `build/` (`runs/r19_clean_release.rst`,
+release 1.0, tag `v1.0`); every stage's content hash from synthesis to
+the routed repair is the same at `2534490` as in r19, so r25 began at the
+fix stage and its databases up to there are r19's. The fix stage of
+`2534490` trims SRAM clock offsets on the routed extraction after its
+repair (`flow/clock_trim.tcl`). The RTL is frozen at commit `d661328`
 with `FMA_PIPES` = 2.
 
-Both revisions pass the sign-off command. r19's own run, with `--record`,
+Both revisions pass the sign-off command. r25's own run, with `--record`,
 ended:
 
     SIGNOFF PASS cau: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cau_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-and `signoff run --release` on both levels, on r19's views with the
-locked limits beside the project, ended:
+and `signoff run --release` on both levels, on r25's views with the
+locked limits beside the project (commit `535bb32`, which holds r25's
+recorded figures), ended with the lock and record checks passed:
 
     SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Release 1.1 is tagged `v1.1` on the commit that records this.
+
 The block is not fully signed off by the project's own bar: the design is
 closed only when the project's scripts pass too, and the clock report
-fails on three aims (below). The release goes on from r19's routed
-database with these listed.
+fails on two aims (below). r25 closed the third, the SRAM clock offset of
+`u_matrix_cache/u_rows_01` (-20.6 ps at SS in r19, -15.3 ps in r25,
+against a window of -20 to 20 ps), by one size step on its branch driver,
+which cost 4.8 ps of setup on the block's worst path, the write data into
+that SRAM.
 
-Since the release, run r21 and its trials (`runs/r21_clock_layers.rst`)
-tried the tree's slew repair after legalization, an upsized branch for
-`u_rows_01`, and the trunk, tap and branch nets held to M5 to M7 in
-global routing. The best of them, trial g3 (slew repair and layer range),
-met the SRAM window and the clock-pin slew aim after detailed routing
-(`u_rows_01` -13.3 ps, 55.9 ps at FF) and cut local skew to 63.7 ps at SS.
-Runs r23 and r24 (`runs/r23_g3_full_flow.rst`) carried g3, with a
-legalization after the global-route stage's threshold swaps, through the
-full flow: detailed routing ended with no violation in five passes and
-the routed repair at -26.3 ps (r19: -53.3 ps), but the fix stage did not
-close it. With pin swaps, judged on placement estimates of the swapped
-nets, its rounds ended at -13.2 and then -25.5 ps (r23); without them,
-at -23.1 ps after one round (r24). Its worst path, from the intake to
-the memory port, had +79.9 ps in r19's views on the same placement: under
-g3 its clock costs 12 ps more and its data path 91 ps more (slower long
-nets, and two more buffers near its end from the global-route stage's
-repair). At global route the same path read +3.1 ps in r19 and -21.0 ps
-under g3, so most of the gap opened in routing and the repairs after it.
-Neither run reached the views, so the flow files at the head of `main`
-are again those of r19 (every stage's content hash, synthesis to the ECO,
-equals r19's) and `make` rebuilds release 1.0; the g3 flow is kept as
-three patches under `runs/r21/` and `runs/r23/`.
+The tree attempts after r19 (`runs/r20_clock_trials.rst`,
+`runs/r21_clock_layers.rst`, `runs/r23_g3_full_flow.rst`) are recorded
+with their figures. The best of them, trial g3 (slew repair after
+legalization, trunk, tap and branch nets on M5 to M7), met the clock-pin
+slew aim after detailed routing (55.9 ps at FF) and cut local skew to
+63.7 ps at SS, but its full-flow runs r23 and r24 left setup at -23.1 ps
+after the fix stage, so g3 has no views; it is kept as patches under
+`runs/r21/` and `runs/r23/`.
 
-Closed (sign-off, r19, both revisions unless marked):
+Closed (sign-off, r25, both revisions unless marked):
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16), coverage and mutants pass
-- setup at SS in both modes on extracted parasitics: +10.3 ps (base), +11.2 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
+- setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
 - routing (router's checker afresh and trace: no marker), drc, lvs (GDS traced to the cells' pins)
 - slew, capacitance and port buffers at every corner (electrical)
 - rtl, structure, crossings, equiv, gate simulation of the routed netlist, power (88.0 mW at TT on the workload), parasitics, sdc, constrained, exceptions, placement, grid, design, corners, macros
 - static IR drop 1.50% on VDD and 1.77% on VSS against 2%
 - ECO revision: frozen (clock tree, logic, outline, pins but the moved ones) and its goal of at most 2,500 changed cells (167); return inputs at 490 ps and query outputs at 515 ps met
-- the sign-off `clocks` check (port registers within 38.2 ps of the mean against 47 ps, clock-pin slew 46.3 ps at TT)
+- the sign-off `clocks` check (port registers within 37.4 ps of the mean against 47 ps, clock-pin slew 46.3 ps at TT on register clock pins)
+- every SRAM clock in its window of the specification (section 6.1, Table 11) at SS, `scripts/clock_report.tcl`
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
-- the flow runs unattended from a clean checkout: the fix stage met setup and hold in its first round, and nothing was run by hand
+- the flow runs unattended: the fix stage met setup and hold in its first round in r19 and r25, and nothing was run by hand
 - CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass, about 40 minutes on this machine at commit `b9ad344` beside the release run (about 18 minutes alone)
 
 Open (rows of `signoff/pending`, or listed here):
-- local skew 76.8 ps at SS and 60.5 ps at FF against the aim of 30 ps (r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- `u_matrix_cache/u_rows_01` clocked 20.6 ps late at SS against 20 ps; r21's branch upsizing put it on the register mean at the tree step but took global route to -75.0 ps; trial g3 reads -13.3 ps after detailed routing, and its full-flow runs r23 and r24 missed setup in the fix stage
-- clock-pin slew 60.4 ps at FF on one clock gate against 60 ps; trial g3 reads 55.9 ps at FF after detailed routing, and its full-flow runs r23 and r24 missed setup in the fix stage
-- the flow's margin of 20 ps before routing: global route ends at -6.2 ps in r19, and r21's trials show the stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again
+- local skew 76.8 ps at SS and 60.5 ps at FF against the aim of 30 ps (r25 as r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- clock-pin slew 60.4 ps at FF on one clock gate against 60 ps (r25 as r19); trial g3 reads 55.9 ps at FF after detailed routing but has no views; r25 weighed a split of the gate's tap on the routed database and left it out, since a copy of the tap among the far gates takes about 40 ps out of their latency (`runs/r25_clock_trim.rst`, section 3)
+- the flow's margin of 20 ps before routing: global route ends at -6.2 ps in r19 (and so in r25), and r21's trials show the stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
-- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19 closed in one round without needing more
+- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19 and r25 closed in one round without needing more
 - the routed repair stage routes every net again and loses 59 ps of setup to it, which the fix stage recovers in one round; an incremental reroute there would save about 40 minutes
-- repeated code: the loop that destroys a net's wires stands in both `flow/incremental.tcl` and `flow/incremental_route.tcl`, and the ECO's routing step repeats a part of the routed repair (the `duplicates` tool)
+- repeated code: the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
+- setup margin: the worst path, the write data into `u_rows_01`, has 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
-- the `lock` check was not applicable in r19's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
+- the `lock` check was not applicable in r25's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
 
 ## Targets
 
-Figures are from run r19's sign-off (a clean `make -j2 signoff` of commit
-`187c083`) on extracted parasitics unless marked.
+Figures are from run r25's sign-off (`make -j2 signoff` of commit
+`2534490`) on extracted parasitics unless marked.
 
-| Target | Limit | Measured (r19) | Source |
+| Target | Limit | Measured (r25) | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | base +10.3 ps, ECO +11.2 ps; flow reports: +22.8 placed, +9.9 after the tree, -6.2 at global route, -44.1 routed, -53.3 after the routed repair, +10.3 after the fix stage | sign-off `slack` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | base +5.5 ps, ECO +6.4 ps; flow reports: +22.8 placed, +9.9 after the tree, -6.2 at global route, -44.1 routed, -53.3 after the routed repair (these as r19), +5.5 after the fix stage | sign-off `slack` |
 | hold, SS/TT/FF, both modes | slack >= 0 | +2.6 ps (FF; ECO +2.5 ps) | sign-off `slack` |
 | slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met (worst slew 296.6 ps at FF) | sign-off `electrical` |
-| port registers about the mean clock arrival | within 47 ps | 38.2 ps | sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | 46.3 ps at TT; 60.4 ps at FF | sign-off `clocks`; `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | 76.8 ps (SS), 60.5 ps (FF) | `scripts/clock_report.tcl` (commit `b9ad344`) |
-| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | banks met; `u_rows_01` 20.6 ps late | `scripts/clock_report.tcl` |
+| port registers about the mean clock arrival | within 47 ps | 37.4 ps | sign-off `clocks` |
+| clock-pin slew, typical corner | at most 60 ps | 46.3 ps at TT on register clock pins; 60.4 ps at FF on a clock gate | sign-off `clocks`; `scripts/clock_report.tcl` |
+| local skew on register paths | at most 30 ps | 76.8 ps (SS), 60.5 ps (FF) | `scripts/clock_report.tcl` |
+| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | met; `u_rows_01` -15.3 ps | `scripts/clock_report.tcl` |
 | static IR drop | at most 2% | 1.50% VDD, 1.77% VSS (12.4 mV) | sign-off `ir` |
 | power, TT, workload | | 88.0 mW (ECO 88.1 mW) | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions | sign-off `routing`, `drc`, `lvs` |
@@ -115,7 +112,7 @@ Figures are from run r19's sign-off (a clean `make -j2 signoff` of commit
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
-| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +59.6 ps setup, +13.2 ps hold; query +239.9 ps, +28.0 ps (ECO stage's report on its extraction); sign-off setup +11.2 ps over the whole block | `eco/report.tcl`; sign-off `slack` |
+| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +59.6 ps setup, +13.2 ps hold; query +239.9 ps, +28.0 ps (ECO stage's report on its extraction); sign-off setup +6.4 ps over the whole block | `eco/report.tcl`; sign-off `slack` |
 | ECO changed data-path instances | at most 2,500 | 167 (sign-off), 139 (ECO stage: 1 added, 28 resized, 110 moved) | sign-off `goals`; `eco/edit.tcl` |
 
 ## Layout of the repository
@@ -159,8 +156,9 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make synth floorplan place     # through detailed placement
     make cts grt route             # clock tree, global and detailed routing
     make repair                    # repair on extracted parasitics, every net routed again, fill
-    make fix                       # last repair on the repair stage's extraction, changed nets
-                                   # routed alone, in rounds (FIX_ROUNDS, default 3)
+    make fix                       # last repair on the repair stage's extraction, then the SRAM
+                                   # clock trim; changed nets routed alone, in rounds
+                                   # (FIX_ROUNDS, default 3)
     make final views               # GDS; GDS, LEF, Liberty and SPEF per corner, netlist,
                                    # SDC per mode and pin table in build/cau
     make eco                       # ECO revision on the base's routed database, views in build/cau_eco
