@@ -219,8 +219,10 @@ K2 and K4 do not hold as stated, and their rows give the reason.
        upsized until their loads see at most 65 ps at SS; section 6 of the
        specification now says so.
      - clock report of every run: clock-pin slew (r14 t3: 60.1 ps at SS,
-       53.7 ps at FF) and the mean of gated less ungated arrival (-4.1 ps);
-       sign-off ``clocks`` slew at the typical corner on the routed views
+       53.7 ps at FF) and the mean of gated less ungated arrival (-4.1 ps),
+       the slew judged at TT on every clock pin since r25's views (58.7 ps
+       on a clock gate); sign-off ``clocks`` slew at the typical corner on
+       register clock pins of the routed views
    * - K2
      - The port-register bound might be 30 ps, not 47 ps, and no aim is
        set for the global skew, which the port registers along both edges

@@ -362,9 +362,11 @@ r21, r23 and r24 tried M5 to M7; their records give the outcome (less
 local skew, but setup left at -23.1 ps after the fix stage).
 
 The aims of the tree are given in Table 12. They are measured by
-``scripts/clock_report.tcl`` at both corners on placement parasitics, and the
-sign-off ``clocks`` check measures the port registers and the clock-pin slew
-on extracted parasitics.
+``scripts/clock_report.tcl`` at SS, FF and TT, on placement estimates at
+the tree step and on extracted parasitics on the views. It judges the
+clock-pin slew at TT on every register, clock-gate and SRAM clock pin,
+and prints the insertion delay without judging it. The sign-off ``clocks``
+check measures the port registers and the slew at register clock pins.
 
 Table 12. Aims of the core_clk tree.
 

@@ -180,3 +180,47 @@ project. The lock and record checks passed, and they ended::
 
 Release 1.1 is tagged on the commit that records this. Local skew and the
 one clock gate's pin slew stay open with it (``signoff/pending``).
+
+6. Clock-pin slew at the typical corner
+=======================================
+
+The slew aim is 60 ps at the typical corner on every clock pin, SRAMs
+included (specification, section 6.1, Table 12). Up to commit fb62ceb,
+``scripts/clock_report.tcl`` loaded the slow and fast corners only and
+judged the slew at FF, on the premise, written in its comment, that the
+typical slew is the larger; the sign-off ``clocks`` check judges the
+typical corner on register clock pins alone, so no script read the clock
+gates and SRAMs at TT. The report now loads the typical corner too (the
+kit's TT Liberty, the same SPEF) and judges the slew there, on register,
+clock-gate and SRAM clock pins; the SS and FF figures are printed.
+
+It was run again on r25's views of both revisions (``CAU_CLOCK_DB`` at
+``build/cau/final.odb`` and ``build/cau_eco/final.odb``, four threads,
+about four minutes each). The worst clock pin at every corner is the CLK
+of ``u_attr_store/g_bank[0].u_bank/g_entry[3].u_gate/u_icg``, and the
+premise does not hold on it (Table 4).
+
+Table 4. Clock report with the typical corner, on r25's views.
+
+=============================================  ===========  ===========  ========
+Figure                                         base         ECO          Aim
+=============================================  ===========  ===========  ========
+slew, TT (judged) ps                           58.7         58.8         60
+slew, FF ps                                    60.4         60.5         
+slew, SS ps                                    62.6         62.7         
+local skew, SS / FF / TT ps                    76.8 / 60.5  77.1 / 60.9  30
+                                               / 65.9       / 66.2
+port registers from the mean, TT ps            32.1                      47.2
+=============================================  ===========  ===========  ========
+
+The slew aim is therefore met on every clock pin of both revisions, and
+the report fails on local skew alone (three lines, one a corner). The
+``clock_pin_slew`` row is dropped from ``signoff/pending``.
+
+The new judgement was seen to fail on a bad input:
+``runs/r26/slew_bad_input.tcl`` copies the base revision's database with
+the tap ``core_clk_tap_4_3`` (BUFx24) made a BUFx2 in place and links the
+views' SPEF beside the copy. The report on it read 214.7 ps at TT on the
+same clock gate (291.1 ps at SS, 178.2 ps at FF), judged it FAIL, and
+exited 1. The placed database ``3_place.odb``, the report's standing bad
+input, still fails (24 broken bounds, exit 1).

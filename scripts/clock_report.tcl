@@ -18,8 +18,10 @@ cd $root
 # Settings
 # ----------------------------------------------------------------------------
 set clocks          {core_clk fabric_clk}
-set corners         {slow fast}
-set corner_files    {slow SS fast FF}
+# The typical corner is where the clock-pin slew aim applies (specification,
+# section 6.1, Table 12); every other figure is given at all three corners
+set corners         {slow fast typical}
+set corner_files    {slow SS fast FF typical TT}
 set vt_flavors      {LVT RVT SLVT}
 set sram_masters    {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
 set sram_count      12
@@ -47,7 +49,7 @@ set unbudgeted_inputs {scan_en core_rst_n}
 set failures 0
 
 proc emit {clock corner figure object value {limit -} {verdict -}} {
-  puts [format "clock_report %-10s %-5s %-22s %-52s %10s %10s %s" \
+  puts [format "clock_report %-10s %-7s %-22s %-52s %10s %10s %s" \
     $clock $corner $figure $object $value $limit $verdict]
 }
 
@@ -385,10 +387,11 @@ if {$srams != $sram_count} {
 # ----------------------------------------------------------------------------
 # Clock-pin slew
 # ----------------------------------------------------------------------------
-# Only the slow and fast corners are loaded. The typical corner, where the
-# 60 ps bound applies, is judged by sign-off. A fast-corner slew above the
-# bound already breaks it, since the typical slew is larger, so that case
-# fails here.
+# Every register, clock-gate and SRAM clock pin, judged at the typical
+# corner, where the 60 ps aim applies; the slow and fast figures are
+# printed. The sign-off clocks check judges register clock pins alone. The
+# fast corner is no bound on the typical one: on r25's views the worst
+# clock-gate pin read 60.4 ps at FF and 58.7 ps at TT.
 set clock_pins {}
 foreach clock $clocks {
   lassign [dict get $measured $clock] pins means
@@ -423,13 +426,12 @@ foreach clock $clocks {
         }
       }
     }
-    if {$corner eq "fast"} {
+    if {$corner eq "typical"} {
       judge $clock $corner clock_pin_slew_ps $worst_pin $worst -1e9 $typical_slew
     } else {
       emit $clock $corner clock_pin_slew_ps $worst_pin [format %.1f $worst]
     }
   }
-  emit $clock typ clock_pin_slew_ps - unloaded "<=$typical_slew" signoff
 }
 
 # ----------------------------------------------------------------------------

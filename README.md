@@ -47,7 +47,12 @@ Release 1.1 is tagged `v1.1` on the commit that records this.
 
 The block is not fully signed off by the project's own bar: the design is
 closed only when the project's scripts pass too, and the clock report
-fails on two aims (below). r25 closed the third, the SRAM clock offset of
+fails on one aim, local skew (below). The clock-pin slew aim, 60 ps at
+the typical corner on every clock pin, is met: 58.7 ps (ECO 58.8 ps) on
+the worst clock gate, read by the report on r25's views since it loads
+the typical corner (`runs/r25_clock_trim.rst`, section 6); it had judged
+that aim at FF, where the same pin reads 60.4 ps. r25 closed the SRAM
+clock aim, the SRAM clock offset of
 `u_matrix_cache/u_rows_01` (-20.6 ps at SS in r19, -15.3 ps in r25,
 against a window of -20 to 20 ps), by one size step on its branch driver,
 which cost 4.8 ps of setup on the block's worst path, the write data into
@@ -72,14 +77,15 @@ Closed (sign-off, r25, both revisions unless marked):
 - ECO revision: frozen (clock tree, logic, outline, pins but the moved ones) and its goal of at most 2,500 changed cells (167); return inputs at 490 ps and query outputs at 515 ps met
 - the sign-off `clocks` check (port registers within 37.4 ps of the mean against 47 ps, clock-pin slew 46.3 ps at TT on register clock pins)
 - every SRAM clock in its window of the specification (section 6.1, Table 11) at SS, `scripts/clock_report.tcl`
+- clock-pin slew at TT on every register, clock-gate and SRAM clock pin: 58.7 ps (base), 58.8 ps (ECO) against 60 ps, `scripts/clock_report.tcl` on r25's views; the same clock gate reads 60.4 ps at FF and 62.6 ps at SS, printed
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19 and r25, and nothing was run by hand
 - CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `31f40ef` in a fresh clone with an empty home, 14 min 25 s on this machine with nothing else running
 
 Open (rows of `signoff/pending`, or listed here):
-- local skew 76.8 ps at SS and 60.5 ps at FF against the aim of 30 ps (r25 as r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- clock-pin slew 60.4 ps at FF on one clock gate against 60 ps (r25 as r19); trial g3 reads 55.9 ps at FF after detailed routing but has no views; r25 weighed a split of the gate's tap on the routed database and left it out, since a copy of the tap among the far gates takes about 40 ps out of their latency (`runs/r25_clock_trim.rst`, section 3)
+- local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r25 as r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- insertion delay: 267.3 ps mean at SS (229.2 to 299.7 ps) against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r25 as r19)
 - the flow's margin of 20 ps before routing: global route ends at -6.2 ps in r19 (and so in r25), and r21's trials show the stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
 - the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19 and r25 closed in one round without needing more
@@ -92,7 +98,9 @@ Open (rows of `signoff/pending`, or listed here):
 ## Targets
 
 Figures are from run r25's sign-off (`make -j2 signoff` of commit
-`2534490`) on extracted parasitics unless marked.
+`2534490`) on extracted parasitics unless marked. The clock report's
+figures at TT are its run on r25's views at the commit that added that
+corner (`runs/r25_clock_trim.rst`, section 6).
 
 | Target | Limit | Measured (r25) | Source |
 |---|---|---|---|
@@ -100,8 +108,9 @@ Figures are from run r25's sign-off (`make -j2 signoff` of commit
 | hold, SS/TT/FF, both modes | slack >= 0 | +2.6 ps (FF; ECO +2.5 ps) | sign-off `slack` |
 | slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met (worst slew 296.6 ps at FF) | sign-off `electrical` |
 | port registers about the mean clock arrival | within 47 ps | 37.4 ps | sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | 46.3 ps at TT on register clock pins; 60.4 ps at FF on a clock gate | sign-off `clocks`; `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | 76.8 ps (SS), 60.5 ps (FF) | `scripts/clock_report.tcl` |
+| clock-pin slew, typical corner | at most 60 ps | 58.7 ps on a clock gate (every clock pin); 46.3 ps on register clock pins | `scripts/clock_report.tcl`; sign-off `clocks` |
+| local skew on register paths | at most 30 ps | 76.8 ps (SS), 60.5 ps (FF), 65.9 ps (TT) | `scripts/clock_report.tcl` |
+| insertion delay, SS | about 200 ps | 267.3 ps mean | `scripts/clock_report.tcl` (not judged) |
 | SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | met; `u_rows_01` -15.3 ps | `scripts/clock_report.tcl` |
 | static IR drop | at most 2% | 1.50% VDD, 1.77% VSS (12.4 mV) | sign-off `ir` |
 | power, TT, workload | | 88.0 mW (ECO 88.1 mW) | sign-off `power` |
