@@ -133,9 +133,14 @@ proc cau_route_changed {drc_report maze_log tries} {
       error "route: detailed_route stopped: $message"
     }
     foreach {- pin} $pins {
-      set pin [string map {\\ ""} $pin]
+      # The database keeps the backslashes of escaped names, as the router
+      # prints them (u_regs/cand_count\[8\]$_SDFFE_PN0P_ in run r27)
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set name  [string range $pin 0 [expr {$slash - 1}]]
+      set inst  [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
       if {$inst eq "NULL"} {
         error "route: no instance for the pin $pin without access"
       }
