@@ -49,7 +49,10 @@ could not close the gap (``runs/r23_g3_full_flow.rst``, section 6).
 r25 took r19's databases through the routed repair and ran the fix stage
 with the SRAM clock trim after its repair; its setup, TNS and hold are
 sign-off's on the base revision (ECO: +6.4 ps setup)
-(``runs/r25_clock_trim.rst``). The last ``--record`` was written on the
+(``runs/r25_clock_trim.rst``). r26a and r26b are trials of the tree
+step's repair margin, run through the global-route stage on r19's
+placement; their WNS, TNS and hold are the global-route stage's report
+(``runs/r26_margin_trials.rst``). The last ``--record`` was written on the
 views of r25.
 
 Table 1. Runs.
@@ -82,5 +85,7 @@ r22    2           detailed route (unrouted net)   -1.3      -1.8          4.1  
 r23    2           fix stage (stopped, round 2)    -25.5     -2,138.0      3.9       0         0       13,264
 r24    2           fix stage (stopped, round 1)    -23.1     -1,089.2      3.9       0         0       13,264
 r25    2           sign-off, both revisions        5.5       0.0           2.6       0         0       13,316
+r26a   2           global route (trial)            18.4      0.0           1.1       0         n/a     13,283
+r26b   2           global route (trial)            1.4       0.0           0.3       0         n/a     13,243
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 
