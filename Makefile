@@ -13,7 +13,7 @@ NUM_CORES ?= 8
 # Detailed routing runs alone and takes most of the run, so it gets more
 # threads; the count is fixed, so that a run repeats
 ROUTE_CORES ?= 12
-# The repairs after routing route their changed nets again
+# The repair after routing routes every net again on its global route
 REPAIR_CORES ?= 8
 
 RTL_FILES ?= rtl/cau_pkg.sv $(filter-out rtl/cau_pkg.sv,$(sort $(wildcard rtl/cau*.sv)))
@@ -44,7 +44,7 @@ PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/global_pl
 CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/stage_reports.tcl
 GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/stage_reports.tcl
 ROUTE_INPUTS     := flow/backend.mk
-REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/incremental_route.tcl flow/grt_pre.tcl \
+REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/grt_pre.tcl \
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/incremental.tcl flow/incremental_route.tcl \
                     flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)
@@ -148,18 +148,15 @@ $(STAMPS)/route: $(STAMPS)/route.sum $(STAMPS)/grt
 	$(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	touch $@
 
-# The violations are repaired on the routed database with extracted
-# parasitics, taken in a session of their own, and only the changed nets
-# and their surroundings are routed again
+# The last violations are repaired on the routed database with extracted
+# parasitics, and every net is routed again on its global route
 $(STAMPS)/repair: $(STAMPS)/repair.sum $(STAMPS)/route
-	$(ORFS) NUM_CORES=$(REPAIR_CORES) CAU_REPAIR_STEP=extract RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_3_repair_extract run
-	$(ROUTE_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) CAU_REPAIR_STEP=repair RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+	$(ROUTE_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_3_repair run
 	$(ORFS) do-5_route do-5_route.sdc
 	touch $@
 
-# What the repair stage left is repaired on its extraction,
+# What the repair stage's full reroute left is repaired on its extraction,
 # SRAM clock offsets outside their windows are trimmed after the repair
 # (flow/clock_trim.tcl), and only the changed nets and their surroundings
 # are routed again. A round

@@ -215,6 +215,39 @@ proc cau_destroy_changed_wires {changed_insts extra_nets} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed routing again
+# ----------------------------------------------------------------------------
+# Every signal net is routed again on its global route: the changed nets on
+# the routes of the incremental global router, every other net on its own.
+# Run r16 held the routed nets aside as special nets, and the wires that it
+# put back broke the rules across the die (47,293 markers from
+# drt::check_drc on x 140 to 160 um, y 55 to 80 um, against 69 on the
+# router's own database). In run r17 the router kept the routed nets and
+# routed the 3,238 nets without wires among them, and its first pass ended
+# with 2,992,692 violations, broken nets (checkConnectivity) and a
+# segmentation fault.
+proc cau_route_again {drc_report maze_log} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    error "route: $unguided nets have no global route"
+  }
+  utl::info FLW 963 "Detailed routing again: [cau_destroy_wires $nets] nets lost their wires."
+  log_cmd detailed_route -output_drc $drc_report -output_maze $maze_log -verbose 1
+}
+
+# ----------------------------------------------------------------------------
 # Hold endpoints left by the repair
 # ----------------------------------------------------------------------------
 # repair_timing -hold can leave endpoints that it does not mend in any pass:

@@ -1,10 +1,10 @@
 # ============================================================================
 # route_fix.tcl : last repair on the routed database, routed incrementally
 # ============================================================================
-# Up to run r25 the routed repair stage routed every net again, and that
-# alone moved slack and slew: in run r18 its 20% slew margin put a BUFx24 on
-# a net of 107 loads, and after routing every net again setup read -53.3 ps
-# and hold -5.0 ps. This stage repairs what is left on the routed database with the
+# The routed repair stage routes every net again, and that alone moves
+# slack and slew: in run r18 its 20% slew margin put a BUFx24 on a net of
+# 107 loads, and after routing every net again setup read -53.3 ps and hold
+# -5.0 ps. This stage repairs what is left on the routed database with the
 # repair stage's extraction, and routes only the changed nets and their
 # surroundings, so that every other net keeps its wires and its parasitics.
 #

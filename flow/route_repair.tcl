@@ -1,24 +1,10 @@
 # ============================================================================
 # route_repair.tcl : repair on extracted parasitics after detailed routing
 # ============================================================================
-# Two sessions. With CAU_REPAIR_STEP=extract the routed database is
-# extracted and reported, and nothing else. With CAU_REPAIR_STEP=repair the
-# same database is loaded again, takes that extraction, is repaired, and
-# only the changed nets and their surroundings are routed again, as in the
-# fix stage: extraction drops the router's patches, and the router's
-# incremental run in r17, on a database extracted in the same session,
-# counted 2,992,692 violations and ended on signal 11. Up to r25 this stage
-# routed every net again, which took 64 of its 84 minutes in r19 and cost
-# 59 ps of setup that the fix stage then recovered.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CAU_FLOW)/plan.tcl
 source $::env(CAU_FLOW)/incremental.tcl
-source $::env(CAU_FLOW)/incremental_route.tcl
 set ::cau_stage repair
-set step $::env(CAU_REPAIR_STEP)
-if {$step ni {extract repair}} {
-  error "repair: CAU_REPAIR_STEP is '$step', not extract or repair"
-}
 
 load_design 5_2_route.odb 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -40,11 +26,7 @@ proc report_routed {when} {
 }
 
 file mkdir $::env(CAU_BUILD)/repair
-if {$step eq "extract"} {
-  report_routed before
-  exit 0
-}
-cau_read_spef $::env(RESULTS_DIR)/5_3_repair_before.spef
+report_routed before
 
 cau_snapshot
 
@@ -72,7 +54,7 @@ log_cmd repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_
 # (RSZ-0074 on u_matrix_cache/net21308, run r16).
 log_cmd estimate_parasitics -placement
 cau_read_spef $::env(RESULTS_DIR)/5_3_repair_before.spef
-# Routing nets again after the repair changes wire lengths: r17 ended
+# Routing every net again after the repair changes wire lengths: r17 ended
 # with 41 pins over the 320 ps slew limit at SS (worst 351.6 ps, 10% over)
 # after a repair_design without margin had mended them on the first
 # routing's parasitics, so slew and capacitance are repaired with 20% margin
@@ -89,17 +71,15 @@ cau_repair_hold $hold_margin $setup_margin {971 975}
 
 # Cells that the global-route stage left overlapping are placed again too,
 # and count as moved, so that their nets are routed again
-set cells_file $::env(RESULTS_DIR)/5_3_repair_cells.txt
 set rewire [cau_cells_to_reroute $::env(REPORTS_DIR)/5_3_repair_changes.txt \
-  $::env(RESULTS_DIR)/5_3_repair_all.txt $cells_file {976 973}]
+  $::env(RESULTS_DIR)/5_3_repair_all.txt $::env(RESULTS_DIR)/5_3_repair_cells.txt {976 973}]
 cau_destroy_changed_wires $rewire {}
-cau_release_around $cells_file 0.3
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_repair_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed routing of the nets without wires
+# Detailed routing
 # ----------------------------------------------------------------------------
-cau_route_changed $::env(REPORTS_DIR)/5_3_repair_drc.rpt $::env(RESULTS_DIR)/5_3_repair_maze.log 3
+cau_route_again $::env(REPORTS_DIR)/5_3_repair_drc.rpt $::env(RESULTS_DIR)/5_3_repair_maze.log
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 if {![design_is_routed]} {
   error "repair: the repaired database has unrouted nets"
