@@ -52,8 +52,11 @@ sign-off's on the base revision (ECO: +6.4 ps setup)
 (``runs/r25_clock_trim.rst``). r26a and r26b are trials of the tree
 step's repair margin, run through the global-route stage on r19's
 placement; their WNS, TNS and hold are the global-route stage's report
-(``runs/r26_margin_trials.rst``). The last ``--record`` was written on the
-views of r25.
+(``runs/r26_margin_trials.rst``). r27 took r19's databases through
+detailed routing and ran the routed repair with an incremental reroute;
+its WNS, TNS and hold are that stage's on its extraction, and its DRC entry
+is the router's count at the stage's end (``runs/r27_incremental_repair.rst``).
+The last ``--record`` was written on the views of r25.
 
 Table 1. Runs.
 
@@ -87,5 +90,6 @@ r24    2           fix stage (stopped, round 1)    -23.1     -1,089.2      3.9  
 r25    2           sign-off, both revisions        5.5       0.0           2.6       0         0       13,316
 r26a   2           global route (trial)            18.4      0.0           1.1       0         n/a     13,283
 r26b   2           global route (trial)            1.4       0.0           0.3       0         n/a     13,243
+r27    2           routed repair (stopped)         -35.6     -142.5        -4.7      0         1,175   n/a
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -30,6 +30,14 @@ fix stage and its databases up to there are r19's. The fix stage of
 repair (`flow/clock_trim.tcl`). The RTL is frozen at commit `d661328`
 with `FMA_PIPES` = 2.
 
+At the head commit every stage up to the routed repair still hashes as
+r19's. The fix stage and the ECO revision do not: `flow/incremental_route.tcl`
+now looks up a pin that the router finds without access point under its
+name with backslashes (commit `16f52f1`), a branch that no fix round or
+ECO of r19 or r25 ran (`runs/r27_incremental_repair.rst`). No run has
+been made at the head commit; r26 and r27 were trials, and neither
+changed the flow.
+
 Both revisions pass the sign-off command. r25's own run, with `--record`,
 ended:
 
@@ -89,7 +97,7 @@ Open (rows of `signoff/pending`, or listed here):
 - the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record, but not routed and within that swing (`runs/r26_margin_trials.rst`)
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
 - the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19 and r25 closed in one round without needing more
-- the routed repair stage routes every net again and loses 59 ps of setup to it, which the fix stage recovers in one round; an incremental reroute there would save about 40 minutes
+- the routed repair stage routes every net again (64 of its 84 minutes in r19) and ends 9.2 ps below the routed database's setup, which the fix stage recovers in one round; r27 tried an incremental reroute there (7,065 nets routed again among kept wires) and left 1,175 router violations that 60 passes did not reduce, in 75 minutes of routing, so that change is reverted (`runs/r27_incremental_repair.rst`)
 - repeated code: the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
 - setup margin: the worst path, the write data into `u_rows_01`, has 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
