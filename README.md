@@ -89,7 +89,7 @@ Closed (sign-off, r25, both revisions unless marked):
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19 and r25, and nothing was run by hand
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `31f40ef` in a fresh clone with an empty home, 14 min 25 s on this machine with nothing else running
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `adcf80c` in a fresh clone with an empty home, in 23 min beside a detailed routing run (14 min 25 s alone at `31f40ef`)
 
 Open (rows of `signoff/pending`, or listed here):
 - local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r25 as r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
