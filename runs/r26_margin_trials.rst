@@ -102,14 +102,44 @@ previous legalization and incremental global route; "after" is its
   gain; the aim's figure is the clock report's count on the routed views
   (4,290 in r25).
 
-4. Outcome
+4. r26a through detailed routing
+================================
+
+r26a's clone then ran ``make repair NUM_CORES=8`` from 22:33 UTC: detailed
+routing (twelve threads, as the flow sets it) on r26a's global-route
+database, then the routed repair, whose first step extracts the routed
+database and reports it. Detailed routing took 38 min 17 s (peak 32.7
+GB) and ended with no violation after six passes (30,667, 4,777, 3,777,
+186, 9, 0), against r19's 49 min 33 s and one violation.
+
+Table 2. Routed database, extracted (the routed repair's report before its
+repair; SS, 5% derates, propagated clocks; hold at FF).
+
+=============================================  ===========  ===========
+Figure                                         r19          r26a
+=============================================  ===========  ===========
+setup ps (TNS ps, failing endpoints)           -44.1        -30.7
+                                               (-103.7, 15) (-86.4, 7)
+hold ps                                        -1.0         -1.3
+register to ``cau_matrix_cache`` ps            -44.1        -30.7
+register to ``cau_mem_port`` ps                -1.4         -1.1
+register to ``cau_fp_seq`` and ``cau_recip``   10.7         32.5
+input to register ps                           44.8         46.7
+=============================================  ===========  ===========
+
+Of the 24.6 ps that r26a led by at the end of global route, 13.4 ps are
+left once routed and extracted, on the same worst class, the write data
+into ``u_rows_01``.
+
+5. Outcome
 ==========
 
 No setting was taken into the flow: neither trial reaches 20 ps at the
 tree step, and the global-route figures lie within the stage's known
 swing. r26a is the best global-route figure on record (+18.4 ps, hold
-+1.1 ps) and its patch is the candidate for a full run from a clean
-checkout, which alone would show whether the gain survives detailed
-routing; trial gl's global-route -1.5 ps (g3's tree and layers) became
--41.7 ps routed in r23 (``runs/r23_g3_full_flow.rst``). The flow margin stays open, with its
-attempts in ``signoff/pending``.
++1.1 ps), and routed it stays 13.4 ps ahead of r19 (-30.7 against -44.1
+ps; trial gl's global-route -1.5 ps, g3's tree and layers, became -41.7 ps
+routed in r23, ``runs/r23_g3_full_flow.rst``). Its patch is the candidate
+for the next run from a clean checkout; only a run through the fix stage
+and sign-off would show what the lead is worth there. The flow margin
+stays open, with its attempts in ``signoff/pending``.
