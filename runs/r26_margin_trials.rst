@@ -131,6 +131,26 @@ Of the 24.6 ps that r26a led by at the end of global route, 13.4 ps are
 left once routed and extracted, on the same worst class, the write data
 into ``u_rows_01``.
 
+The routed repair then ran as in r19 (13 threshold swaps, 92 hold
+buffers, 299 changed cells, 75 overlapping cells placed again, every net
+routed again: 31,495, 5,007, 3,768, 144, 4 and 0 violations) and ended at
+00:11 UTC (Table 3).
+
+Table 3. After the routed repair, on its extraction (SS).
+
+=============================================  ===========  ===========
+Figure       r19          r26a
+=============================================  ===========  ===========
+setup ps                                       -53.3        -87.3
+TNS ps, failing endpoints                      -305.8, 13   -107.7, 4
+register to ``cau_matrix_cache`` ps            n/r          -87.3
+=============================================  ===========  ===========
+
+n/r: not read for this record. Routing every net again moved r26a's worst
+endpoint, again the write data into ``u_rows_01``, by 56.6 ps, where
+r19's moved by 9.2 ps; fewer endpoints fail and TNS is a third of
+r19's. The fix stage was not run on it.
+
 5. Outcome
 ==========
 
@@ -139,7 +159,8 @@ tree step, and the global-route figures lie within the stage's known
 swing. r26a is the best global-route figure on record (+18.4 ps, hold
 +1.1 ps), and routed it stays 13.4 ps ahead of r19 (-30.7 against -44.1
 ps; trial gl's global-route -1.5 ps, g3's tree and layers, became -41.7 ps
-routed in r23, ``runs/r23_g3_full_flow.rst``). Its patch is the candidate
-for the next run from a clean checkout; only a run through the fix stage
-and sign-off would show what the lead is worth there. The flow margin
+routed in r23, ``runs/r23_g3_full_flow.rst``); after the routed repair's
+full reroute it is 34 ps behind on its worst endpoint and ahead on TNS.
+Only a run through the fix stage and sign-off would show what the change
+is worth there. The flow margin
 stays open, with its attempts in ``signoff/pending``.

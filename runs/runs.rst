@@ -53,7 +53,8 @@ sign-off's on the base revision (ECO: +6.4 ps setup)
 step's repair margin, run through the global-route stage on r19's
 placement; their WNS, TNS and hold are the global-route stage's report
 (``runs/r26_margin_trials.rst``). r26a was then routed: -30.7 ps (TNS
--86.4 ps) on its extraction, against r19's -44.1 ps. r27 took r19's databases through
+-86.4 ps) on its extraction, against r19's -44.1 ps, and -87.3 ps (TNS
+-107.7 ps) after the routed repair, against r19's -53.3 ps. r27 took r19's databases through
 detailed routing and ran the routed repair with an incremental reroute;
 its WNS, TNS and hold are that stage's on its extraction, and its DRC entry
 is the router's count at the stage's end (``runs/r27_incremental_repair.rst``).
