@@ -48,7 +48,7 @@ REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/inc
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/incremental.tcl flow/incremental_route.tcl \
                     flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)
-FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl flow/mode_sdc.tcl scripts/pin_table.tcl
+FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl flow/mode_sdc.tcl flow/abstract.tcl scripts/pin_table.tcl
 
 SYNTH_SETTINGS     := $(RTL_FILES) $(DONT_USE)
 FLOORPLAN_SETTINGS := $(DONT_USE)
@@ -193,6 +193,9 @@ $(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/fix
 # The kit has one set of extraction rules, so the SPEF of each corner is the
 # same extraction.
 VIEWS := build/cau
+ABSTRACT = for corner in slow fast; do \
+	  $(1) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_$$corner run; \
+	done
 
 # Constraints of each mode, one session a mode: variant, SDC folder, views
 MODE_SDC = for mode in func scan; do \
@@ -205,8 +208,7 @@ views: $(STAMPS)/views
 
 $(STAMPS)/views: $(STAMPS)/final
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(call ABSTRACT,$(ORFS))
 	cp $(RESULTS)/1_2_yosys.v   $(VIEWS)/synth.v
 	cp $(RESULTS)/6_final.odb   $(VIEWS)/final.odb
 	cp $(RESULTS)/6_final.gds   $(VIEWS)/final.gds
@@ -240,6 +242,10 @@ OWN_CHECKS = mkdir -p $(2); \
 	  > $(2)/design_figures.log 2>&1 || status=1; \
 	CAU_CLOCK_DB=$(1)/final.odb openroad -threads $(NUM_CORES) -no_splash -exit \
 	  scripts/clock_report.tcl > $(2)/clock_report.log 2>&1 || status=1; \
+	for corner in slow fast; do \
+	  CAU_VIEWS=$(1) CAU_VIEW_CORNER=$$corner openroad -threads 4 -no_splash -exit \
+	    scripts/view_check.tcl > $(2)/view_check_$$corner.log 2>&1 || status=1; \
+	done; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(2)/cau_flat.v --chains $(BUILD)/cts/scan_chains.txt \
 	  --out $(2)/scan_shift > $(2)/scan_shift.log 2>&1 || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(2)/cau_flat.v --out $(2)/xcheck \
@@ -252,6 +258,7 @@ OWN_BAD = CAU_ODB=$(RESULTS)/3_place.odb CAU_BAD_ODB=$(OWN)/slvt_heavy.odb \
 	  > $(OWN)/design_figures_bad.log 2>&1 || status=1; \
 	! CAU_CLOCK_DB=$(RESULTS)/3_place.odb openroad -threads $(NUM_CORES) -no_splash -exit \
 	  scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1 || status=1; \
+	scripts/view_check_bad.sh $(VIEWS) $(OWN)/view_bad > $(OWN)/view_check_bad.log 2>&1 || status=1; \
 	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/cts/scan_chains.txt $(OWN)/scan_faults \
 	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
 	scripts/reset_xcheck_faults.sh $(OWN)/cau_flat.v $(OWN)/xcheck_faults \

@@ -20,7 +20,7 @@ ECO_FLOW := $(ORFS) FLOW_VARIANT=eco CAU_ECO_BUDGET=$(ECO_BUDGET) \
 
 ECO_INPUTS := eco/eco.mk eco/constraints.patch eco/procs.tcl eco/edit.tcl eco/route.tcl eco/report.tcl flow/incremental_route.tcl \
               $(wildcard constraints/*.sdc) flow/grt_pre.tcl flow/plan.tcl flow/final_pre.tcl \
-              flow/incremental.tcl flow/mode_sdc.tcl scripts/pin_table.tcl
+              flow/incremental.tcl flow/mode_sdc.tcl flow/abstract.tcl scripts/pin_table.tcl
 
 PIN_TABLE = CAU_ODB=$(1) CAU_PIN_TABLE=$(2) openroad -exit -no_init -no_splash scripts/pin_table.tcl
 
@@ -58,8 +58,7 @@ $(STAMPS)/eco: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) NUM_CORES=$(ECO_CORES) do-6_report
 	$(ECO_FLOW) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_3_report run
 	$(ECO_FLOW) do-gds
-	$(ECO_FLOW) NUM_CORES=$(ECO_CORES) do-generate_abstract CORNERS=slow
-	$(ECO_FLOW) NUM_CORES=$(ECO_CORES) do-generate_abstract CORNERS=fast
+	$(call ABSTRACT,$(ECO_FLOW) NUM_CORES=$(ECO_CORES))
 	cp $(RESULTS)/1_2_yosys.v      $(ECO)/synth.v
 	cp $(ECO_RESULTS)/6_final.odb  $(ECO)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds  $(ECO)/final.gds
@@ -69,7 +68,7 @@ $(STAMPS)/eco: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.sdc  $(ECO)/cau.sdc
 	$(call MODE_SDC,eco,$(ECO)/constraints,$(ECO))
 	mkdir -p $(ECO)/script
-	cp eco/*.tcl eco/eco.mk eco/constraints.patch flow/incremental.tcl flow/incremental_route.tcl $(ECO)/script/
+	cp eco/*.tcl eco/eco.mk eco/constraints.patch flow/incremental.tcl flow/incremental_route.tcl flow/abstract.tcl $(ECO)/script/
 	cp $(ECO_RESULTS)/cau.lef      $(ECO)/cau.lef
 	cp $(ECO_RESULTS)/cau_slow.lib $(ECO)/cau_slow.lib
 	cp $(ECO_RESULTS)/cau_fast.lib $(ECO)/cau_fast.lib
