@@ -22,8 +22,8 @@ set clocks          {core_clk fabric_clk}
 # section 6.1, Table 12); every other figure is given at all three corners
 set corners         {slow fast typical}
 set corner_files    {slow SS fast FF typical TT}
-set vt_flavors      {LVT RVT SLVT}
-set sram_masters    {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+source scripts/libraries.tcl
+set sram_masters    $cau_sram_masters
 set sram_count      12
 set port_spread_pct 5.0
 # SRAM clock offset ahead of the mean register arrival, by instance: the
@@ -83,23 +83,13 @@ if {![file readable $database]} {
   give_up "database $database can't be read"
 }
 
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners {*}$corners
 foreach corner $corners {
-  set tag [dict get $corner_files $corner]
-  foreach vt $vt_flavors {
-    foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                          SEQ_${vt}_${tag}_nldm_220123.lib] {
-      set file $library_dir/asap7sc7p5t_$pattern
-      if {![file readable $file]} {
-        give_up "library $file is missing"
-      }
-      read_liberty -corner $corner $file
-    }
+  if {[catch {cau_corner_libraries [dict get $corner_files $corner]} files]} {
+    give_up $files
   }
-  foreach master $sram_masters {
-    read_liberty -corner $corner $library_dir/$master.lib
+  foreach file $files {
+    read_liberty -corner $corner $file
   }
 }
 

@@ -21,8 +21,7 @@ cd $root
 
 set tolerance_ps 0.5
 set corner_files {slow SS fast FF}
-set vt_flavors   {LVT RVT SLVT}
-set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+source scripts/libraries.tcl
 
 proc give_up {message} {
   puts "view_check - - error - - - FAIL"
@@ -97,21 +96,11 @@ if {![dict size $tree_paths]} {
 # ----------------------------------------------------------------------------
 # Flat block
 # ----------------------------------------------------------------------------
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get $corner_files $corner]
-foreach vt $vt_flavors {
-  foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${tag}_nldm_220123.lib] {
-    set file $library_dir/asap7sc7p5t_$pattern
-    if {![file readable $file]} {
-      give_up "library $file is missing"
-    }
-    read_liberty $file
-  }
+if {[catch {cau_corner_libraries [dict get $corner_files $corner]} files]} {
+  give_up $files
 }
-foreach master $sram_masters {
-  read_liberty $library_dir/$master.lib
+foreach file $files {
+  read_liberty $file
 }
 if {[catch {read_db $views/final.odb} message]} {
   give_up "read_db failed: $message"
@@ -136,7 +125,7 @@ if {[catch {read_sdc $sdc_path} message]} {
 file delete $sdc_path
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-set sram_cells [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
+set sram_cells [get_lib_cells [lmap master $cau_sram_masters {string cat */ $master}]]
 
 # The view carries no derate: the top applies its own
 set_timing_derate -early 1.0
