@@ -277,10 +277,34 @@ File                Content
 
 Each Liberty view is written in an OpenROAD session that has only its own
 corner loaded, because with both corners loaded the fast view takes the slow
-clock-to-output delays and hides hold misses at the top. The Liberty views
-are written from the block's own SDC, whose driving cell on the clock port is
-counted into every arc, so a top that times against them can see hold better
-than flat timing does.
+clock-to-output delays and hides hold misses at the top. The views are
+written from the routed constraints without their driving cells, because
+``write_timing_model`` counts a port's driving cell into every arc, the
+clock port's too; the views up to release 1.1 carried 8.4 ps at FF and
+21.8 ps at SS of the clock port's driver in every ``core_clk``
+clock-to-output arc (``runs/r28_views_port_drive.rst``). The views carry no
+derate, and the top applies its own.
+
+``scripts/view_check.tcl`` compares each view with flat timing of the
+routed block, driven at its ports by nothing and without derates. The
+earliest and latest register clock arrival of each clock equal the view's
+clock tree paths within 0.5 ps. The clock-to-output arcs do not equal flat
+timing: the view leaves out most of the wire between an output's buffer and
+its pin. Table 8 gives the difference on run r28's base revision.
+
+Table 8. Clock-to-output arcs of the views less flat timing, run r28.
+
+=======  ========  ==============  ==============================
+Corner   Arcs      Median (ps)     Most (ps)
+=======  ========  ==============  ==============================
+SS       716       -10.6           -49.9 (``cand_ready``)
+FF       716       -5.2            -25.6 (``cand_ready``)
+=======  ========  ==============  ==============================
+
+The largest differences are at ``cand_ready``, whose output buffer stands
+101.1 um from its pin, ``ahb_readyout`` (35.9 um) and ``ahb_rdata[9]``
+(29.5 um). A top that times the block against its views must add the
+difference at these outputs, or time the block flat.
 
 Both SPEF files are extracted with the same rules, because ASAP7 has one
 extraction rule set, so the corners differ in the cells' timing alone. Each
@@ -305,9 +329,9 @@ content hash from synthesis to the routed repair is the same at r25's
 commit 2534490. r25's fix stage trims the SRAM clock offsets after its
 repair. Both revisions pass the sign-off command, with ``--record`` in the
 run and with the release bars after it (``signoff run --release``).
-Table 8 gives what stays open, with its figure and the run that gave it.
+Table 9 gives what stays open, with its figure and the run that gave it.
 
-Table 8. Open items.
+Table 9. Open items.
 
 ===============================================  ============================================  =======
 Item                                             Figure                                        Run

@@ -58,7 +58,14 @@ placement; their WNS, TNS and hold are the global-route stage's report
 detailed routing and ran the routed repair with an incremental reroute;
 its WNS, TNS and hold are that stage's on its extraction, and its DRC entry
 is the router's count at the stage's end (``runs/r27_incremental_repair.rst``).
-The last ``--record`` was written on the views of r25.
+r28 took r25's databases through the routed repair and ran the fix stage
+and every later stage again, with the views written without the ports'
+driving cells; its setup, TNS and hold are sign-off's on the base revision
+(``runs/r28_views_port_drive.rst``). r29a to r29d are tree trials on
+insertion delay, run through the tree step on r19's placement; their WNS
+and hold are the tree step's report, and r29c's second row is its
+global-route stage (``runs/r29_insertion_trials.rst``).
+The last ``--record`` was written on the views of r28.
 
 Table 1. Runs.
 
@@ -93,5 +100,11 @@ r25    2           sign-off, both revisions        5.5       0.0           2.6  
 r26a   2           global route (trial)            18.4      0.0           1.1       0         n/a     13,283
 r26b   2           global route (trial)            1.4       0.0           0.3       0         n/a     13,243
 r27    2           routed repair (stopped)         -35.6     -142.5        -4.7      0         1,175   n/a
+r28    2           sign-off, both revisions        5.5       0.0           2.6       0         0       13,316
+r29a   2           tree step (trial)               9.2       0.0           3.4       n/a       n/a     n/a
+r29b   2           tree step (trial)               -14.2     -68.6         0.7       n/a       n/a     n/a
+r29c   2           tree step (trial)               2.4       0.0           2.2       n/a       n/a     n/a
+r29c   2           global route (trial)            -68.3     -19,740.3     0.2       0         n/a     13,337
+r29d   2           tree step (trial)               10.0      0.0           3.5       n/a       n/a     n/a
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 
