@@ -321,13 +321,15 @@ nets with every other net held, and the views.
 8. Open items
 =============
 
-Release 1.1 (tag ``v1.1``) rests on run r25 (``runs/r25_clock_trim.rst``),
-whose databases up to the routed repair are those of run r19
-(``runs/r19_clean_release.rst``, release 1.0, tag ``v1.0``), one
-``make -j2 signoff`` from a clean checkout of commit 187c083: every stage's
-content hash from synthesis to the routed repair is the same at r25's
-commit 2534490. r25's fix stage trims the SRAM clock offsets after its
-repair. Both revisions pass the sign-off command, with ``--record`` in the
+Release 1.2 (tag ``v1.2``) rests on run r28
+(``runs/r28_views_port_drive.rst``), whose databases up to the routed
+repair are those of run r19 (``runs/r19_clean_release.rst``, release 1.0,
+tag ``v1.0``), one ``make -j2 signoff`` from a clean checkout of commit
+187c083: every stage's content hash from synthesis to the routed repair is
+the same at r28's commit. r28's fix stage trims the SRAM clock offsets
+after its repair, as r25's did for release 1.1, and its netlist and
+extraction are r25's; its views are written without the ports' driving
+cells. Both revisions pass the sign-off command, with ``--record`` in the
 run and with the release bars after it (``signoff run --release``).
 Table 9 gives what stays open, with its figure and the run that gave it.
 
@@ -336,8 +338,9 @@ Table 9. Open items.
 ===============================================  ============================================  =======
 Item                                             Figure                                        Run
 ===============================================  ============================================  =======
-local skew on register paths, aim 30 ps          76.8 ps at SS, 60.5 ps at FF, 65.9 ps at TT   r25
-insertion delay at SS, aim about 200 ps          267.3 ps mean                                 r25
+local skew on register paths, aim 30 ps          76.8 ps at SS, 60.5 ps at FF, 65.9 ps at TT   r28
+insertion delay at SS, aim about 200 ps          267.3 ps mean                                 r28
+clock-to-output arcs of the views                up to 49.9 ps early at SS (section 7)         r28
 ``ir`` counts each SRAM's power twice            see section 5                                 r13
 ===============================================  ============================================  =======
 
@@ -345,10 +348,11 @@ The two clock rows are aims of the project's clock report; local skew has
 four tree attempts on record (``runs/r20_clock_trials.rst``,
 ``runs/r21_clock_layers.rst``, ``runs/r23_g3_full_flow.rst``), and the
 best, trial g3, has no views. The insertion delay is an aim without a
-bound, printed and not judged. Every SRAM clock is in its window at SS
+bound, printed and not judged; four tree trials aimed at it
+(``runs/r29_insertion_trials.rst``), and none entered the flow. Every SRAM clock is in its window at SS
 (``u_rows_01`` at -15.3 ps, 20.6 ps late in r19), and the clock-pin slew
 is at most 58.7 ps at TT on every register, clock-gate and SRAM clock pin
-(58.8 ps in the ECO revision; ``runs/r25_clock_trim.rst``, section 6). The
+(58.8 ps in the ECO revision). The
 sign-off ``clocks`` check (port registers within 47 ps of the mean
 arrival, clock-pin slew at TT on register clock pins) passes. Setup is met by 5.5 ps in the base
 revision and 6.4 ps in the ECO revision, on the write data into

@@ -132,7 +132,24 @@ The project's own checks gave:
 ``make signoff`` therefore exited with an error, on the clock report, as
 in r25.
 
-5. Not checked
+5. Release bars
+===============
+
+``signoff run signoff/cau.toml --release`` and ``signoff run
+signoff/cau_eco.toml --release`` (``-j 6`` each, side by side, 37
+minutes) ran from the project at commit 08913f2, which holds r28's
+recorded figures, on r28's views and with the locked limits beside the
+project. The lock and record checks passed, and they ended::
+
+    SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+    SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Release 1.2 is tagged on the commit that records this.
+
+6. Not checked
 ==============
 
 * The views were read by the project's check only; no top was timed

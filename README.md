@@ -11,7 +11,9 @@ clocked at 943 ps.
 <img src="doc/images/cau_routed_r25.png" width="800" alt="cau after detailed routing, run r25">
 
 *The base revision as routed (run r25, `make -j2 signoff` of commit
-`2534490`; ORFS's `final_routing` view, scaled): memory port on the west,
+`2534490`; ORFS's `final_routing` view, scaled; run r28's netlist and
+extraction are byte for byte r25's but for the date in their headers):
+memory port on the west,
 matrix cache and FP32 sequencer, ray store, and the eight attribute banks in
 four pairs toward the east. The ECO revision is
 `doc/images/cau_eco_routed_r25.png`, with the return pins at the west end
@@ -19,47 +21,50 @@ of the south edge.*
 
 ## Status
 
-The figures below are from run r25 (`runs/r25_clock_trim.rst`), one
-`make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` of commit `2534490` in a
-fresh clone whose build was a copy of run r19's. r19 was the run from a
-clean checkout with an empty `build/` (`runs/r19_clean_release.rst`,
-release 1.0, tag `v1.0`); every stage's content hash from synthesis to
-the routed repair is the same at `2534490` as in r19, so r25 began at the
-fix stage and its databases up to there are r19's. The fix stage of
-`2534490` trims SRAM clock offsets on the routed extraction after its
-repair (`flow/clock_trim.tcl`). The RTL is frozen at commit `d661328`
-with `FMA_PIPES` = 2.
+The figures below are from run r28 (`runs/r28_views_port_drive.rst`), one
+`make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` of commit `efbcc5f` in a
+fresh clone whose build was a copy of run r25's; while its fix stage ran,
+the clone moved to commit `863f21c`, which changes only two of the
+project's checks and adds the list of Liberty files they share, and no
+stage hashes them. Every stage's content hash from
+synthesis to the routed repair is the same as in r19, the run from a clean
+checkout with an empty `build/` (`runs/r19_clean_release.rst`, release
+1.0, tag `v1.0`), so r28 began at the fix stage and its databases up to
+there are r19's. Its fix stage met setup and hold in one round with the
+figures of r25 (`runs/r25_clock_trim.rst`). At the head commit every stage
+hashes as in r28; later commits change records and documents only. The
+RTL is frozen at commit `d661328` with `FMA_PIPES` = 2.
 
-At the head commit every stage up to the routed repair still hashes as
-r19's. The fix stage and the ECO revision do not: `flow/incremental_route.tcl`
-now looks up a pin that the router finds without access point under its
-name with backslashes (commit `16f52f1`), a branch that no fix round or
-ECO of r19 or r25 ran (`runs/r27_incremental_repair.rst`). No run has
-been made at the head commit; r26 and r27 were trials, and neither
-changed the flow.
+r28 writes the timing views without the ports' driving cells
+(`flow/abstract.tcl`). The views of releases 1.0 and 1.1 counted the clock
+port's driver into every arc, 8.4 ps at FF and 21.8 ps at SS on each
+`core_clk` clock-to-output arc, so a top that timed against them read hold
+better than flat timing. `scripts/view_check.tcl` now compares each view's
+clock tree paths with flat timing at both corners, and fails on the old
+views.
 
-Both revisions pass the sign-off command. r25's own run, with `--record`,
+Both revisions pass the sign-off command. r28's own run, with `--record`,
 ended:
 
     SIGNOFF PASS cau: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cau_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-and `signoff run --release` on both levels, on r25's views with the
-locked limits beside the project (commit `535bb32`, which holds r25's
-recorded figures), ended with the lock and record checks passed:
+and `signoff run --release` on both levels (`-j 6` each, side by side,
+37 minutes), started from the project at commit `08913f2`, which holds
+r28's recorded figures, on r28's views and with the locked limits beside
+the project, ended with the lock and record checks passed:
 
     SIGNOFF PASS cau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS cau_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.1 is tagged `v1.1` on the commit that records this.
+Release 1.2 is tagged `v1.2` on the commit that records this. It differs
+from release 1.1 (tag `v1.1`, run r25) in its timing views alone.
 
 The block is not fully signed off by the project's own bar: the design is
 closed only when the project's scripts pass too, and the clock report
 fails on one aim, local skew (below). The clock-pin slew aim, 60 ps at
 the typical corner on every clock pin, is met: 58.7 ps (ECO 58.8 ps) on
-the worst clock gate, read by the report on r25's views since it loads
-the typical corner (`runs/r25_clock_trim.rst`, section 6); it had judged
-that aim at FF, where the same pin reads 60.4 ps. r25 closed the SRAM
+the worst clock gate, as in r25 (`runs/r25_clock_trim.rst`, section 6). r25 closed the SRAM
 clock aim: the offset of `u_matrix_cache/u_rows_01` (-20.6 ps at SS in
 r19, -15.3 ps in r25, against a window of -20 to 20 ps) came inside its
 window by one size step on its branch driver,
@@ -73,9 +78,13 @@ legalization, trunk, tap and branch nets on M5 to M7), met the clock-pin
 slew aim after detailed routing (55.9 ps at FF) and cut local skew to
 63.7 ps at SS, but its full-flow runs r23 and r24 left setup at -23.1 ps
 after the fix stage, so g3 has no views; it is kept as patches under
-`runs/r21/` and `runs/r23/`.
+`runs/r21/` and `runs/r23/`. Four tree trials of r29 aimed at the
+insertion delay (`runs/r29_insertion_trials.rst`); the best, the trunk's
+center at the port pin, read 248.0 ps at the tree step against 282.3 ps,
+but unbalanced the trunk's halves (local skew 65.1 against 54.1 ps) and
+ended global route at -68.3 ps, so none entered the flow.
 
-Closed (sign-off, r25, both revisions unless marked):
+Closed (sign-off, r28, both revisions unless marked):
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16), coverage and mutants pass
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
 - routing (router's checker afresh and trace: no marker), drc, lvs (GDS traced to the cells' pins)
@@ -85,32 +94,34 @@ Closed (sign-off, r25, both revisions unless marked):
 - ECO revision: frozen (clock tree, logic, outline, pins but the moved ones) and its goal of at most 2,500 changed cells (167); return inputs at 490 ps and query outputs at 515 ps met
 - the sign-off `clocks` check (port registers within 37.4 ps of the mean against 47 ps, clock-pin slew 46.3 ps at TT on register clock pins)
 - every SRAM clock in its window of the specification (section 6.1, Table 11) at SS, `scripts/clock_report.tcl`
-- clock-pin slew at TT on every register, clock-gate and SRAM clock pin: 58.7 ps (base), 58.8 ps (ECO) against 60 ps, `scripts/clock_report.tcl` on r25's views; the same clock gate reads 60.4 ps at FF and 62.6 ps at SS, printed
+- clock-pin slew at TT on every register, clock-gate and SRAM clock pin: 58.7 ps (base), 58.8 ps (ECO) against 60 ps, `scripts/clock_report.tcl`; the same clock gate reads 60.4 ps at FF and 62.6 ps at SS, printed
+- timing views written without the ports' driving cells: each clock's earliest and latest register arrival equal the views' clock tree paths within 0.5 ps at SS and FF on both revisions (`scripts/view_check.tcl`, and its failing case on a moved copy)
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
-- the flow runs unattended: the fix stage met setup and hold in its first round in r19 and r25, and nothing was run by hand
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `adcf80c` in a fresh clone with an empty home, in 23 min beside a detailed routing run (14 min 25 s alone at `31f40ef`)
+- the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `863f21c` in a fresh clone with an empty home, in 21 min beside run r28 (14 min 25 s alone at `31f40ef`)
 
 Open (rows of `signoff/pending`, or listed here):
-- local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r25 as r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- insertion delay (pending row `insertion_delay`): 267.3 ps mean at SS (229.2 to 299.7 ps) against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r25 as r19); no attempt has aimed at it
-- the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
+- local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- insertion delay (pending row `insertion_delay`): 267.3 ps mean at SS (229.2 to 299.7 ps) against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
+- the views' clock-to-output arcs read earlier than flat timing: by 10.6 ps (median, SS) and 5.2 ps (FF), and by 49.9 ps at SS on `cand_ready`, because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
+- port buffers far from their pins: `cand_ready`'s output buffer stands 101.1 um from its pin and `cand_valid`'s input buffer 116.1 um; `ahb_readyout` and `ahb_rdata[9]` have theirs 35.9 and 29.5 um away (`runs/r28/port_buffer_distance.tcl` on r28's database); not moved, since that is a placement change
+- the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25 and r28); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
-- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19 and r25 closed in one round without needing more
+- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19, r25 and r28 closed in one round without needing more
 - the routed repair stage routes every net again (64 of its 84 minutes in r19) and ends 9.2 ps below the routed database's setup, which the fix stage recovers in one round; r27 tried an incremental reroute there (7,065 nets routed again among kept wires) and left 1,175 router violations that 60 passes did not reduce, in 75 minutes of routing, so that change is reverted (`runs/r27_incremental_repair.rst`)
 - repeated code: the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
 - setup margin: the worst path, the write data into `u_rows_01`, has 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
-- the `lock` check was not applicable in r25's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
+- the `lock` check was not applicable in r28's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
 
 ## Targets
 
-Figures are from run r25's sign-off (`make -j2 signoff` of commit
-`2534490`) on extracted parasitics unless marked. The clock report's
-figures at TT are its run on r25's views at the commit that added that
-corner (`runs/r25_clock_trim.rst`, section 6).
+Figures are from run r28's sign-off and own checks (`make -j2 signoff` of
+commit `efbcc5f`, checks at `863f21c`) on extracted parasitics unless
+marked.
 
-| Target | Limit | Measured (r25) | Source |
+| Target | Limit | Measured (r28) | Source |
 |---|---|---|---|
 | core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | base +5.5 ps, ECO +6.4 ps; flow reports: +22.8 placed, +9.9 after the tree, -6.2 at global route, -44.1 routed, -53.3 after the routed repair (these as r19), +5.5 after the fix stage | sign-off `slack` |
 | hold, SS/TT/FF, both modes | slack >= 0 | +2.6 ps (FF; ECO +2.5 ps) | sign-off `slack` |
@@ -143,7 +154,7 @@ corner (`runs/r25_clock_trim.rst`, section 6).
 | `constraints/` | SDC files by mode (`func`, `scan`) and the flow's own |
 | `flow/` | ORFS settings, Tcl hooks and the floorplan generator |
 | `eco/` | the ECO revision's edit, routing and report scripts and its constraint patch |
-| `scripts/` | the project's own checks: floorplan, design figures, clock report, scan shift, reset with unknown values |
+| `scripts/` | the project's own checks: floorplan, design figures, clock report, timing views, scan shift, reset with unknown values |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -206,7 +217,11 @@ beside it:
     CAU_CLOCK_DB=build/flow/results/asap7/cau/base/4_cts.odb \
       CAU_CLOCK_GLOBAL_ROUTE=flow/grt_pre.tcl openroad -exit -no_init scripts/clock_report.tcl
 
-The second routes the tree-step database globally in its own session and
+The view check reads a views folder at one corner:
+
+    CAU_VIEWS=build/cau CAU_VIEW_CORNER=fast openroad -threads 4 -no_splash -exit scripts/view_check.tcl
+
+The second clock report routes the tree-step database globally in its own session and
 reads global-route estimates. Run r21 found that estimate unstable: two
 trees that differ by three branch drivers read 65.9 and 76.8 ps of local
 skew, so it shows the layers that global routing gives the tree but does
