@@ -1,19 +1,14 @@
 # ============================================================================
 # insertion_stages.tcl : core_clk insertion by tree stage at SS
 # ============================================================================
-# CAU_CLOCK_DB names a routed database with cau_slow.spef beside it
+# CAU_CLOCK_DB names a database; a cau_slow.spef beside it is read, and
+# otherwise placement estimates are taken. CAU_STAGE_PINS lists the
+# register clock pins to walk back from.
 set root [file normalize [file join [file dirname [info script]] ../..]]
 cd $root
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach pattern [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                        OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                        SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $library_dir/asap7sc7p5t_$pattern
-  }
-}
-foreach master {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
-  read_liberty $library_dir/$master.lib
+source scripts/libraries.tcl
+foreach file [cau_corner_libraries SS] {
+  read_liberty $file
 }
 set database $::env(CAU_CLOCK_DB)
 read_db $database
