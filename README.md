@@ -99,7 +99,7 @@ Closed (sign-off, r28, both revisions unless marked):
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `863f21c` in a fresh clone with an empty home, in 21 min beside run r28 (14 min 25 s alone at `31f40ef`)
+- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `fcb9568` in a fresh clone with an empty home, in 16 min alone (and at `863f21c` in 21 min beside run r28)
 
 Open (rows of `signoff/pending`, or listed here):
 - local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
