@@ -38,7 +38,7 @@ RTL is frozen at commit `d661328` with `FMA_PIPES` = 2.
 r28 writes the timing views without the ports' driving cells
 (`flow/abstract.tcl`). The views of releases 1.0 and 1.1 counted the clock
 port's driver into every arc, 8.4 ps at FF and 21.8 ps at SS on each
-`core_clk` clock-to-output arc, so a top that timed against them read hold
+`core_clk` clock-to-output arc of release 1.1, so a top that timed against them read hold
 better than flat timing. `scripts/view_check.tcl` now compares each view's
 clock tree paths with flat timing at both corners, and fails on the old
 views.
