@@ -280,7 +280,7 @@ corner loaded, because with both corners loaded the fast view takes the slow
 clock-to-output delays and hides hold misses at the top. The views are
 written from the routed constraints without their driving cells, because
 ``write_timing_model`` counts a port's driving cell into every arc, the
-clock port's too; the views up to release 1.1 carried 8.4 ps at FF and
+clock port's too; the views of release 1.1 carried 8.4 ps at FF and
 21.8 ps at SS of the clock port's driver in every ``core_clk``
 clock-to-output arc (``runs/r28_views_port_drive.rst``). The views carry no
 derate, and the top applies its own.
