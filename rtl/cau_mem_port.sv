@@ -123,16 +123,22 @@ module cau_mem_port
     end
   end
 
+  // A return sampled at the edge that issues its tag was not outstanding
+  // there, although the tag is already marked out, so it is not taken
+  logic return_current;
+
+  assign return_current = return_valid & ~(mem_req_valid & (return_tag == mem_req_tag));
+
   always_comb begin
     return_known = 1'b0;
     for (int b = 0; b < STAGES; b++) begin
       stage_land[b] = stage_out[b] & return_lines
-                    & {LINES{return_valid & (return_kind == TAG_MATRIX) & (return_index == {1'(b), 3'd0})}};
+                    & {LINES{return_current & (return_kind == TAG_MATRIX) & (return_index == {1'(b), 3'd0})}};
       return_known  = return_known | (|stage_land[b]);
     end
     for (int e = 0; e < VERTEX_ENTRIES; e++) begin
       vertex_land[e] = vertex_out[e] & return_lines
-                     & {LINES{return_valid & (return_kind == TAG_VERTEX) & (return_index == 4'(e))}};
+                     & {LINES{return_current & (return_kind == TAG_VERTEX) & (return_index == 4'(e))}};
       return_known   = return_known | (|vertex_land[e]);
     end
   end
