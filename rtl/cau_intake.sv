@@ -109,7 +109,6 @@ module cau_intake
       in_after          <= '0;
       skid_after        <= '0;
       head_after        <= '0;
-      cand_ready        <= 1'b0;
       event_cand_accept <= 1'b0;
     end else begin
       in_valid          <= in_valid_next;
@@ -118,9 +117,17 @@ module cau_intake
       in_after          <= accept ? new_after : (in_after & ~qslot_accept);
       skid_after        <= (skid_load ? in_after : skid_after) & ~qslot_accept;
       head_after        <= (head_load ? (skid_valid ? skid_after : in_after) : head_after) & ~qslot_accept;
-      cand_ready        <= ~(in_valid_next & skid_valid_next);
       event_cand_accept <= accept;
     end
+  end
+
+  // Cleared at the reset's assertion, so that no candidate is taken at the
+  // first edge in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cand_ready <= 1'b0;
+    else
+      cand_ready <= ~(in_valid_next & skid_valid_next);
   end
 
   // Candidate data, gated in 64-bit slices

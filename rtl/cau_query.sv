@@ -198,14 +198,19 @@ module cau_query
   assign ready_base = ~accept & ~waiting_next & (~beat_valid_next | (beat_number_next == 2'd3));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready      <= 1'b0;
+    if (!rst_n)
       urgent_gap <= 1'b0;
-    end
-    else begin
-      ready      <= ready_base & ~(write_urgent & ~urgent_gap);
+    else
       urgent_gap <= ready_base & write_urgent & ~urgent_gap;
-    end
+  end
+
+  // Cleared at the reset's assertion, so that no query is taken at the
+  // first edge in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= ready_base & ~(write_urgent & ~urgent_gap);
   end
 
   assign query_req_ready = ready;
