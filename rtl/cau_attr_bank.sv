@@ -39,7 +39,12 @@ module cau_attr_bank
   output logic         urgent
 );
 
-  localparam int DEPTH        = 8;
+  // Eight entries carry one bank's words at an interval of 24, and the
+  // reservations are held for a fixed number of cycles, so the depth scales
+  // with 24 / INTERVAL, rounded up to a power of two for the pointers
+  localparam int DEPTH        = 2 ** $clog2((8 * 24 + INTERVAL - 1) / INTERVAL);
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
   localparam int HIGH_WATER   = 6;
   localparam int AGE_LIMIT    = 16;
   localparam int FIX_WORDS    = 3;
@@ -54,9 +59,9 @@ module cau_attr_bank
   logic [4:0]       entry_age  [DEPTH];
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] head;
-  logic [2:0]       tail;
-  logic [3:0]       count;
-  logic [3:0]       used;
+  logic [POINTER_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] used;
 
   // ------------------------------------------------------------------
   // Push placement
@@ -74,11 +79,11 @@ module cau_attr_bank
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [2:0] offset;
-      offset = 3'(i) - tail;
+      logic [POINTER_BITS-1:0] offset;
+      offset = POINTER_BITS'(i) - tail;
       for (int w = 0; w < FIX_WORDS; w++)
-        word_select[i][w] = fix_push & (offset == 3'(w));
-      result_hit[i] = result_push & (offset == result_offset);
+        word_select[i][w] = fix_push & (offset == POINTER_BITS'(w));
+      result_hit[i] = result_push & (offset == POINTER_BITS'(result_offset));
       entry_load[i] = (|word_select[i]) | result_hit[i];
     end
   end
@@ -151,24 +156,25 @@ module cau_attr_bank
   // the entries reserved for the early result words. A late result word is
   // pushed without a reservation, in a cycle in which the store lets no
   // fixed group or reservation into this bank.
-  logic [3:0] count_case [8];
-  logic [3:0] used_case  [8];
+  logic [COUNT_BITS-1:0] count_case [8];
+  logic [COUNT_BITS-1:0] used_case  [8];
   logic [2:0] count_pick;
   logic [2:0] used_pick;
-  logic [3:0] count_next;
-  logic [3:0] used_next;
-  logic [3:0] used_after_late [2];
+  logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] used_next;
+  logic [COUNT_BITS-1:0] used_after_late [2];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic [2:0] pick;
       pick          = 3'(c);
-      count_case[c] = count + (pick[2] ? 4'(FIX_WORDS) : 4'd0) + {3'd0, pick[1]} - {3'd0, pick[0]};
-      used_case[c]  = used + (pick[2] ? 4'(FIX_WORDS) : 4'd0)
-                           + (pick[1] ? 4'(RESULT_WORDS) : 4'd0) - {3'd0, pick[0]};
+      count_case[c] = count + (pick[2] ? COUNT_BITS'(FIX_WORDS) : '0)
+                            + COUNT_BITS'(pick[1]) - COUNT_BITS'(pick[0]);
+      used_case[c]  = used + (pick[2] ? COUNT_BITS'(FIX_WORDS) : '0)
+                           + (pick[1] ? COUNT_BITS'(RESULT_WORDS) : '0) - COUNT_BITS'(pick[0]);
     end
     for (int w = 0; w < 2; w++)
-      used_after_late[w] = used + 4'd1 - 4'(w);
+      used_after_late[w] = used + COUNT_BITS'(1) - COUNT_BITS'(w);
   end
 
   logic [7:0] space_fix_case;
@@ -181,17 +187,17 @@ module cau_attr_bank
   logic [1:0] both_after_late;
   logic [1:0] late_after_late;
 
-  function automatic logic [3:0] space_flags(input logic [3:0] occupied);
-    return {occupied <= 4'(DEPTH - FIX_WORDS),
-            occupied <= 4'(DEPTH - RESULT_WORDS),
-            occupied <= 4'(DEPTH - FIX_WORDS - RESULT_WORDS),
-            occupied <= 4'(DEPTH - 1)};
+  function automatic logic [3:0] space_flags(input logic [COUNT_BITS-1:0] occupied);
+    return {occupied <= COUNT_BITS'(DEPTH - FIX_WORDS),
+            occupied <= COUNT_BITS'(DEPTH - RESULT_WORDS),
+            occupied <= COUNT_BITS'(DEPTH - FIX_WORDS - RESULT_WORDS),
+            occupied <= COUNT_BITS'(DEPTH - 1)};
   endfunction
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       {space_fix_case[c], space_reserve_case[c], space_both_case[c], space_late_case[c]} = space_flags(used_case[c]);
-      high_water_case[c] = count_case[c] >= 4'(HIGH_WATER);
+      high_water_case[c] = count_case[c] >= COUNT_BITS'(HIGH_WATER);
     end
     for (int w = 0; w < 2; w++)
       {fix_after_late[w], reserve_after_late[w], both_after_late[w], late_after_late[w]} = space_flags(used_after_late[w]);
@@ -220,7 +226,7 @@ module cau_attr_bank
     else begin
       entry_valid   <= valid_next;
       head          <= write_go ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
-      tail          <= tail + push_count;
+      tail          <= tail + POINTER_BITS'(push_count);
       count         <= count_next;
       used          <= used_next;
       space_fix     <= late_push ? fix_after_late[write_go] : space_fix_case[used_pick];

@@ -6,7 +6,12 @@ package cau_pkg;
   // ------------------------------------------------------------------
   // Sizing
   // ------------------------------------------------------------------
+  // Benches at other pipe counts define CAU_FMA_PIPES
+`ifdef CAU_FMA_PIPES
+  parameter int FMA_PIPES        = `CAU_FMA_PIPES;
+`else
   parameter int FMA_PIPES        = 2;
+`endif
   parameter int FMA_OPS          = 48;
   parameter int INTERVAL         = FMA_OPS / FMA_PIPES;
   parameter int RETURN_LATENCY   = 64;
