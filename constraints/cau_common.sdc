@@ -32,6 +32,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_64x
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
+# Setup and hold at their pins too: OpenSTA scales a hold check by the
+# early factor, so the early factor of the checks is 1.10 as well
+set_timing_derate -late  1.10 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+
 # ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
