@@ -14,7 +14,7 @@ NUM_CORES ?= 8
 # threads; the count is fixed, so that a run repeats
 ROUTE_CORES ?= 12
 # The repair after routing routes every net again on its global route
-REPAIR_CORES ?= 8
+REPAIR_CORES ?= 12
 
 RTL_FILES ?= rtl/cau_pkg.sv $(filter-out rtl/cau_pkg.sv,$(sort $(wildcard rtl/cau*.sv)))
 

@@ -8,7 +8,7 @@ ECO_CORES   ?= 4
 # Only the changed nets and their surroundings are routed again, but the
 # router still loads the whole design: 32 GB in run r18, so it must not run
 # beside a sign-off run
-ECO_ROUTE_CORES ?= 8
+ECO_ROUTE_CORES ?= 12
 # Where routers share a machine, detailed routing runs under this prefix,
 # such as flock on a lock file
 ROUTE_LOCK ?=
