@@ -107,8 +107,8 @@ waits, fixed-field groups and reservations for its bank are held back. Words
 behind the head hold no bank back. The
 high-water mark and the age limit of the interface document, section 5.3,
 count only words in a bank write queue. Reserving bank entries for words 6 and
-7 at the issue would hold five of the eight entries per candidate for the whole
-latency, so that candidates for the lanes of one bank would issue only about
+7 at the issue would hold five entries per candidate for the whole latency, so
+that at II = 24 candidates for the lanes of one bank would issue only about
 once every 50 cycles.
 
 3.2 Sizing of the candidate path
@@ -128,6 +128,16 @@ cycles, where L is the schedule's last cycle. The buffer therefore holds
 ``ceil((L + 5) / II)`` pairs: 4 at II = 24, 5 at II = 16 and 7 at II = 12. A
 pair is then free 10, 4 and 4 cycles before the reservation that needs it, and
 a late word can wait that long for its bank without delaying an issue.
+
+A bank write queue holds the fixed words of its candidates until they are
+written and the three entries reserved for words 3 to 5 of a computed
+candidate from the reservation until those words arrive. At II = 24 the
+reservations of two candidates of one bank do not overlap, and eight entries
+sustain one candidate per interval even when every candidate writes the same
+bank. The reservations are held for the same number of cycles at any II, so
+the entries in use grow as 24 / II. The queue therefore has ``8 * 24 / II``
+entries, rounded up to a power of two for its pointers: 8 at II = 24 and 16 at
+II = 16 and II = 12.
 
 3.3 Query pipeline
 ------------------
