@@ -30,6 +30,8 @@ MARGIN = 2.16                # die edge to core edge
 UTILIZATION = 0.53
 ASPECT = 4.5
 CORE_SCALE = 320.0           # length of the first proposal
+# The outline derived at the RTL freeze; later RTL changes keep it
+FROZEN_CORE = (376.272, 83.700)
 HALO_X = 1.0
 HALO_Y = 1.08
 REGION_DENSITY = 0.60
@@ -208,14 +210,15 @@ def macro_slots(width, height, sizes, units, core_x, core_y, mem_gap, channel):
     wide_y = snap(top - wide_h, MACRO_Y_GRID, "down")
     bank_y = snap(core_y + (height - bank_h) / 2, MACRO_Y_GRID, "nearest")
 
-    def site(x):
-        return round(core_x + snap(x - core_x, SITE_W, "nearest"), 4)
+    def site(x, mode="nearest"):
+        return round(core_x + snap(x - core_x, SITE_W, mode), 4)
 
     slots = []
     x = core_x + mem_gap
     slots.append({"role": "matrix_row_2", "master": "fakeram7_64x256", "x": site(x), "y": wide_y, "orient": "R0"})
-    x += wide_w
-    slots.append({"role": "matrix_rows_01", "master": "fakeram7_64x256", "x": site(x), "y": wide_y, "orient": "MY"})
+    # The two matrix macros abut, so the second is rounded away from the first
+    x = site(site(x) + wide_w, "up")
+    slots.append({"role": "matrix_rows_01", "master": "fakeram7_64x256", "x": x, "y": wide_y, "orient": "MY"})
     matrix_east = x + wide_w
     x = matrix_east + HALO_X + seq_gap + HALO_X
     slots.append({"role": "ray_store", "master": "fakeram7_64x256", "x": site(x), "y": wide_y, "orient": "R0"})
@@ -454,7 +457,10 @@ def main():
 
     cell_area = sum(sizes[cell][0] * sizes[cell][1] for _, cell, _ in leaves if not cell.startswith("fakeram"))
     macro_area = sum(sizes[cell][0] * sizes[cell][1] for _, cell, _ in leaves if cell.startswith("fakeram"))
-    width, height = outline(cell_area, macro_area)
+    width, height = FROZEN_CORE
+    derived = outline(cell_area, macro_area)
+    print(f"floorplan: core {width:.3f} x {height:.3f} um as frozen; this netlist derives "
+          f"{derived[0]:.3f} x {derived[1]:.3f} um")
     core_x = core_y = MARGIN
     die = [0.0, 0.0, round(width + 2 * MARGIN, 4), round(height + 2 * MARGIN, 4)]
     core = [core_x, core_y, round(core_x + width, 4), round(core_y + height, 4)]
