@@ -114,7 +114,8 @@ Otherwise the computation uses +0 for every vertex coordinate.
 
 A candidate is transferred at a rising edge of ``core_clk`` at which
 ``cand_valid`` and ``cand_ready`` are both high. ``cand_ready`` does not depend
-on ``cand_valid`` or on ``cand_data`` in the same cycle. The layout of
+on ``cand_valid`` or on ``cand_data`` in the same cycle. A source may lower
+``cand_valid`` or change ``cand_data`` before the transfer. The layout of
 ``cand_data`` is given in Table 4.
 
 Table 4. Candidate layout.
@@ -147,8 +148,9 @@ behind it. The writes to one lane therefore land in candidate order.
 
 The block takes at least one candidate every cycle when only fixed fields are
 demanded and nothing waits. A full-demand candidate stream with a warm matrix
-cache and a memory return latency of 64 cycles is accepted at one candidate
-every 48 / ``FMA_PIPES`` cycles (16 at the configured three pipes).
+cache, a memory return latency of 64 cycles and a memory system that keeps 16
+credits granted beyond the requests it has seen is accepted at one candidate
+every 48 / ``FMA_PIPES`` cycles (24 at the configured two pipes).
 
 4. Memory port
 ==============
@@ -175,8 +177,9 @@ The block holds a credit count, which a core reset sets to zero. Each cycle in
 which ``mem_rtn_credit`` is high adds one credit, and each request uses one. A
 request is made only with a credit. The count saturates at the credit capacity
 of 16 (``ID.CREDIT_CAPACITY``). A credit that arrives with the count at the
-capacity, with no request in the same cycle, is ignored and sets
-``STATUS.CREDIT_OVERFLOW``. The current count is readable in ``CREDITS``.
+capacity is ignored and sets ``STATUS.CREDIT_OVERFLOW``, unless a request is
+made in the same cycle or in one of the two cycles after it. The current count
+is readable in ``CREDITS``.
 
 4.3 Returns
 -----------
@@ -197,12 +200,15 @@ holds vertex ``k`` in x, y and z, and its w word is ignored.
 
 The block holds no credits and sends no request until credits are granted.
 Let E1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
-sampled high. Credits, returns, candidates and queries are sampled from the
-edge E3, two cycles after E1. The memory system may therefore raise
-``mem_rtn_credit`` for the first time in the cycle that ends at E3. The
-release of ``core_rst_n`` must meet the setup time of ``core_clk`` at E1. A
-credit or return presented before E3 is lost. The memory system must drain or
-drop every request made before the reset before it grants the first credit.
+sampled high. Credits and returns are sampled from the edge E3, two cycles
+after E1. The memory system may therefore raise ``mem_rtn_credit`` for the
+first time in the cycle that ends at E3. ``cand_ready`` and
+``query_req_ready`` are first high in the cycle after E3. An AHB access whose
+address phase comes within two core cycles and two fabric cycles after E3 may
+still end with ERROR. The release of ``core_rst_n`` must meet the setup time
+of ``core_clk`` at E1. A credit or return presented before E3 is lost. The
+memory system must drain or drop every request made before the reset before it
+grants the first credit.
 
 5. Query port
 =============
@@ -213,9 +219,11 @@ drop every request made before the reset before it grants the first credit.
 A query is accepted at a rising edge at which ``query_req_valid`` and
 ``query_req_ready`` are both high. It names a warp slot (``query_req_warp``), a
 field (``query_req_field``) and a lane mask (``query_req_mask``, bit ``l`` for
-lane ``l``). It is answered by four beats in consecutive cycles, each marked by
-``query_rsp_valid``. Beat ``b`` carries lanes 8b to 8b+7, with lane 8b+j in
-``query_rsp_data[32j+31:32j]``. A lane whose mask bit is clear reads as zero.
+lane ``l``). A source may lower ``query_req_valid`` or change the request
+fields before the query is accepted. An accepted query is answered by four
+beats in consecutive cycles, each marked by ``query_rsp_valid``. Beat ``b``
+carries lanes 8b to 8b+7, with lane 8b+j in ``query_rsp_data[32j+31:32j]``. A
+lane whose mask bit is clear reads as zero.
 ``query_rsp_data`` is zero in every cycle in which ``query_rsp_valid`` is low.
 
 5.2 Latency
@@ -314,6 +322,12 @@ AHB-Lite (``ahb_resp`` high with ``ahb_readyout`` low, then high) when:
 * the core is in reset, or has not yet become ready after a core reset, when
   the access is made or while it is open.
 
+An ERROR of the last case withdraws a request that the access has already
+raised toward the core, and the slave then settles for five fabric cycles as
+after a fabric reset (section 7). An access that starts while the slave still
+settles after such an ERROR is held until the settle ends, and then ends with
+ERROR only if the core is still not ready.
+
 IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_readyout`` is high while
 ``fabric_rst_n`` is low.
 
@@ -335,20 +349,24 @@ Reset             Effect
                   ``cand_ready`` and ``query_req_ready`` are low from the first
                   edge after assertion until the core is ready, and returns and
                   credits are ignored (section 4.4). An AHB access that is open
-                  or starts during this time ends with ERROR, except that an
-                  access ending within three fabric cycles of the assertion
-                  may still end OKAY with the state from before the reset,
-                  because the core-ready status reaches the slave through a
-                  core flop and a two-stage synchronizer. An ERROR access
-                  may still be made once in the core after the reset, so a
-                  write that ended with ERROR may or may not take effect.
+                  or starts during this time ends as section 6.2 states, and
+                  an access ending within one core cycle and three fabric
+                  cycles of the assertion may still end OKAY with the state
+                  from before the reset, because the core-ready status
+                  reaches the slave through a core flop and a two-stage
+                  synchronizer. An ERROR access may still be made once in the
+                  core after the reset, so a write that ended with ERROR may
+                  or may not take effect.
 ``fabric_rst_n``  Synchronous to ``fabric_clk``. Resets the AHB slave only. No
                   register of Table 5 changes. A write whose data phase was open
                   at the reset may or may not take effect. After the reset the
                   slave accepts transfers at once and holds their data phase
                   until the crossing is idle and five more fabric cycles have
                   passed, so that a late acknowledge of the withdrawn request
-                  cannot complete the next transfer.
+                  cannot complete the next transfer. The clocks must keep
+                  4 x T(``fabric_clk``) > 5 x T(``core_clk``) + 1,886 ps,
+                  which the rated periods meet. The core domain works without
+                  ``fabric_clk``. The registers are then out of reach.
 ================  ==============================================================
 
 8. Conflicts and order
@@ -381,7 +399,9 @@ Invalidate with lookups pending       Section 6.1.
 Base written between LO and HI        No effect on requests until the next
                                       invalidate.
 Request and credit in one cycle       Both take effect.
-Credit at capacity                    Ignored, ``STATUS.CREDIT_OVERFLOW`` set.
+Credit at capacity                    Ignored, ``STATUS.CREDIT_OVERFLOW`` set,
+                                      unless a request is made in that cycle
+                                      or the two after it.
 Return with an unknown tag            Dropped, ``STATUS.UNKNOWN_TAG`` set.
 STATUS write and a new error event    The event wins: its bit stays set.
 AHB access during core reset          ERROR (section 6.2).
