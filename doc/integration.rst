@@ -103,7 +103,9 @@ and both at 10 ns in mode ``scan``, each with 30 ps of setup and 8 ps of hold
 uncertainty. The clocks are asynchronous to each other, and the block
 contains its own synchronizers for every signal that crosses between them.
 Each crossing is bounded to one core period (943 ps) between its registers,
-clock latency aside, and has no hold check.
+clock latency aside, and has no hold check. Their periods must also keep the
+bound that the AHB crossing needs after a reset (Rockling-CAU Interface,
+section 7).
 
 ``core_rst_n`` may be asserted at any time and is released through a
 two-stage synchronizer. Its release must be driven from the ``core_clk``
@@ -114,12 +116,12 @@ sampled. It is timed as a bound of 943 ps into the synchronizer.
 and is timed as an AHB input. It resets the AHB slave only.
 
 The two resets are independent, and either may be released first. Let E1 be
-the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high.
-Credits, returns, candidates and queries are sampled from the edge E3, two
-cycles after E1. After ``fabric_rst_n`` the slave accepts transfers at once.
-An AHB access that is open or starts while the core is in reset ends with
-ERROR, except close to the assertion (Rockling-CAU Interface, sections 4.4
-and 7). The memory system must keep these rules:
+the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
+and E3 the edge two cycles after E1. The interface gives when credits,
+returns, candidates and queries are first taken after a core reset, and which
+AHB accesses around a core reset end with ERROR (Rockling-CAU Interface,
+sections 4.4, 6.2 and 7). After ``fabric_rst_n`` the slave accepts transfers
+at once. The memory system must keep these rules:
 
 * It grants at most 16 credits beyond the requests that it has seen, and its
   first credit after a core reset comes no earlier than the cycle that ends
