@@ -66,12 +66,18 @@ Module                     Function
 
 A candidate enters the input register at the north pins and waits in an
 intake queue of three entries (the input register, a skid register, so that
-``cand_ready`` can come from a flop, and the head register). Candidates leave the queue in order. The
-candidate at its head waits while its warp and lane have a candidate in
-progress, or while an active query holds it (interface document, section 5.4).
-When it leaves, its lane's pending bit is set and the fixed-field words 0 to 2
-are handed to the lane's bank write queue. A candidate that demands no computed
-field is complete when word 2 lands.
+``cand_ready`` can come from a flop, and the head register). Candidates leave
+the queue in order. The candidate at its head waits while its warp and lane
+have a candidate in progress, while an active query holds it (interface
+document, section 5.4), or while the fixed-field words of the candidate before
+it still wait to enter their bank write queue. A computed candidate at the
+head also waits for the end of an invalidate, for a free pending slot in a
+cycle in which the ray store is not read, for a free vertex-buffer entry when
+it fetches vertices and for room in the fill queue when it misses. Every later
+candidate waits behind the head. When the head leaves, its lane's pending bit
+is set and the fixed-field words 0 to 2 are handed to the lane's bank write
+queue. A candidate that demands no computed field is complete when word 2
+lands.
 
 A computed candidate takes the next pending slot of the 64-entry circular issue
 queue. Its world ray and metadata are written to the ray store at the slot
