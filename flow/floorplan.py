@@ -30,8 +30,10 @@ MARGIN = 2.16                # die edge to core edge
 UTILIZATION = 0.53
 ASPECT = 4.5
 CORE_SCALE = 320.0           # length of the first proposal
-# The outline derived at the RTL freeze; later RTL changes keep it
+# The outline and the memory port's gap derived at the RTL freeze; later RTL
+# changes keep them, and the gap only grows if the port no longer fits
 FROZEN_CORE = (376.272, 83.700)
+FROZEN_MEM_GAP = 40.38
 HALO_X = 1.0
 HALO_Y = 1.08
 REGION_DENSITY = 0.60
@@ -216,9 +218,10 @@ def macro_slots(width, height, sizes, units, core_x, core_y, mem_gap, channel):
     slots = []
     x = core_x + mem_gap
     slots.append({"role": "matrix_row_2", "master": "fakeram7_64x256", "x": site(x), "y": wide_y, "orient": "R0"})
+    x += wide_w
     # The two matrix macros abut, so the second is rounded away from the first
-    x = site(site(x) + wide_w, "up")
-    slots.append({"role": "matrix_rows_01", "master": "fakeram7_64x256", "x": x, "y": wide_y, "orient": "MY"})
+    slots.append({"role": "matrix_rows_01", "master": "fakeram7_64x256",
+                  "x": site(slots[-1]["x"] + wide_w, "up"), "y": wide_y, "orient": "MY"})
     matrix_east = x + wide_w
     x = matrix_east + HALO_X + seq_gap + HALO_X
     slots.append({"role": "ray_store", "master": "fakeram7_64x256", "x": site(x), "y": wide_y, "orient": "R0"})
@@ -470,7 +473,7 @@ def main():
     prefixes, syncs, reset_syncs = unit_prefixes(modules, top)
     scale = width / CORE_SCALE
     mem_gap = 15.0 * scale
-    mem_gap = max(mem_gap, scan_area(units, "cau_mem_port") / (height * max(REGION_DENSITY, 0.6))
+    mem_gap = max(mem_gap, FROZEN_MEM_GAP, scan_area(units, "cau_mem_port") / (height * max(REGION_DENSITY, 0.6))
                   + HALO_X + PIN_CHANNEL)
     channel = max(2 * HALO_X + 3.0, 6.5 * scale)
     scan_total = sum(scan_area(top_units, unit) for unit in top_units)
