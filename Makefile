@@ -246,6 +246,8 @@ OWN_CHECKS = mkdir -p $(2); \
 	  CAU_VIEWS=$(1) CAU_VIEW_CORNER=$$corner openroad -threads 4 -no_splash -exit \
 	    scripts/view_check.tcl > $(2)/view_check_$$corner.log 2>&1 || status=1; \
 	done; \
+	CAU_RESET_DB=$(1)/final.odb openroad -threads 4 -no_splash -exit \
+	  scripts/reset_ready.tcl > $(2)/reset_ready.log 2>&1 || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(2)/cau_flat.v --chains $(BUILD)/cts/scan_chains.txt \
 	  --out $(2)/scan_shift > $(2)/scan_shift.log 2>&1 || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(2)/cau_flat.v --out $(2)/xcheck \
@@ -259,6 +261,7 @@ OWN_BAD = CAU_ODB=$(RESULTS)/3_place.odb CAU_BAD_ODB=$(OWN)/slvt_heavy.odb \
 	! CAU_CLOCK_DB=$(RESULTS)/3_place.odb openroad -threads $(NUM_CORES) -no_splash -exit \
 	  scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1 || status=1; \
 	scripts/view_check_bad.sh $(VIEWS) $(OWN)/view_bad > $(OWN)/view_check_bad.log 2>&1 || status=1; \
+	scripts/reset_ready_bad.sh $(VIEWS) $(OWN)/reset_bad > $(OWN)/reset_ready_bad.log 2>&1 || status=1; \
 	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/cts/scan_chains.txt $(OWN)/scan_faults \
 	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
 	scripts/reset_xcheck_faults.sh $(OWN)/cau_flat.v $(OWN)/xcheck_faults \
