@@ -346,9 +346,19 @@ Reset             Effect
                   count, every valid bit of the matrix cache, every pending bit,
                   pending slot, queued write and outstanding request. SRAM
                   contents become undefined for reading until written again.
-                  ``cand_ready`` and ``query_req_ready`` are low from the first
-                  edge after assertion until the core is ready, and returns and
-                  credits are ignored (section 4.4). An AHB access that is open
+                  ``cand_ready`` and ``query_req_ready`` are cleared at the
+                  assertion, through the asynchronous clears of the
+                  synchronizer and of their own flops, and stay low until the
+                  core is ready. Returns and credits are ignored (section
+                  4.4). The readies reach their pins at most 335 ps after the
+                  assertion, so with their output budget of 515 ps a receiver
+                  sees them low at every rising edge of ``core_clk`` that
+                  comes at least 850 ps after the assertion. At an edge
+                  closer to the assertion a candidate or query may still be
+                  transferred, and the reset then discards it. A source that
+                  must lose none asserts ``core_rst_n`` at least 850 ps before
+                  an edge, or holds ``cand_valid`` and ``query_req_valid`` low
+                  from the edge before the assertion. An AHB access that is open
                   or starts during this time ends as section 6.2 states, and
                   an access ending within one core cycle and three fabric
                   cycles of the assertion may still end OKAY with the state
