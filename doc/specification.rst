@@ -405,14 +405,17 @@ hold buffers                                   at most 5% of cells
 7.1 Outline
 -----------
 
-The RTL is frozen at commit ``d661328``, the last commit that changes
-``rtl/``. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it in ``runs/``.
+The RTL was frozen at commit ``d661328``. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded with it in
+``runs/``. The repairs of run r30 (``runs/r30_repairs.rst``) are the only
+such changes.
 
-The outline is derived from the synthesized netlist of the frozen RTL by
-``flow/floorplan.py``. Utilization is the standard-cell area over the core
-area less the macro footprints, and the core is 4.5 times as long as it is
-deep. Table 7 gives the derivation.
+The outline was derived from the synthesized netlist of the frozen RTL by
+``flow/floorplan.py``, which keeps it and the memory port's gap as constants,
+so that the macros stay where Table 8 puts them when the RTL changes.
+Utilization is the standard-cell area over the core area less the macro
+footprints, and the core is 4.5 times as long as it is deep. Table 7 gives
+the derivation.
 
 Table 7. Outline at the freeze.
 
