@@ -246,6 +246,10 @@ OWN_CHECKS = mkdir -p $(2); \
 	  CAU_VIEWS=$(1) CAU_VIEW_CORNER=$$corner openroad -threads 4 -no_splash -exit \
 	    scripts/view_check.tcl > $(2)/view_check_$$corner.log 2>&1 || status=1; \
 	done; \
+	for mode in func scan; do \
+	  CAU_GUARD_DESIGN=$(1)/final.odb CAU_GUARD_SDC=$(1)/cau_$$mode.sdc openroad -threads 4 -no_splash -exit \
+	    scripts/sram_guard.tcl > $(2)/sram_guard_$$mode.log 2>&1 || status=1; \
+	done; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(2)/cau_flat.v --chains $(BUILD)/cts/scan_chains.txt \
 	  --out $(2)/scan_shift > $(2)/scan_shift.log 2>&1 || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(2)/cau_flat.v --out $(2)/xcheck \
@@ -259,6 +263,7 @@ OWN_BAD = CAU_ODB=$(RESULTS)/3_place.odb CAU_BAD_ODB=$(OWN)/slvt_heavy.odb \
 	! CAU_CLOCK_DB=$(RESULTS)/3_place.odb openroad -threads $(NUM_CORES) -no_splash -exit \
 	  scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1 || status=1; \
 	scripts/view_check_bad.sh $(VIEWS) $(OWN)/view_bad > $(OWN)/view_check_bad.log 2>&1 || status=1; \
+	scripts/sram_guard_bad.sh $(VIEWS)/synth.v $(OWN)/sram_guard_bad > $(OWN)/sram_guard_bad.log 2>&1 || status=1; \
 	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/cts/scan_chains.txt $(OWN)/scan_faults \
 	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
 	scripts/reset_xcheck_faults.sh $(OWN)/cau_flat.v $(OWN)/xcheck_faults \
