@@ -191,10 +191,11 @@ $(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/fix
 # Each corner's timing view is written in a session of its own, since with
 # both corners loaded the fast view takes the slow clock-to-output delays.
 # The kit has one set of extraction rules, so the SPEF of each corner is the
-# same extraction.
+# same extraction. Arguments: flow command, mode SDC of the views
 VIEWS := build/cau
 ABSTRACT = for corner in slow fast; do \
-	  $(1) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_$$corner run; \
+	  $(1) CORNERS=$$corner CAU_VIEW_SDC=$(CURDIR)/$(2) RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=6_abstract_$$corner run; \
 	done
 
 # Constraints of each mode, one session a mode: variant, SDC folder, views
@@ -208,7 +209,8 @@ views: $(STAMPS)/views
 
 $(STAMPS)/views: $(STAMPS)/final
 	mkdir -p $(VIEWS)
-	$(call ABSTRACT,$(ORFS))
+	$(call MODE_SDC,,constraints,$(VIEWS))
+	$(call ABSTRACT,$(ORFS),$(VIEWS)/cau_scan.sdc)
 	cp $(RESULTS)/1_2_yosys.v   $(VIEWS)/synth.v
 	cp $(RESULTS)/6_final.odb   $(VIEWS)/final.odb
 	cp $(RESULTS)/6_final.gds   $(VIEWS)/final.gds
@@ -216,7 +218,6 @@ $(STAMPS)/views: $(STAMPS)/final
 	cp $(RESULTS)/6_final.spef  $(VIEWS)/cau_slow.spef
 	cp $(RESULTS)/6_final.spef  $(VIEWS)/cau_fast.spef
 	cp $(RESULTS)/6_final.sdc   $(VIEWS)/cau.sdc
-	$(call MODE_SDC,,constraints,$(VIEWS))
 	$(call PIN_TABLE,$(VIEWS)/final.odb,$(VIEWS)/pins.csv)
 	cp $(RESULTS)/cau.lef       $(VIEWS)/cau.lef
 	cp $(RESULTS)/cau_slow.lib  $(VIEWS)/cau_slow.lib

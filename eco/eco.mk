@@ -58,7 +58,8 @@ $(STAMPS)/eco: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) NUM_CORES=$(ECO_CORES) do-6_report
 	$(ECO_FLOW) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_3_report run
 	$(ECO_FLOW) do-gds
-	$(call ABSTRACT,$(ECO_FLOW) NUM_CORES=$(ECO_CORES))
+	$(call MODE_SDC,eco,$(ECO)/constraints,$(ECO))
+	$(call ABSTRACT,$(ECO_FLOW) NUM_CORES=$(ECO_CORES),$(ECO)/cau_scan.sdc)
 	cp $(RESULTS)/1_2_yosys.v      $(ECO)/synth.v
 	cp $(ECO_RESULTS)/6_final.odb  $(ECO)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds  $(ECO)/final.gds
@@ -66,7 +67,6 @@ $(STAMPS)/eco: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.spef $(ECO)/cau_slow.spef
 	cp $(ECO_RESULTS)/6_final.spef $(ECO)/cau_fast.spef
 	cp $(ECO_RESULTS)/6_final.sdc  $(ECO)/cau.sdc
-	$(call MODE_SDC,eco,$(ECO)/constraints,$(ECO))
 	mkdir -p $(ECO)/script
 	cp eco/*.tcl eco/eco.mk eco/constraints.patch flow/incremental.tcl flow/incremental_route.tcl flow/abstract.tcl $(ECO)/script/
 	cp $(ECO_RESULTS)/cau.lef      $(ECO)/cau.lef

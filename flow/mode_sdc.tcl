@@ -5,9 +5,13 @@
 # is read on the built tree and written out with its reference pins
 # resolved, for a top that does not source the project's procedures
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
 
+# The mode file is read alone, never over 6_final.sdc, whose scan_en
+# exceptions belong to the flow. load_design reads its SDC from the results.
+set mode_file 6_mode_[file tail $::env(CAU_MODE_SDC)]
+file copy -force $::env(CAU_MODE_SDC) $::env(RESULTS_DIR)/$mode_file
 set ::clock_tree_built 1
-source $::env(CAU_MODE_SDC)
+load_design 6_final.odb $mode_file
+
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(CAU_MODE_OUT)
