@@ -4,22 +4,29 @@
 # Run from any folder, one corner a session:
 #   CAU_VIEWS=build/cau CAU_VIEW_CORNER=fast \
 #     openroad -threads 4 -no_splash -exit scripts/view_check.tcl
-# The flat block is timed from its clock ports without a driving cell and
-# without derates, as write_timing_model writes the view. The earliest and
-# latest register clock arrival of each clock must equal the view's
-# min_clock_tree_path and max_clock_tree_path within the tolerance. Each
+# The flat block is timed in the views' mode by the project's own mode
+# file, from its ports without a driving cell and without derates, as
+# write_timing_model writes the view. The earliest and latest register clock
+# arrival of each clock must equal the view's min_clock_tree_path and
+# max_clock_tree_path within the tolerance, and so must each input's setup
+# and hold arc to each clock, scan_en included, where an arc that only one
+# side has fails. The mode's SDC beside the views must hold the mode file's
+# exceptions and case analysis and no other. Each
 # clock-to-output arc, at its smallest load, is compared with the flat
 # arrival at the port and printed without a verdict, since the view leaves
 # out the wire between the port's driver and the port. Every line reads
 #   view_check CORNER OBJECT EDGE VIEW_PS FLAT_PS DIFFERENCE_PS VERDICT
 # and the last one gives the count and PASS or FAIL. The exit code is 1 for
-# a clock path off by more than the tolerance and 2 for a figure that can't
-# be read.
+# a clock path or input arc off by more than the tolerance or missing on
+# one side, or an exception that differs, and 2 for a figure that can't be
+# read.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 
 set tolerance_ps 0.5
+# The views carry mode scan (flow/abstract.tcl)
+set view_mode scan
 set corner_files {slow SS fast FF}
 source scripts/libraries.tcl
 
@@ -37,20 +44,22 @@ set corner $::env(CAU_VIEW_CORNER)
 if {![dict exists $corner_files $corner]} {
   give_up "no corner $corner"
 }
-foreach file [list final.odb cau_$corner.spef cau.sdc cau_$corner.lib] {
+foreach file [list final.odb cau_$corner.spef cau_$view_mode.sdc cau_$corner.lib] {
   if {![file readable $views/$file]} {
     give_up "$views/$file can't be read"
   }
 }
 
 # ----------------------------------------------------------------------------
-# Clock-to-output arcs of the view
+# Arcs of the view
 # ----------------------------------------------------------------------------
 # Read line by line: pin, direction, timing group, table name, index, values
 set handle [open $views/cau_$corner.lib]
 set arcs {}
 set tree_paths {}
+set input_arcs {}
 set pin {}
+set input 0
 set output 0
 set clock {}
 set type {}
@@ -59,7 +68,10 @@ set load {}
 while {[gets $handle line] >= 0} {
   set line [string trim $line]
   if {[regexp {^pin\("([^"]+)"\)} $line -> pin]} {
+    set input 0
     set output 0
+  } elseif {$line eq "direction : input;"} {
+    set input 1
   } elseif {$line eq "direction : output;"} {
     set output 1
   } elseif {[string match "timing() *" $line]} {
@@ -67,7 +79,7 @@ while {[gets $handle line] >= 0} {
     set type {}
   } elseif {[regexp {^related_pin : "([^"]+)";} $line -> clock]} {
   } elseif {[regexp {^timing_type : (\w+);} $line -> type]} {
-  } elseif {[regexp {^(cell_rise|cell_fall)\(} $line -> table]} {
+  } elseif {[regexp {^(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
     set load {}
   } elseif {[regexp {^(\w+)\(} $line -> name] && $name ni {index_1 values}} {
     set table {}
@@ -76,7 +88,16 @@ while {[gets $handle line] >= 0} {
     if {$type in {min_clock_tree_path max_clock_tree_path} && $table eq "cell_rise"} {
       dict set tree_paths $pin $type $value
     }
-    if {$output && $type eq "rising_edge" && $table ne ""} {
+    if {$input && [regexp {^(setup|hold)_(rising|falling)$} $type -> check edge] && $table ne ""} {
+      if {$edge ne "rising" || $clock eq ""} {
+        give_up "$type arc of $pin to '$clock' can't be compared"
+      }
+      set key [list $pin $clock $check]
+      if {![dict exists $input_arcs $key] || $value > [dict get $input_arcs $key]} {
+        dict set input_arcs $key $value
+      }
+    }
+    if {$output && $type eq "rising_edge" && [string match cell_* $table]} {
       if {$clock eq "" || $load eq ""} {
         give_up "$table of $pin has no related pin or load index"
       }
@@ -109,21 +130,73 @@ if {[catch {read_spef $views/cau_$corner.spef} message]} {
   give_up "read_spef failed: $message"
 }
 
-# The routed constraints, with the ports undriven
-set handle [open $views/cau.sdc]
-set sdc [file tempfile sdc_path .sdc]
-while {[gets $handle line] >= 0} {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $sdc $line
+# The mode's own constraints on the built tree, as sign-off reads them, and
+# not the hand-off copy under test. The ECO keeps its patched copy beside
+# its views.
+set mode_file constraints/$view_mode.sdc
+if {[file exists $views/constraints/$view_mode.sdc]} {
+  set mode_file $views/constraints/$view_mode.sdc
+}
+
+# set_driving_cell and set_input_delay are made no-ops while the file is
+# read, since the view is written without port drive and write_timing_model
+# sets the input budgets aside. The global names are replaced, because the
+# file calls them there.
+foreach command {set_driving_cell set_input_delay} {
+  rename ::$command ::sdc_$command
+  proc ::$command {args} {}
+}
+set ::clock_tree_built 1
+set read_failed [catch {read_sdc $mode_file} message]
+foreach command {set_driving_cell set_input_delay} {
+  rename ::$command {}
+  rename ::sdc_$command ::$command
+}
+if {$read_failed} {
+  give_up "read_sdc $mode_file failed: $message"
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Exceptions of the hand-off constraints
+# ----------------------------------------------------------------------------
+# The mode's SDC beside the views must hold exactly the mode file's
+# exceptions and case analysis, and none of the flow's own
+proc exception_lines {path} {
+  set handle [open $path]
+  set text [string map [list "\\\n" " "] [read $handle]]
+  close $handle
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_case_analysis|set_disable_timing)\M} $line]} {
+      lappend lines [regsub -all {\s+} [string trim $line] " "]
+    }
+  }
+  return [lsort $lines]
+}
+
+set written [file tempfile written_path .sdc]
+close $written
+write_sdc -no_timestamp $written_path
+set expected [exception_lines $written_path]
+file delete $written_path
+set handoff [exception_lines $views/cau_$view_mode.sdc]
+set sdc_failures 0
+foreach line $expected {
+  if {$line ni $handoff} {
+    puts "view_check $corner cau_$view_mode.sdc lacks: $line"
+    incr sdc_failures
   }
 }
-close $handle
-close $sdc
-if {[catch {read_sdc $sdc_path} message]} {
-  give_up "read_sdc failed: $message"
+foreach line $handoff {
+  if {$line ni $expected} {
+    puts "view_check $corner cau_$view_mode.sdc adds: $line"
+    incr sdc_failures
+  }
 }
-file delete $sdc_path
-set_propagated_clock [all_clocks]
+puts [format "view_check %s cau_%s.sdc exceptions mode %d hand-off %d differing %d %s" $corner $view_mode \
+  [llength $expected] [llength $handoff] $sdc_failures [expr {$sdc_failures ? "FAIL" : "PASS"}]]
+
 set_clock_latency -source 0 [all_clocks]
 set sram_cells [get_lib_cells [lmap master $cau_sram_masters {string cat */ $master}]]
 
@@ -132,6 +205,8 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -early 1.0 -cell_delay $sram_cells
 set_timing_derate -late 1.0 -cell_delay $sram_cells
+set_timing_derate -early 1.0 -cell_check $sram_cells
+set_timing_derate -late 1.0 -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------
 # Clock tree paths
@@ -200,6 +275,78 @@ foreach arc $arcs {
 }
 puts [format "view_check %s clock_to_output arcs %d compared %d from_input_ports %d worst %+.2f ps at %s (printed, not judged)" \
   $corner [llength $arcs] $compared $skipped $worst $worst_port]
-puts [format "view_check %s clock_tree_paths tolerance %.1f ps failures %d %s" $corner $tolerance_ps $failures \
+
+# ----------------------------------------------------------------------------
+# Setup and hold arcs of the inputs
+# ----------------------------------------------------------------------------
+# Each input is launched with no delay, and each arc is worked out as
+# write_timing_model does it: data arrival less the capturing clock's
+# latency plus the check for setup, the reverse for hold, the largest over
+# the path ends of each clock. The worst slack of a clock's group is its
+# largest margin, since the launch and capture edges are the same for
+# every end in the group.
+set inputs [all_inputs -no_clocks]
+set_input_delay 0 -clock [lindex [all_clocks] 0] $inputs
+set flat_arcs {}
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 1] {
+    set target [$end target_clk]
+    if {$target eq "NULL" || $target eq ""} {
+      continue
+    }
+    set arrival [expr {[$end data_arrival_time] * 1e12}]
+    set latency [expr {[$end target_clk_delay] * 1e12}]
+    set margin  [expr {[$end margin] * 1e12}]
+    if {[$end min_max] eq "max"} {
+      set check setup
+      set value [expr {$arrival - $latency + $margin}]
+    } else {
+      set check hold
+      set value [expr {$latency - $arrival + $margin}]
+    }
+    set key [list $name [get_name $target] $check]
+    if {![dict exists $flat_arcs $key] || $value > [dict get $flat_arcs $key]} {
+      dict set flat_arcs $key $value
+    }
+  }
+}
+if {![dict size $flat_arcs]} {
+  give_up "no setup or hold path from an input in flat timing"
+}
+
+set arc_failures 0
+set missing 0
+set extra 0
+foreach key [lsort -unique [concat [dict keys $flat_arcs] [dict keys $input_arcs]]] {
+  lassign $key name clock check
+  set object $name:$clock
+  if {![dict exists $input_arcs $key]} {
+    puts [format "view_check %-5s %-28s %-5s %9s %9.2f %9s FAIL missing" $corner $object $check - [dict get $flat_arcs $key] -]
+    incr missing
+    continue
+  }
+  if {![dict exists $flat_arcs $key]} {
+    puts [format "view_check %-5s %-28s %-5s %9.2f %9s %9s FAIL extra" $corner $object $check [dict get $input_arcs $key] - -]
+    incr extra
+    continue
+  }
+  set value [dict get $input_arcs $key]
+  set flat [dict get $flat_arcs $key]
+  set difference [expr {$value - $flat}]
+  set verdict pass
+  if {abs($difference) > $tolerance_ps} {
+    set verdict FAIL
+    incr arc_failures
+  }
+  puts [format "view_check %-5s %-28s %-5s %9.2f %9.2f %+9.2f %s" $corner $object $check $value $flat $difference $verdict]
+}
+set input_failures [expr {$arc_failures + $missing + $extra}]
+puts [format "view_check %s input_arcs view %d flat %d missing %d extra %d off %d tolerance %.1f ps %s" \
+  $corner [dict size $input_arcs] [dict size $flat_arcs] $missing $extra $arc_failures $tolerance_ps \
+  [expr {$input_failures ? "FAIL" : "PASS"}]]
+
+set failures [expr {$failures + $input_failures + $sdc_failures}]
+puts [format "view_check %s clock_tree_paths, input_arcs and exceptions tolerance %.1f ps failures %d %s" $corner $tolerance_ps $failures \
   [expr {$failures ? "FAIL" : "PASS"}]]
 exit [expr {$failures ? 1 : 0}]
