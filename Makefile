@@ -191,10 +191,11 @@ $(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/fix
 # Each corner's timing view is written in a session of its own, since with
 # both corners loaded the fast view takes the slow clock-to-output delays.
 # The kit has one set of extraction rules, so the SPEF of each corner is the
-# same extraction.
+# same extraction. Arguments: flow command, mode SDC of the views
 VIEWS := build/cau
 ABSTRACT = for corner in slow fast; do \
-	  $(1) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_$$corner run; \
+	  $(1) CORNERS=$$corner CAU_VIEW_SDC=$(CURDIR)/$(2) RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=6_abstract_$$corner run; \
 	done
 
 # Constraints of each mode, one session a mode: variant, SDC folder, views
@@ -208,7 +209,8 @@ views: $(STAMPS)/views
 
 $(STAMPS)/views: $(STAMPS)/final
 	mkdir -p $(VIEWS)
-	$(call ABSTRACT,$(ORFS))
+	$(call MODE_SDC,,constraints,$(VIEWS))
+	$(call ABSTRACT,$(ORFS),$(VIEWS)/cau_scan.sdc)
 	cp $(RESULTS)/1_2_yosys.v   $(VIEWS)/synth.v
 	cp $(RESULTS)/6_final.odb   $(VIEWS)/final.odb
 	cp $(RESULTS)/6_final.gds   $(VIEWS)/final.gds
@@ -216,7 +218,6 @@ $(STAMPS)/views: $(STAMPS)/final
 	cp $(RESULTS)/6_final.spef  $(VIEWS)/cau_slow.spef
 	cp $(RESULTS)/6_final.spef  $(VIEWS)/cau_fast.spef
 	cp $(RESULTS)/6_final.sdc   $(VIEWS)/cau.sdc
-	$(call MODE_SDC,,constraints,$(VIEWS))
 	$(call PIN_TABLE,$(VIEWS)/final.odb,$(VIEWS)/pins.csv)
 	cp $(RESULTS)/cau.lef       $(VIEWS)/cau.lef
 	cp $(RESULTS)/cau_slow.lib  $(VIEWS)/cau_slow.lib
@@ -248,6 +249,10 @@ OWN_CHECKS = mkdir -p $(2); \
 	done; \
 	CAU_RESET_DB=$(1)/final.odb openroad -threads 4 -no_splash -exit \
 	  scripts/reset_ready.tcl > $(2)/reset_ready.log 2>&1 || status=1; \
+	for mode in func scan; do \
+	  CAU_GUARD_DESIGN=$(1)/final.odb CAU_GUARD_SDC=$(1)/cau_$$mode.sdc openroad -threads 4 -no_splash -exit \
+	    scripts/sram_guard.tcl > $(2)/sram_guard_$$mode.log 2>&1 || status=1; \
+	done; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(2)/cau_flat.v --chains $(BUILD)/cts/scan_chains.txt \
 	  --out $(2)/scan_shift > $(2)/scan_shift.log 2>&1 || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(2)/cau_flat.v --out $(2)/xcheck \
@@ -262,6 +267,7 @@ OWN_BAD = CAU_ODB=$(RESULTS)/3_place.odb CAU_BAD_ODB=$(OWN)/slvt_heavy.odb \
 	  scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1 || status=1; \
 	scripts/view_check_bad.sh $(VIEWS) $(OWN)/view_bad > $(OWN)/view_check_bad.log 2>&1 || status=1; \
 	scripts/reset_ready_bad.sh $(VIEWS) $(OWN)/reset_bad > $(OWN)/reset_ready_bad.log 2>&1 || status=1; \
+	scripts/sram_guard_bad.sh $(VIEWS)/synth.v $(OWN)/sram_guard_bad > $(OWN)/sram_guard_bad.log 2>&1 || status=1; \
 	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/cts/scan_chains.txt $(OWN)/scan_faults \
 	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
 	scripts/reset_xcheck_faults.sh $(OWN)/cau_flat.v $(OWN)/xcheck_faults \
