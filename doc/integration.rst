@@ -159,8 +159,12 @@ Mode ``scan`` leaves ``scan_en`` free rather than held at 1, because OpenSTA
 passes no clock edge through an ICG whose test enable is held at 1. It
 therefore times the shift and the capture paths together at 10 ns. Both modes derate
 cells and nets by 5%, early and late, and the SRAMs by 10%, since their
-models have a typical view only (section 6). Sign-off times both modes at SS,
-TT and FF on extracted parasitics.
+models have a typical view only (section 6). The SRAMs' 10% covers their
+delays (``-cell_delay``, 0.90 early and 1.10 late) and the setup and hold
+checks at their pins (``-cell_check``, 1.10 for both, since OpenSTA scales a
+hold check by the early factor). ``scripts/sram_guard.tcl`` shows the checks
+of every SRAM at 1.10 times the library's in both modes. Sign-off times both
+modes at SS, TT and FF on extracted parasitics.
 
 Every input, the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` at
 its ``Y`` pin, and every output is loaded with 5 fF. The same driver and load
