@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=same_bank",
-      "+test=core_reset",
+      "+test=core_reset,reset_edge",
       "+test=fabric_reset",
       "+test=ahb_core_reset",
       "+test=matrix_alias",

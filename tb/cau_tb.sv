@@ -871,6 +871,19 @@ module cau_tb;
     query_count_at[e % 256] = accepted_queries;
   end
 
+  // The readies are also sampled 2 ps before each rising edge, so that a
+  // reset asserted after the falling edge is seen at its first edge
+  int reset_edges_checked;
+
+  always @(negedge core_clk) begin : ready_at_edge
+    #(core_low_ns - 0.002);
+    if (checks_on && core_rst_n === 1'b0) begin
+      reset_edges_checked++;
+      if (cand_ready !== 1'b0) fail("cand_ready high at a rising edge with core_rst_n low");
+      if (query_req_ready !== 1'b0) fail("query_req_ready high at a rising edge with core_rst_n low");
+    end
+  end
+
   // ==========================================================================
   // Query streams
   // ==========================================================================
@@ -2138,6 +2151,82 @@ module cau_tb;
   endtask
 
   // ==========================================================================
+  // Run: core reset at every phase of the clock
+  // ==========================================================================
+  localparam int RESET_PHASES = 60;
+
+  bit feed_on;
+
+  // A candidate and a query are presented in every cycle
+  task automatic feed_ports();
+    while (feed_on) begin
+      while (candidate_queue.size() < 2) begin
+        if (random_below(4) == 0)
+          push_candidate(SET_RANDOM, random_below(set_size[SET_RANDOM]), random_below(8), random_below(32));
+        else
+          push_candidate(SET_DIRECTED, 20 + random_below(4), random_below(8), random_below(32));
+      end
+      while (query_queue.size() < 2)
+        push_query(random_below(8), random_below(16), random_below(2) == 0 ? ALL_LANES : random32());
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic run_reset_edge();
+    real    phase_ns;
+    int     cycles;
+    int     candidates_before;
+    longint edges_before;
+
+    fixed_latency = 0;
+    latency_min = 5;
+    latency_max = 60;
+    feed_on = 1;
+    fork
+      feed_ports();
+    join_none
+    settle(200);
+    edges_before = reset_edges_checked;
+
+    // Each assertion follows an edge after which both readies and both
+    // valids are high, at a phase that steps through the period
+    for (int i = 0; i < RESET_PHASES; i++) begin
+      phase_ns = period_ns * real'(2 * i + 1) / real'(2 * RESET_PHASES);
+      cycles = 0;
+      do begin
+        @(posedge core_clk);
+        #(phase_ns);
+        cycles++;
+      end while (!(cand_valid && cand_ready && query_req_valid && query_req_ready) && cycles < 1000);
+      if (cycles >= 1000) begin
+        fail("cand_ready and query_req_ready never high together");
+        break;
+      end
+      core_rst_n = 1'b0;
+      settle(2 + random_below(5));
+      release_core_reset();
+      wait_core_ready();
+      settle(20 + random_below(60));
+    end
+    $display("reset_edge: %0d assertions from %0.3f to %0.3f ns after an edge, %0d edges checked with core_rst_n low",
+             RESET_PHASES, period_ns / real'(2 * RESET_PHASES),
+             period_ns * real'(2 * RESET_PHASES - 1) / real'(2 * RESET_PHASES),
+             reset_edges_checked - edges_before);
+    feed_on = 0;
+    quiesce();
+    sweep(8'hFF);
+    check_registers();
+
+    // Normal operation again
+    candidates_before = int'(accepted_candidates);
+    traffic(8'hFF, 120, 4, 8'hFF);
+    quiesce();
+    sweep(8'hFF);
+    check_registers();
+    if (accepted_candidates - candidates_before < 120) fail("traffic after the resets incomplete");
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
   bit random_on;
@@ -2246,18 +2335,8 @@ module cau_tb;
     $finish;
   end
 
-  initial begin : main
-    test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    rng_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
-    if (rng_state == 0) rng_state = 32'h1;
-
-    failures = 0;
-    core_edges = 0;
-    fabric_edges = 0;
-    serial = 0;
+  // State of the testbench at the start of each run
+  function automatic void start_run();
     core_in_reset = 0;
     first_reset = 1;
     checks_on = 0;
@@ -2267,12 +2346,17 @@ module cau_tb;
     query_stream_on = 0;
     use_lane_bounds = 0;
     last_withheld_edge = -100;
+    withheld_edges.delete();
     stream_mark = 0;
     stream_kind = 0;
     stream_index = 0;
     stream_checked = 0;
+    stream_targets_warp.delete();
+    stream_targets_lane.delete();
+    stream_targets_edge.delete();
     traffic_on = 0;
     random_on = 0;
+    feed_on = 0;
     max_latency = 0;
     bounded_queries = 0;
     all_queries = 0;
@@ -2283,7 +2367,6 @@ module cau_tb;
     latency_min = 1;
     latency_max = 1;
     vertex_latency = 0;
-    credit_policy = CREDIT_EAGER;
     initial_credits = CREDIT_CAPACITY;
     credits_to_grant = 0;
     credit_force = 0;
@@ -2291,8 +2374,10 @@ module cau_tb;
     clear_credits();
     expect_unknown_tag = 0;
     stale_return_at_ready = 0;
-    ahb_busy = 0;
-    ahb_data_phase = 0;
+    stale_tags.delete();
+    reset_edges_checked = 0;
+    candidate_queue.delete();
+    query_queue.delete();
     for (int i = 0; i < MARKS; i++) begin
       candidate_mark_edge[i] = -1;
       query_mark_edge[i] = -1;
@@ -2301,6 +2386,42 @@ module cau_tb;
     end
     for (int t = 0; t < 256; t++) tag_outstanding[t] = 0;
     clear_scoreboard();
+    case (test_name)
+      "credits": credit_policy = CREDIT_MANUAL;
+      "random":  credit_policy = CREDIT_RANDOM;
+      default:   credit_policy = CREDIT_EAGER;
+    endcase
+  endfunction
+
+  initial begin : main
+    string runs_text;
+    string run_names [$];
+    int    start;
+
+    // Runs named in one +test=, separated by commas, follow each other, each
+    // after a reset of both domains
+    runs_text = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", runs_text));
+    void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= runs_text.len(); i++) begin
+      if (i == runs_text.len() || runs_text[i] == ",") begin
+        run_names.push_back(runs_text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    rng_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
+    if (rng_state == 0) rng_state = 32'h1;
+
+    failures = 0;
+    core_edges = 0;
+    fabric_edges = 0;
+    serial = 0;
+    ahb_busy = 0;
+    ahb_data_phase = 0;
+    test_name = run_names[0];
+    start_run();
 
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
@@ -2319,33 +2440,33 @@ module cau_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    case (test_name)
-      "credits": credit_policy = CREDIT_MANUAL;
-      "random":  credit_policy = CREDIT_RANDOM;
-      default:   credit_policy = CREDIT_EAGER;
-    endcase
-
     load_cases();
-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
-    apply_power_on_reset();
+    foreach (run_names[r]) begin
+      test_name = run_names[r];
+      if (r > 0) start_run();
+      $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+      apply_power_on_reset();
 
-    case (test_name)
-      "workload":       run_workload();
-      "same_bank":      run_same_bank();
-      "core_reset":     run_core_reset();
-      "fabric_reset":   run_fabric_reset();
-      "ahb_core_reset": run_ahb_core_reset();
-      "matrix_alias":   run_matrix_alias();
-      "query_stream":   run_query_stream();
-      "visibility":     run_visibility();
-      "invalidate":     run_invalidate();
-      "credits":        run_credits();
-      "random":         run_random();
-      default:          fail($sformatf("unknown run %s", test_name));
-    endcase
+      case (test_name)
+        "workload":       run_workload();
+        "same_bank":      run_same_bank();
+        "core_reset":     run_core_reset();
+        "fabric_reset":   run_fabric_reset();
+        "ahb_core_reset": run_ahb_core_reset();
+        "matrix_alias":   run_matrix_alias();
+        "query_stream":   run_query_stream();
+        "visibility":     run_visibility();
+        "invalidate":     run_invalidate();
+        "credits":        run_credits();
+        "random":         run_random();
+        "reset_edge":     run_reset_edge();
+        default:          fail($sformatf("unknown run %s", test_name));
+      endcase
 
-    $display("run %s: %0d core cycles, %0d candidates, %0d queries, %0d requests",
-             test_name, core_edges, accepted_candidates, accepted_queries, requests_seen);
+      $display("run %s: %0d core cycles, %0d candidates, %0d queries, %0d requests",
+               test_name, core_edges, accepted_candidates, accepted_queries, requests_seen);
+    end
+    test_name = runs_text;
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;
