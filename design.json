@@ -69,7 +69,7 @@
       "+test=query_stream",
       "+test=visibility",
       "+test=invalidate",
-      "+test=credits",
+      "+test=credits,stale_return",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

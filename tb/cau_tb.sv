@@ -565,6 +565,25 @@ module cau_tb;
   longint       requests_seen;
   longint       credits_given;
 
+  // Stale returns: a free tag presented where the block is expected to
+  // issue it next, from the order in which it issued tags before
+  localparam int STALE_OFF  = 0;
+  localparam int STALE_IDLE = 1;
+  localparam int STALE_ONCE = 2;
+
+  int           stale_mode;
+  bit           stale_wanted;
+  bit           stale_armed;
+  logic [7:0]   tag_after [logic [7:0]];
+  logic [7:0]   last_request_tag;
+  bit           request_tag_seen;
+  logic [7:0]   stale_target;
+  bit           stale_target_valid;
+  logic [7:0]   stale_tag;
+  longint       stale_edge;
+  int           stale_returns;
+  int           stale_hits;
+
   function automatic int pick_latency(logic [39:0] address);
     if (vertex_latency > 0 && image_flags.exists(address) && image_flags[address][2:0] == 3'b100)
       return vertex_latency;
@@ -582,6 +601,7 @@ module cau_tb;
       return;
     end
     if (tag_outstanding[tag]) fail($sformatf("tag %02h requested while outstanding", tag));
+    if (stale_mode != STALE_OFF) stale_request(edge_number, tag);
     if (seen_lines.exists(address)) seen_lines[address] = seen_lines[address] + 1;
     else seen_lines[address] = 1;
     if (!expected_lines.exists(address) || seen_lines[address] > expected_lines[address])
@@ -592,6 +612,34 @@ module cau_tb;
     item.due = edge_number + longint'(pick_latency(address));
     return_list.push_back(item);
     if (credit_policy == CREDIT_EAGER) credits_to_grant++;
+  endfunction
+
+  // A hit is a request whose tag was presented as a stale return at the
+  // edge that issued it
+  function automatic void stale_request(longint edge_number, logic [7:0] tag);
+    if (stale_edge == edge_number - 1 && stale_tag == tag) stale_hits++;
+    if (request_tag_seen) tag_after[last_request_tag] = tag;
+    last_request_tag = tag;
+    request_tag_seen = 1;
+    stale_target_valid = tag_after.exists(tag);
+    if (stale_target_valid) stale_target = tag_after[tag];
+    if (stale_mode == STALE_ONCE && stale_wanted) begin
+      stale_armed = 1;
+      stale_wanted = 0;
+    end
+  endfunction
+
+  function automatic void drive_stale(longint edge_number);
+    if (!stale_target_valid || tag_outstanding[stale_target]) return;
+    if (stale_mode == STALE_ONCE && !stale_armed) return;
+    stale_armed = 0;
+    mem_rtn_valid = 1'b1;
+    mem_rtn_tag = stale_target;
+    mem_rtn_data = {random32(), random32(), random32(), random32()};
+    expect_unknown_tag = 1;
+    stale_tag = stale_target;
+    stale_edge = edge_number;
+    stale_returns++;
   endfunction
 
   // Drives the return sampled at the coming edge
@@ -635,6 +683,8 @@ module cau_tb;
       return_list.delete(chosen);
       last_memory_edge = edge_number;
       if (credit_policy == CREDIT_RETURN) credits_to_grant++;
+    end else if (stale_mode != STALE_OFF) begin
+      drive_stale(edge_number);
     end
   endfunction
 
@@ -2227,6 +2277,93 @@ module cau_tb;
   endtask
 
   // ==========================================================================
+  // Run: stale returns at the issuing edge
+  // ==========================================================================
+  localparam int STALE_ROUNDS   = 2;
+  localparam int STALE_SHOTS    = 16;
+  localparam int STALE_MIN_HITS = 20;
+
+  task automatic run_stale_return();
+    int          order [256];
+    int          index;
+    int          swap;
+    int          hits_before;
+    int          shot_hits;
+    longint      start;
+    logic [31:0]   status;
+    logic [1055:0] record;
+
+    fixed_latency = 0;
+    latency_min = 5;
+    latency_max = 40;
+    stale_mode = STALE_IDLE;
+
+    // Full-demand and computed candidates, each round on 256 distinct lanes,
+    // with a stale return in every cycle without a return due
+    for (int round = 0; round < STALE_ROUNDS; round++) begin
+      for (int k = 0; k < 256; k++) order[k] = k;
+      for (int k = 255; k > 0; k--) begin
+        index = random_below(k + 1);
+        swap = order[k];
+        order[k] = order[index];
+        order[index] = swap;
+      end
+      for (int k = 0; k < 256; k++) begin
+        if (random_below(2) == 0) begin
+          push_candidate(SET_WORKLOAD, random_below(set_size[SET_WORKLOAD]), order[k] / 32, order[k] % 32,
+                         random_below(3));
+        end else begin
+          do begin
+            index = random_below(set_size[SET_RANDOM]);
+            record = case_record(SET_RANDOM, index);
+          end while ((record[183:168] & COMPUTED_FIELDS) == 0);
+          push_candidate(SET_RANDOM, index, order[k] / 32, order[k] % 32, random_below(3));
+        end
+        while (candidate_queue.size() > 4) @(posedge core_clk);
+      end
+      quiesce();
+      sweep(8'hFF);
+    end
+    $display("stale_return: %0d stale returns in traffic, %0d at the edge that issued their tag",
+             stale_returns, stale_hits);
+    if (stale_hits < STALE_MIN_HITS)
+      fail($sformatf("only %0d stale returns met the edge that issued their tag", stale_hits));
+
+    // One stale return at a time, with vertex lines returned long after it,
+    // so that STATUS shows the stale return alone
+    stale_mode = STALE_ONCE;
+    vertex_latency = 150;
+    shot_hits = 0;
+    for (int shot = 0; shot < STALE_SHOTS; shot++) begin
+      clear_status();
+      hits_before = stale_hits;
+      stale_wanted = 1;
+      push_candidate(SET_WORKLOAD, random_below(set_size[SET_WORKLOAD]), shot % 8, 8 + shot);
+      start = core_edges;
+      while ((stale_wanted || stale_armed) && core_edges - start < 500) @(posedge core_clk);
+      if (stale_wanted || stale_armed) begin
+        fail("no stale return presented");
+        stale_wanted = 0;
+        stale_armed = 0;
+      end
+      settle(4);
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS %08h after a stale return of tag %02h%s", status, stale_tag,
+                       stale_hits > hits_before ? " at the edge that issued it" : ""));
+      if (stale_hits > hits_before) shot_hits++;
+      quiesce();
+    end
+    $display("stale_return: %0d of %0d single stale returns at the edge that issued their tag",
+             shot_hits, STALE_SHOTS);
+    if (shot_hits < STALE_SHOTS / 2)
+      fail($sformatf("only %0d single stale returns met the edge that issued their tag", shot_hits));
+    stale_mode = STALE_OFF;
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
   bit random_on;
@@ -2375,6 +2512,15 @@ module cau_tb;
     expect_unknown_tag = 0;
     stale_return_at_ready = 0;
     stale_tags.delete();
+    stale_mode = STALE_OFF;
+    stale_wanted = 0;
+    stale_armed = 0;
+    tag_after.delete();
+    request_tag_seen = 0;
+    stale_target_valid = 0;
+    stale_edge = -1;
+    stale_returns = 0;
+    stale_hits = 0;
     reset_edges_checked = 0;
     candidate_queue.delete();
     query_queue.delete();
@@ -2460,6 +2606,7 @@ module cau_tb;
         "credits":        run_credits();
         "random":         run_random();
         "reset_edge":     run_reset_edge();
+        "stale_return":   run_stale_return();
         default:          fail($sformatf("unknown run %s", test_name));
       endcase
 
