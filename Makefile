@@ -356,6 +356,7 @@ unit:
 	$(MAKE) -C tests/unit/front
 	$(MAKE) -C tests/unit/back
 	bash tests/unit/fp/run.sh
+	bash tests/pipes/run.sh
 
 model-check:
 	python3 -m model.cau_fp

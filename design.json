@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=same_bank",
+      "+test=same_bank,shared_bank",
       "+test=core_reset,reset_edge",
       "+test=fabric_reset",
       "+test=ahb_core_reset",

@@ -2364,6 +2364,89 @@ module cau_tb;
   endtask
 
   // ==========================================================================
+  // Run: full-demand streams whose lanes share a bank
+  // ==========================================================================
+  localparam int SHARED_INSTANCES = 16;
+  localparam int SHARED_COUNT     = 400;
+  localparam int SHARED_WINDOW    = 200;
+
+  int shared_records [SHARED_INSTANCES][$];
+
+  // A random record that fetches vertices becomes a full-demand candidate by
+  // its demand bits alone, which only field 15 carries
+  function automatic candidate_item_t full_demand_candidate(int instance_number, int round, int warp,
+                                                            int lane, int mark);
+    candidate_item_t item;
+    int              count;
+    count = shared_records[instance_number].size();
+    item = make_candidate(SET_RANDOM, shared_records[instance_number][round % count], warp, lane, 0, mark);
+    item.data[183:168] = 16'hFFFF;
+    item.fields_reset_base[303:288] = 16'hFFFF;
+    item.fields_second_base[303:288] = 16'hFFFF;
+    return item;
+  endfunction
+
+  task automatic shared_stream(string name, bit eight_per_bank, int pipes);
+    int     warp;
+    int     lane;
+    longint first;
+    longint last;
+    for (int i = 0; i < SHARED_COUNT; i++) candidate_mark_edge[i] = -1;
+    for (int i = 0; i < SHARED_COUNT; i++) begin
+      if (eight_per_bank) begin
+        warp = i % 8;
+        lane = (7 * (i / 8)) % 32;
+      end else begin
+        warp = (i / 4) % 8;
+        lane = 8 * (i % 4) + (i / 32) % 8;
+      end
+      candidate_queue.push_back(full_demand_candidate(i % SHARED_INSTANCES, i / SHARED_INSTANCES,
+                                                      warp, lane, i));
+    end
+    wait_candidates_sent(SHARED_COUNT * 100);
+    first = candidate_mark_edge[SHARED_COUNT - SHARED_WINDOW];
+    last = candidate_mark_edge[SHARED_COUNT - 1];
+    $display("shared_bank: %s, interval %s over candidates %0d to %0d", name,
+             ratio_text(last - first, SHARED_WINDOW - 1), SHARED_COUNT - SHARED_WINDOW,
+             SHARED_COUNT - 1);
+    if ((last - first) * pipes > 48 * (SHARED_WINDOW - 1))
+      fail($sformatf("candidate interval %s with %s exceeds 48 / %0d cycles",
+                     ratio_text(last - first, SHARED_WINDOW - 1), name, pipes));
+    quiesce();
+    sweep(8'hFF);
+  endtask
+
+  task automatic run_shared_bank();
+    logic [31:0]   id;
+    int            pipes;
+    logic [1055:0] record;
+    logic [31:0]   instance_index;
+
+    reg_read(REG_ID, id);
+    pipes = int'(id[11:8]);
+    if (pipes < 2 || pipes > 4) fail($sformatf("ID gives %0d FMA pipes", pipes));
+    if (pipes < 2) pipes = 2;
+    for (int n = 0; n < SHARED_INSTANCES; n++) shared_records[n].delete();
+    for (int i = 0; i < set_size[SET_RANDOM]; i++) begin
+      record = case_record(SET_RANDOM, i);
+      instance_index = record[103:72];
+      if (instance_index < SHARED_INSTANCES && record[183:180] != 0)
+        shared_records[instance_index].push_back(i);
+    end
+
+    // Instances 0 to 15 resident
+    for (int n = 0; n < SHARED_INSTANCES; n++) begin
+      if (shared_records[n].size() == 0) fail($sformatf("no record fetches vertices for instance %0d", n));
+      else candidate_queue.push_back(full_demand_candidate(n, 0, 7, n, -1));
+    end
+    quiesce();
+
+    shared_stream("eight candidates per bank", 1, pipes);
+    shared_stream("32 candidates per bank", 0, pipes);
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
   bit random_on;
@@ -2607,6 +2690,7 @@ module cau_tb;
         "random":         run_random();
         "reset_edge":     run_reset_edge();
         "stale_return":   run_stale_return();
+        "shared_bank":    run_shared_bank();
         default:          fail($sformatf("unknown run %s", test_name));
       endcase
 
