@@ -2345,13 +2345,14 @@ module cau_tb;
         fail("no stale return presented");
         stale_wanted = 0;
         stale_armed = 0;
+      end else begin
+        settle(4);
+        reg_read(REG_STATUS, status);
+        if (status[0] !== 1'b1)
+          fail($sformatf("STATUS %08h after a stale return of tag %02h%s", status, stale_tag,
+                         stale_hits > hits_before ? " at the edge that issued it" : ""));
+        if (stale_hits > hits_before) shot_hits++;
       end
-      settle(4);
-      reg_read(REG_STATUS, status);
-      if (status[0] !== 1'b1)
-        fail($sformatf("STATUS %08h after a stale return of tag %02h%s", status, stale_tag,
-                       stale_hits > hits_before ? " at the edge that issued it" : ""));
-      if (stale_hits > hits_before) shot_hits++;
       quiesce();
     end
     $display("stale_return: %0d of %0d single stale returns at the edge that issued their tag",
