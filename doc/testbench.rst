@@ -71,7 +71,12 @@ Memory requests               The line is in the memory image, the tag is not
                               requested exactly as often as the cache model
                               requires.
 Credits                       No request is made without a credit.
-Core reset                    From the second edge after assertion until E3,
+Core reset                    ``cand_ready`` and ``query_req_ready`` are low
+                              at every rising edge at which ``core_rst_n`` is
+                              low, the first after the assertion included.
+                              They are sampled 2 ps before the edge, so an
+                              assertion after the falling edge is seen. From
+                              the second edge after assertion until E3,
                               ``cand_ready``, ``query_req_ready``,
                               ``query_rsp_valid`` and ``mem_req_valid`` are
                               low. A credit and a return with a random tag
@@ -285,7 +290,56 @@ Run                        Content and checks
                            unknown tags, returns of latency 1 to 150, and AHB
                            reads of counters (within their bounds) and writes
                            of the shadow base, which must change no request.
+``reset_edge``             A candidate (fixed-only, or one in four a random
+                           record) and a query presented in every cycle,
+                           returns of latency 5 to 60. Sixty core resets,
+                           each asserted after an edge at which both readies
+                           and both valids are high, at a phase that steps
+                           from 1/120 to 119/120 of the period, held for 2
+                           to 6 cycles, with 20 to 80 cycles of traffic
+                           after each E3. Then every field is read, the
+                           registers are checked and 120 candidates of
+                           normal traffic follow.
+``stale_return``           Two rounds of 256 full-demand and computed
+                           candidates on distinct lanes, returns of latency
+                           5 to 40. In every cycle without a return due,
+                           the memory presents a stale return of the free
+                           tag that followed the last requested tag when
+                           the block last issued it. At least 20 must meet
+                           the edge that issues their tag. Then 16 single
+                           stale returns, each at the first request of one
+                           full-demand candidate, with vertex lines
+                           returned after 150 cycles. ``STATUS.UNKNOWN_TAG``
+                           must read 1 before the real line is due, and at
+                           least 8 must meet the issuing edge.
+``shared_bank``            Instances 0 to 15 made resident, then two streams
+                           of 400 full-demand candidates presented in every
+                           cycle, candidate i on instance i mod 16. The
+                           first has warp i mod 8 and lane 7 floor(i / 8)
+                           mod 32, so eight consecutive candidates write one
+                           bank. The second has warp floor(i / 4) mod 8 and
+                           lane 8 (i mod 4) + floor(i / 32) mod 8, 32 per
+                           bank. Each fails if the interval over its last
+                           200 acceptances exceeds 48 / ``FMA_PIPES``.
 =========================  ====================================================
+
+A run may name several runs separated by commas
+(``+test=core_reset,reset_edge``). They follow each other in one simulation,
+each after a reset of both domains, and the run passes only if all of them
+pass. The sign-off command takes at most twelve runs, so ``shared_bank``,
+``reset_edge`` and ``stale_return`` follow ``same_bank``, ``core_reset`` and
+``credits`` in the sign-off list.
+
+The candidates of ``shared_bank`` are the random records of instances 0 to
+15 that fetch vertices. Their demand mask is set to 0xFFFF and bits 15:0 of
+the expected field 15 with it, which leaves every other field unchanged,
+because a candidate that fetches vertices computes the same values whatever
+its other demand bits. The stale returns of ``stale_return`` are found from
+the ports alone: the testbench records which tag followed each tag in the
+order of requests, and after each request presents the tag that followed it
+the previous time, if that tag is free. A return of a free tag must set
+``STATUS.UNKNOWN_TAG``, and the run also fails on a tag requested while
+outstanding and on any field that differs from the case file.
 
 Every run ends by reading every field of the warps it used, and by checking
 the registers and the request counts of Table 1.
@@ -338,6 +392,19 @@ group comes 23 or 24 cycles after A and the last 34 cycles after it, the
 high-water gap 7 cycles after A, and the last gap of a computed candidate at
 most 206 cycles after A.
 
+4.2 Other pipe counts
+---------------------
+
+The sign-off list runs at the frozen ``FMA_PIPES`` = 2. ``tests/pipes/run.sh``,
+which ``make unit`` calls, builds the testbench with Verilator at other pipe
+counts through the define ``CAU_FMA_PIPES`` and runs ``shared_bank``,
+``workload`` and ``same_bank`` at four pipes and ``shared_bank`` at three.
+The model is compiled without C++ optimization, because the testbench's main
+process becomes one very large function that takes about 8 minutes to
+compile with it. A run passes on the same terms as in the sign-off list.
+Other runs are given as ``PIPES:RUN`` arguments (``tests/pipes/run.sh
+4:reset_edge``).
+
 5. Figures
 ==========
 
@@ -361,7 +428,7 @@ Figure                         Definition
 6. Readings of the interface
 ============================
 
-Three points of the interface document admit more than one reading. The
+Four points of the interface document admit more than one reading. The
 testbench takes the readings below.
 
 * An AHB access that is open at a core reset and completes within three
@@ -376,17 +443,20 @@ testbench takes the readings below.
   that the block has not broken.
 * A return with an unknown tag sampled at E3 sets ``STATUS.UNKNOWN_TAG``.
   Returns before E3 are not presented.
+* A request is outstanding from the edge that samples its cycle of
+  ``mem_req_valid`` until the edge that samples its return. A return sampled
+  at the edge that launches a request, one cycle earlier, therefore carries
+  a free tag, and must be dropped and set ``STATUS.UNKNOWN_TAG``.
 
 7. Results
 ==========
 
-The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. The
-design list was all of ``rtl/*.sv`` and ``rtl/macro_models/*.sv``, packages
-first, built with ``verilator --binary --timing``. The twelve runs took
-4.7 s together on a quiet machine and 8.1 s on a loaded one, of which the
-two random runs took more than half. With ``FMA_PIPES`` = 3 the earlier runs gave the same
-results, with an interval of 16 in ``workload`` and of 43.2 in
-``same_bank``. The runs as extended here were not repeated at three pipes.
+The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. They
+come from ``make bench-check``, which runs the sign-off list through the
+sign-off command (Verilator, C++ at ``-O1``, 4 jobs). The twelve entries took
+9.8 s of simulation together, of which the two random runs took 4.4 s and the
+three entries that name two runs about 1 s each. The build took most of the
+check's 17 minutes.
 
 Table 7. Results.
 
@@ -395,8 +465,12 @@ Run                   Result  Note
 ====================  ======  ================================================
 ``workload``          pass    interval 24, ``FMA_PIPES`` 2, query latency 4
 ``same_bank``         pass    interval 24 into one bank
+``shared_bank``       pass    interval 24 with eight and with 32 candidates
+                              per bank
 ``core_reset``        pass    the read open at the reset ended OKAY within
                               the window
+``reset_edge``        pass    60 assertions, 299 edges checked with
+                              ``core_rst_n`` low
 ``fabric_reset``      pass
 ``ahb_core_reset``    pass    six accesses ended OKAY within the window
 ``matrix_alias``      pass
@@ -404,9 +478,58 @@ Run                   Result  Note
 ``visibility``        pass
 ``invalidate``        pass
 ``credits``           pass
+``stale_return``      pass    672 of 11,419 stale returns at the issuing edge,
+                              14 of 16 single ones
 ``random`` seed 1     pass
 ``random`` seed 2     pass
 ====================  ======  ================================================
+
+The runs of ``tests/pipes/run.sh`` gave the results of Table 8. Each of its
+two builds took about 2 minutes, and each run 2 to 10 s.
+
+Table 8. Results at other pipe counts.
+
+=================  =====  ======  =============================================
+Run                Pipes  Result  Interval
+=================  =====  ======  =============================================
+``shared_bank``    4      pass    12 with eight and with 32 candidates per bank
+``workload``       4      pass    12, query latency 4
+``same_bank``      4      pass    12
+``shared_bank``    3      pass    16 with eight and with 32 candidates per bank
+=================  =====  ======  =============================================
+
+Every run of Table 9 was seen to fail on the RTL of commit ``8106c46``, which
+lacks the present handling of a return at the issuing edge, the readies that
+clear at the assertion of the core reset, and the bank write queue sized from
+the interval. The runs were made with ``tests/pipes/run.sh`` on a copy of that
+commit carrying the present testbench. The four-pipe runs also needed the
+``CAU_FMA_PIPES`` define of ``cau_pkg.sv``, which that commit lacks, added to
+the copy.
+
+Table 9. Runs on the RTL before the repairs.
+
+===================  =====  ===================================================
+Run                  Pipes  Result on commit ``8106c46``
+===================  =====  ===================================================
+``reset_edge``       2      fails at the first assertion: ``cand_ready`` and
+                            ``query_req_ready`` high at the first edge with
+                            ``core_rst_n`` low, at each of the 20 assertions
+                            made before the run stopped at 40 failures
+``ahb_core_reset``   2      fails in the same way at its first core reset
+``stale_return``     2      fails from edge 134 on: tags requested while
+                            outstanding, then fields 6 to 12 read wrong
+``stale_return``     2      with the traffic rounds left out, each of the 4
+                            single stale returns that met the issuing edge
+                            left ``STATUS`` at 00000000
+``shared_bank``      4      intervals 16.5227 (eight per bank) and 17.6081
+                            (32 per bank) against 12
+``same_bank``        4      interval 18.1225 against 12
+===================  =====  ===================================================
+
+The traffic rounds of ``stale_return`` were left out of the copy for its
+second row, since the whole run stopped at 40 failures before it reached the
+single returns. The other runs of Tables 7 and 8 were not repeated on that
+commit.
 
 Gate-level runs were not run.
 
@@ -415,10 +538,10 @@ Gate-level runs were not run.
 
 Before the reciprocal cases of Table 3 were added, the coverage check
 reached 99.5% of lines and 99.1% of branches, with three items not reached.
-Table 8 gives how each was answered. With the cases and the exclusion it
+Table 10 gives how each was answered. With the cases and the exclusion it
 reached 100% of 1096 lines and of 376 branches, over all twelve runs.
 
-Table 8. Coverage items not reached.
+Table 10. Coverage items not reached.
 
 ================================  ============================================
 Item                              Answer
@@ -446,12 +569,12 @@ and with the exponent of a power-of-two reciprocal one too small, on fields
 
 The mutant check stops with an error while a run fails with no mutant on,
 so it was run with ``same_bank`` left out of the list while that run failed.
-Its results are given in Table 9. The default draw was repeated with the
+Its results are given in Table 11. The default draw was repeated with the
 reciprocal cases and the late result buffer of the attribute store, still
 without ``same_bank``, and gave the same score and the same two survivors.
 Seed 2 was not repeated.
 
-Table 9. Mutant check without ``same_bank``.
+Table 11. Mutant check without ``same_bank``.
 
 ============  =========================  ==========================
 Draw          Mutants caught (all)       Mutants caught (control)
@@ -460,9 +583,9 @@ default       29 of 30                   19 of 20
 seed 2        28 of 30                   20 of 20
 ============  =========================  ==========================
 
-Each survivor changes nothing that the ports can show, as Table 10 explains.
+Each survivor changes nothing that the ports can show, as Table 12 explains.
 
-Table 10. Surviving mutants.
+Table 12. Surviving mutants.
 
 =====================================  ========================================
 Mutant                                 Reason
@@ -537,14 +660,14 @@ netlist. Both clocks run at their functional periods of 943 ps and 1876 ps,
 the second starting 311 ps later. ``core_rst_n`` and ``fabric_rst_n`` are
 asserted for 16 core cycles with ``scan_en`` low and every other input idle
 (valids and data at zero, ``ahb_trans`` IDLE, ``ahb_ready`` high). Each reset
-is released at a falling edge of its own clock. The outputs of Table 11 are
+is released at a falling edge of its own clock. The outputs of Table 13 are
 sampled at every falling edge of their clock from the fourth core edge of
 the reset until 64 core cycles after the release, and an unknown or floating
 bit fails the run. Unknown values of ``mem_req_addr``, ``mem_req_tag``,
 ``ahb_rdata`` and ``scan_out`` are counted and printed but do not fail,
 because the interface does not define them in these cycles.
 
-Table 11. Outputs that must be known during and after reset.
+Table 13. Outputs that must be known during and after reset.
 
 =====================  ============  ==========================================
 Output                 Clock         Note
@@ -562,7 +685,7 @@ Output                 Clock         Note
 8.3 Commands
 ------------
 
-The commands of Table 12 take any netlist file. ``NETLIST`` must be flat for
+The commands of Table 14 take any netlist file. ``NETLIST`` must be flat for
 the scan shift, which rules out the synthesized netlist, and ``CHAINS`` must
 be the chain order file of the same flow run. A netlist is written from a
 database with OpenROAD as follows:
@@ -572,7 +695,7 @@ database with OpenROAD as follows:
    openroad -no_init -no_splash -threads 1 -exit \
      <(printf 'read_db %s\nwrite_verilog %s\n' DATABASE.odb NETLIST)
 
-Table 12. Commands.
+Table 14. Commands.
 
 =====================  ========================================================
 Check                  Command
@@ -599,10 +722,10 @@ finally ties the RESETN pins of the reset synchronizer high with sed.
 -----------
 
 The results on the placed netlist (``3_place.odb``) and on the synthesized
-netlist (``1_2_yosys.v``) are given in Table 13. The times were taken on a
+netlist (``1_2_yosys.v``) are given in Table 15. The times were taken on a
 loaded machine.
 
-Table 13. Gate-level results.
+Table 15. Gate-level results.
 
 =========================  ==================================  ===============
 Run                        Result                              Time
