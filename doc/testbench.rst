@@ -453,10 +453,10 @@ testbench takes the readings below.
 
 The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. They
 come from ``make bench-check``, which runs the sign-off list through the
-sign-off command (Verilator, C++ at ``-O1``, 4 jobs). The twelve entries took
-9.8 s of simulation together, of which the two random runs took 4.4 s and the
-three entries that name two runs about 1 s each. The build took most of the
-check's 17 minutes.
+sign-off command (Verilator, C++ at ``-O1``, 4 jobs). In two such checks the
+twelve entries took 9.8 s and 11.7 s of simulation together, of which the two
+random runs took 4.4 s and 4.9 s and the three entries that name two runs 1.0
+to 1.5 s each. The build took most of each check's 17 minutes.
 
 Table 7. Results.
 
