@@ -61,15 +61,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=same_bank",
-      "+test=core_reset",
+      "+test=same_bank,shared_bank",
+      "+test=core_reset,reset_edge",
       "+test=fabric_reset",
       "+test=ahb_core_reset",
       "+test=matrix_alias",
       "+test=query_stream",
       "+test=visibility",
       "+test=invalidate",
-      "+test=credits",
+      "+test=credits,stale_return",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -565,6 +565,25 @@ module cau_tb;
   longint       requests_seen;
   longint       credits_given;
 
+  // Stale returns: a free tag presented where the block is expected to
+  // issue it next, from the order in which it issued tags before
+  localparam int STALE_OFF  = 0;
+  localparam int STALE_IDLE = 1;
+  localparam int STALE_ONCE = 2;
+
+  int           stale_mode;
+  bit           stale_wanted;
+  bit           stale_armed;
+  logic [7:0]   tag_after [logic [7:0]];
+  logic [7:0]   last_request_tag;
+  bit           request_tag_seen;
+  logic [7:0]   stale_target;
+  bit           stale_target_valid;
+  logic [7:0]   stale_tag;
+  longint       stale_edge;
+  int           stale_returns;
+  int           stale_hits;
+
   function automatic int pick_latency(logic [39:0] address);
     if (vertex_latency > 0 && image_flags.exists(address) && image_flags[address][2:0] == 3'b100)
       return vertex_latency;
@@ -582,6 +601,7 @@ module cau_tb;
       return;
     end
     if (tag_outstanding[tag]) fail($sformatf("tag %02h requested while outstanding", tag));
+    if (stale_mode != STALE_OFF) stale_request(edge_number, tag);
     if (seen_lines.exists(address)) seen_lines[address] = seen_lines[address] + 1;
     else seen_lines[address] = 1;
     if (!expected_lines.exists(address) || seen_lines[address] > expected_lines[address])
@@ -592,6 +612,34 @@ module cau_tb;
     item.due = edge_number + longint'(pick_latency(address));
     return_list.push_back(item);
     if (credit_policy == CREDIT_EAGER) credits_to_grant++;
+  endfunction
+
+  // A hit is a request whose tag was presented as a stale return at the
+  // edge that issued it
+  function automatic void stale_request(longint edge_number, logic [7:0] tag);
+    if (stale_edge == edge_number - 1 && stale_tag == tag) stale_hits++;
+    if (request_tag_seen) tag_after[last_request_tag] = tag;
+    last_request_tag = tag;
+    request_tag_seen = 1;
+    stale_target_valid = tag_after.exists(tag);
+    if (stale_target_valid) stale_target = tag_after[tag];
+    if (stale_mode == STALE_ONCE && stale_wanted) begin
+      stale_armed = 1;
+      stale_wanted = 0;
+    end
+  endfunction
+
+  function automatic void drive_stale(longint edge_number);
+    if (!stale_target_valid || tag_outstanding[stale_target]) return;
+    if (stale_mode == STALE_ONCE && !stale_armed) return;
+    stale_armed = 0;
+    mem_rtn_valid = 1'b1;
+    mem_rtn_tag = stale_target;
+    mem_rtn_data = {random32(), random32(), random32(), random32()};
+    expect_unknown_tag = 1;
+    stale_tag = stale_target;
+    stale_edge = edge_number;
+    stale_returns++;
   endfunction
 
   // Drives the return sampled at the coming edge
@@ -635,6 +683,8 @@ module cau_tb;
       return_list.delete(chosen);
       last_memory_edge = edge_number;
       if (credit_policy == CREDIT_RETURN) credits_to_grant++;
+    end else if (stale_mode != STALE_OFF) begin
+      drive_stale(edge_number);
     end
   endfunction
 
@@ -869,6 +919,19 @@ module cau_tb;
 
     candidate_count_at[e % 256] = accepted_candidates;
     query_count_at[e % 256] = accepted_queries;
+  end
+
+  // The readies are also sampled 2 ps before each rising edge, so that a
+  // reset asserted after the falling edge is seen at its first edge
+  int reset_edges_checked;
+
+  always @(negedge core_clk) begin : ready_at_edge
+    #(core_low_ns - 0.002);
+    if (checks_on && core_rst_n === 1'b0) begin
+      reset_edges_checked++;
+      if (cand_ready !== 1'b0) fail("cand_ready high at a rising edge with core_rst_n low");
+      if (query_req_ready !== 1'b0) fail("query_req_ready high at a rising edge with core_rst_n low");
+    end
   end
 
   // ==========================================================================
@@ -2138,6 +2201,253 @@ module cau_tb;
   endtask
 
   // ==========================================================================
+  // Run: core reset at every phase of the clock
+  // ==========================================================================
+  localparam int RESET_PHASES = 60;
+
+  bit feed_on;
+
+  // A candidate and a query are presented in every cycle
+  task automatic feed_ports();
+    while (feed_on) begin
+      while (candidate_queue.size() < 2) begin
+        if (random_below(4) == 0)
+          push_candidate(SET_RANDOM, random_below(set_size[SET_RANDOM]), random_below(8), random_below(32));
+        else
+          push_candidate(SET_DIRECTED, 20 + random_below(4), random_below(8), random_below(32));
+      end
+      while (query_queue.size() < 2)
+        push_query(random_below(8), random_below(16), random_below(2) == 0 ? ALL_LANES : random32());
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic run_reset_edge();
+    real    phase_ns;
+    int     cycles;
+    int     candidates_before;
+    longint edges_before;
+
+    fixed_latency = 0;
+    latency_min = 5;
+    latency_max = 60;
+    feed_on = 1;
+    fork
+      feed_ports();
+    join_none
+    settle(200);
+    edges_before = reset_edges_checked;
+
+    // Each assertion follows an edge after which both readies and both
+    // valids are high, at a phase that steps through the period
+    for (int i = 0; i < RESET_PHASES; i++) begin
+      phase_ns = period_ns * real'(2 * i + 1) / real'(2 * RESET_PHASES);
+      cycles = 0;
+      do begin
+        @(posedge core_clk);
+        #(phase_ns);
+        cycles++;
+      end while (!(cand_valid && cand_ready && query_req_valid && query_req_ready) && cycles < 1000);
+      if (cycles >= 1000) begin
+        fail("cand_ready and query_req_ready never high together");
+        break;
+      end
+      core_rst_n = 1'b0;
+      settle(2 + random_below(5));
+      release_core_reset();
+      wait_core_ready();
+      settle(20 + random_below(60));
+    end
+    $display("reset_edge: %0d assertions from %0.3f to %0.3f ns after an edge, %0d edges checked with core_rst_n low",
+             RESET_PHASES, period_ns / real'(2 * RESET_PHASES),
+             period_ns * real'(2 * RESET_PHASES - 1) / real'(2 * RESET_PHASES),
+             reset_edges_checked - edges_before);
+    feed_on = 0;
+    quiesce();
+    sweep(8'hFF);
+    check_registers();
+
+    // Normal operation again
+    candidates_before = int'(accepted_candidates);
+    traffic(8'hFF, 120, 4, 8'hFF);
+    quiesce();
+    sweep(8'hFF);
+    check_registers();
+    if (accepted_candidates - candidates_before < 120) fail("traffic after the resets incomplete");
+  endtask
+
+  // ==========================================================================
+  // Run: stale returns at the issuing edge
+  // ==========================================================================
+  localparam int STALE_ROUNDS   = 2;
+  localparam int STALE_SHOTS    = 16;
+  localparam int STALE_MIN_HITS = 20;
+
+  task automatic run_stale_return();
+    int          order [256];
+    int          index;
+    int          swap;
+    int          hits_before;
+    int          shot_hits;
+    longint      start;
+    logic [31:0]   status;
+    logic [1055:0] record;
+
+    fixed_latency = 0;
+    latency_min = 5;
+    latency_max = 40;
+    stale_mode = STALE_IDLE;
+
+    // Full-demand and computed candidates, each round on 256 distinct lanes,
+    // with a stale return in every cycle without a return due
+    for (int round = 0; round < STALE_ROUNDS; round++) begin
+      for (int k = 0; k < 256; k++) order[k] = k;
+      for (int k = 255; k > 0; k--) begin
+        index = random_below(k + 1);
+        swap = order[k];
+        order[k] = order[index];
+        order[index] = swap;
+      end
+      for (int k = 0; k < 256; k++) begin
+        if (random_below(2) == 0) begin
+          push_candidate(SET_WORKLOAD, random_below(set_size[SET_WORKLOAD]), order[k] / 32, order[k] % 32,
+                         random_below(3));
+        end else begin
+          do begin
+            index = random_below(set_size[SET_RANDOM]);
+            record = case_record(SET_RANDOM, index);
+          end while ((record[183:168] & COMPUTED_FIELDS) == 0);
+          push_candidate(SET_RANDOM, index, order[k] / 32, order[k] % 32, random_below(3));
+        end
+        while (candidate_queue.size() > 4) @(posedge core_clk);
+      end
+      quiesce();
+      sweep(8'hFF);
+    end
+    $display("stale_return: %0d stale returns in traffic, %0d at the edge that issued their tag",
+             stale_returns, stale_hits);
+    if (stale_hits < STALE_MIN_HITS)
+      fail($sformatf("only %0d stale returns met the edge that issued their tag", stale_hits));
+
+    // One stale return at a time, with vertex lines returned long after it,
+    // so that STATUS shows the stale return alone
+    stale_mode = STALE_ONCE;
+    vertex_latency = 150;
+    shot_hits = 0;
+    for (int shot = 0; shot < STALE_SHOTS; shot++) begin
+      clear_status();
+      hits_before = stale_hits;
+      stale_wanted = 1;
+      push_candidate(SET_WORKLOAD, random_below(set_size[SET_WORKLOAD]), shot % 8, 8 + shot);
+      start = core_edges;
+      while ((stale_wanted || stale_armed) && core_edges - start < 500) @(posedge core_clk);
+      if (stale_wanted || stale_armed) begin
+        fail("no stale return presented");
+        stale_wanted = 0;
+        stale_armed = 0;
+      end else begin
+        settle(4);
+        reg_read(REG_STATUS, status);
+        if (status[0] !== 1'b1)
+          fail($sformatf("STATUS %08h after a stale return of tag %02h%s", status, stale_tag,
+                         stale_hits > hits_before ? " at the edge that issued it" : ""));
+        if (stale_hits > hits_before) shot_hits++;
+      end
+      quiesce();
+    end
+    $display("stale_return: %0d of %0d single stale returns at the edge that issued their tag",
+             shot_hits, STALE_SHOTS);
+    if (shot_hits < STALE_SHOTS / 2)
+      fail($sformatf("only %0d single stale returns met the edge that issued their tag", shot_hits));
+    stale_mode = STALE_OFF;
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: full-demand streams whose lanes share a bank
+  // ==========================================================================
+  localparam int SHARED_INSTANCES = 16;
+  localparam int SHARED_COUNT     = 400;
+  localparam int SHARED_WINDOW    = 200;
+
+  int shared_records [SHARED_INSTANCES][$];
+
+  // A random record that fetches vertices becomes a full-demand candidate by
+  // its demand bits alone, which only field 15 carries
+  function automatic candidate_item_t full_demand_candidate(int instance_number, int round, int warp,
+                                                            int lane, int mark);
+    candidate_item_t item;
+    int              count;
+    count = shared_records[instance_number].size();
+    item = make_candidate(SET_RANDOM, shared_records[instance_number][round % count], warp, lane, 0, mark);
+    item.data[183:168] = 16'hFFFF;
+    item.fields_reset_base[303:288] = 16'hFFFF;
+    item.fields_second_base[303:288] = 16'hFFFF;
+    return item;
+  endfunction
+
+  task automatic shared_stream(string name, bit eight_per_bank, int pipes);
+    int     warp;
+    int     lane;
+    longint first;
+    longint last;
+    for (int i = 0; i < SHARED_COUNT; i++) candidate_mark_edge[i] = -1;
+    for (int i = 0; i < SHARED_COUNT; i++) begin
+      if (eight_per_bank) begin
+        warp = i % 8;
+        lane = (7 * (i / 8)) % 32;
+      end else begin
+        warp = (i / 4) % 8;
+        lane = 8 * (i % 4) + (i / 32) % 8;
+      end
+      candidate_queue.push_back(full_demand_candidate(i % SHARED_INSTANCES, i / SHARED_INSTANCES,
+                                                      warp, lane, i));
+    end
+    wait_candidates_sent(SHARED_COUNT * 100);
+    first = candidate_mark_edge[SHARED_COUNT - SHARED_WINDOW];
+    last = candidate_mark_edge[SHARED_COUNT - 1];
+    $display("shared_bank: %s, interval %s over candidates %0d to %0d", name,
+             ratio_text(last - first, SHARED_WINDOW - 1), SHARED_COUNT - SHARED_WINDOW,
+             SHARED_COUNT - 1);
+    if ((last - first) * pipes > 48 * (SHARED_WINDOW - 1))
+      fail($sformatf("candidate interval %s with %s exceeds 48 / %0d cycles",
+                     ratio_text(last - first, SHARED_WINDOW - 1), name, pipes));
+    quiesce();
+    sweep(8'hFF);
+  endtask
+
+  task automatic run_shared_bank();
+    logic [31:0]   id;
+    int            pipes;
+    logic [1055:0] record;
+    logic [31:0]   instance_index;
+
+    reg_read(REG_ID, id);
+    pipes = int'(id[11:8]);
+    if (pipes < 2 || pipes > 4) fail($sformatf("ID gives %0d FMA pipes", pipes));
+    if (pipes < 2) pipes = 2;
+    for (int n = 0; n < SHARED_INSTANCES; n++) shared_records[n].delete();
+    for (int i = 0; i < set_size[SET_RANDOM]; i++) begin
+      record = case_record(SET_RANDOM, i);
+      instance_index = record[103:72];
+      if (instance_index < SHARED_INSTANCES && record[183:180] != 0)
+        shared_records[instance_index].push_back(i);
+    end
+
+    // Instances 0 to 15 resident
+    for (int n = 0; n < SHARED_INSTANCES; n++) begin
+      if (shared_records[n].size() == 0) fail($sformatf("no record fetches vertices for instance %0d", n));
+      else candidate_queue.push_back(full_demand_candidate(n, 0, 7, n, -1));
+    end
+    quiesce();
+
+    shared_stream("eight candidates per bank", 1, pipes);
+    shared_stream("32 candidates per bank", 0, pipes);
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
   bit random_on;
@@ -2246,18 +2556,8 @@ module cau_tb;
     $finish;
   end
 
-  initial begin : main
-    test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    rng_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
-    if (rng_state == 0) rng_state = 32'h1;
-
-    failures = 0;
-    core_edges = 0;
-    fabric_edges = 0;
-    serial = 0;
+  // State of the testbench at the start of each run
+  function automatic void start_run();
     core_in_reset = 0;
     first_reset = 1;
     checks_on = 0;
@@ -2267,12 +2567,17 @@ module cau_tb;
     query_stream_on = 0;
     use_lane_bounds = 0;
     last_withheld_edge = -100;
+    withheld_edges.delete();
     stream_mark = 0;
     stream_kind = 0;
     stream_index = 0;
     stream_checked = 0;
+    stream_targets_warp.delete();
+    stream_targets_lane.delete();
+    stream_targets_edge.delete();
     traffic_on = 0;
     random_on = 0;
+    feed_on = 0;
     max_latency = 0;
     bounded_queries = 0;
     all_queries = 0;
@@ -2283,7 +2588,6 @@ module cau_tb;
     latency_min = 1;
     latency_max = 1;
     vertex_latency = 0;
-    credit_policy = CREDIT_EAGER;
     initial_credits = CREDIT_CAPACITY;
     credits_to_grant = 0;
     credit_force = 0;
@@ -2291,8 +2595,19 @@ module cau_tb;
     clear_credits();
     expect_unknown_tag = 0;
     stale_return_at_ready = 0;
-    ahb_busy = 0;
-    ahb_data_phase = 0;
+    stale_tags.delete();
+    stale_mode = STALE_OFF;
+    stale_wanted = 0;
+    stale_armed = 0;
+    tag_after.delete();
+    request_tag_seen = 0;
+    stale_target_valid = 0;
+    stale_edge = -1;
+    stale_returns = 0;
+    stale_hits = 0;
+    reset_edges_checked = 0;
+    candidate_queue.delete();
+    query_queue.delete();
     for (int i = 0; i < MARKS; i++) begin
       candidate_mark_edge[i] = -1;
       query_mark_edge[i] = -1;
@@ -2301,6 +2616,42 @@ module cau_tb;
     end
     for (int t = 0; t < 256; t++) tag_outstanding[t] = 0;
     clear_scoreboard();
+    case (test_name)
+      "credits": credit_policy = CREDIT_MANUAL;
+      "random":  credit_policy = CREDIT_RANDOM;
+      default:   credit_policy = CREDIT_EAGER;
+    endcase
+  endfunction
+
+  initial begin : main
+    string runs_text;
+    string run_names [$];
+    int    start;
+
+    // Runs named in one +test=, separated by commas, follow each other, each
+    // after a reset of both domains
+    runs_text = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", runs_text));
+    void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= runs_text.len(); i++) begin
+      if (i == runs_text.len() || runs_text[i] == ",") begin
+        run_names.push_back(runs_text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    rng_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
+    if (rng_state == 0) rng_state = 32'h1;
+
+    failures = 0;
+    core_edges = 0;
+    fabric_edges = 0;
+    serial = 0;
+    ahb_busy = 0;
+    ahb_data_phase = 0;
+    test_name = run_names[0];
+    start_run();
 
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
@@ -2319,33 +2670,35 @@ module cau_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    case (test_name)
-      "credits": credit_policy = CREDIT_MANUAL;
-      "random":  credit_policy = CREDIT_RANDOM;
-      default:   credit_policy = CREDIT_EAGER;
-    endcase
-
     load_cases();
-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
-    apply_power_on_reset();
+    foreach (run_names[r]) begin
+      test_name = run_names[r];
+      if (r > 0) start_run();
+      $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+      apply_power_on_reset();
 
-    case (test_name)
-      "workload":       run_workload();
-      "same_bank":      run_same_bank();
-      "core_reset":     run_core_reset();
-      "fabric_reset":   run_fabric_reset();
-      "ahb_core_reset": run_ahb_core_reset();
-      "matrix_alias":   run_matrix_alias();
-      "query_stream":   run_query_stream();
-      "visibility":     run_visibility();
-      "invalidate":     run_invalidate();
-      "credits":        run_credits();
-      "random":         run_random();
-      default:          fail($sformatf("unknown run %s", test_name));
-    endcase
+      case (test_name)
+        "workload":       run_workload();
+        "same_bank":      run_same_bank();
+        "core_reset":     run_core_reset();
+        "fabric_reset":   run_fabric_reset();
+        "ahb_core_reset": run_ahb_core_reset();
+        "matrix_alias":   run_matrix_alias();
+        "query_stream":   run_query_stream();
+        "visibility":     run_visibility();
+        "invalidate":     run_invalidate();
+        "credits":        run_credits();
+        "random":         run_random();
+        "reset_edge":     run_reset_edge();
+        "stale_return":   run_stale_return();
+        "shared_bank":    run_shared_bank();
+        default:          fail($sformatf("unknown run %s", test_name));
+      endcase
 
-    $display("run %s: %0d core cycles, %0d candidates, %0d queries, %0d requests",
-             test_name, core_edges, accepted_candidates, accepted_queries, requests_seen);
+      $display("run %s: %0d core cycles, %0d candidates, %0d queries, %0d requests",
+               test_name, core_edges, accepted_candidates, accepted_queries, requests_seen);
+    end
+    test_name = runs_text;
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;
