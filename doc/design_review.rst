@@ -310,3 +310,61 @@ K2 and K4 do not hold as stated, and their rows give the reason.
      - The table is now taken from the t3 database: the last trunk level
        drives the taps of two stretches (at most 11 loads).
      - the counts of ``core_clk tree`` in the tree step's log (``FLW-0955``)
+
+5. Faults found in the signed-off block
+=======================================
+
+Table 5 lists the faults found in release 1.2 by cases worked against the
+interface and the integration notes. Each was mended in its cause, and each
+cover fails on release 1.2's RTL or constraints and passes on the mended ones
+(``runs/r30_repairs.rst``).
+
+.. list-table:: Table 5. Faults of release 1.2.
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - A return of a free tag, sampled at the edge that issues that tag
+       again, was taken as the new request's line. The real return then
+       counted as an unknown tag, and the tag was issued twice.
+     - high
+     - A return whose tag equals ``mem_req_tag`` while ``mem_req_valid`` is
+       high matches no outstanding line, and sets ``STATUS.UNKNOWN_TAG``.
+     - bench ``stale_return``
+   * - F2
+     - A candidate and a query were transferred at the first edge after the
+       assertion of ``core_rst_n``, at which the logic behind the readies
+       takes its reset values, and were lost.
+     - high
+     - The ready flops are cleared asynchronously by the synchronized reset.
+       The interface (section 7) states the lead that an assertion needs.
+     - bench ``reset_edge`` and the readies' check at every edge in reset;
+       ``scripts/reset_ready.tcl`` on the routed block
+   * - F3
+     - At four pipes, full-demand candidates whose lanes share a bank came
+       every 16.5 or 17.6 cycles against 12.
+     - medium
+     - The bank write queue is sized from the interval (specification,
+       section 3.2).
+     - bench ``shared_bank``, and ``tests/pipes/run.sh`` at three and four
+       pipes
+   * - F4
+     - The views and mode SDCs carried the flow's own ``scan_en``
+       exceptions, so a top timed from them never checked hold on
+       ``scan_en``.
+     - high
+     - The mode SDCs are written from the mode files alone, and the views
+       from mode ``scan``.
+     - ``scripts/view_check.tcl`` (input arcs and exceptions) and its
+       failing case
+   * - F5
+     - The 10% SRAM derate applied to the SRAMs' delays and not to the
+       setup and hold checks at their pins.
+     - high
+     - The SRAMs also carry ``-cell_check`` derates of 1.10.
+     - ``scripts/sram_guard.tcl`` and its failing case
