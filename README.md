@@ -150,11 +150,11 @@ marked.
 | `rtl/` | SystemVerilog RTL, one module per file, and behavioural models of the three SRAM macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
-| `tests/` | case files, the unit benches of each part and the gate-level benches |
+| `tests/` | case files, the unit benches of each part, the gate-level benches and the runner of the top-level bench at three and four pipes |
 | `constraints/` | SDC files by mode (`func`, `scan`) and the flow's own |
 | `flow/` | ORFS settings, Tcl hooks and the floorplan generator |
 | `eco/` | the ECO revision's edit, routing and report scripts and its constraint patch |
-| `scripts/` | the project's own checks: floorplan, design figures, clock report, timing views, scan shift, reset with unknown values |
+| `scripts/` | the project's own checks: floorplan, design figures, clock report, timing views, SRAM guard band, readies at a reset assertion, scan shift, reset with unknown values |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -175,8 +175,10 @@ The test command, which CI runs, is:
 It runs `signoff run signoff/cau.toml --only lock,design,bench`, then the
 mutant and coverage checks (on a design list without any bench run that
 `signoff/pending` lists as failing, `scripts/mutant_design.py`; today that
-list is empty). CI (`.ci/run`) also runs the unit benches, the model and
-generator checks, the flow through detailed placement, `signoff run --early`
+list is empty). CI (`.ci/run`) also runs the unit benches (with the top-level
+bench at three and four FMA pipes, `tests/pipes/run.sh`), the model and
+generator checks, the flow through detailed placement, the SRAM guard band
+check on the synthesized netlist and its failing case, `signoff run --early`
 on the placed database and the floorplan check.
 
 The flow runs by stage, each redone when the content of its inputs changes:
@@ -204,7 +206,8 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make congestion-image          # global-route congestion map (build/flow/grt/congestion.png)
     make ir-map                    # drop map of each rail from a sign-off ir run
     make grid-report               # straps, cuts and track shares of the grid
-    make unit                      # unit benches of each part
+    make unit                      # unit benches of each part, and the top-level bench
+                                   # at three and four pipes (tests/pipes/run.sh)
 
 Each stage's settings include the thread count (`NUM_CORES`), because runs
 repeat exactly only at a fixed count, so any target called with another
@@ -217,9 +220,13 @@ beside it:
     CAU_CLOCK_DB=build/flow/results/asap7/cau/base/4_cts.odb \
       CAU_CLOCK_GLOBAL_ROUTE=flow/grt_pre.tcl openroad -exit -no_init scripts/clock_report.tcl
 
-The view check reads a views folder at one corner:
+The view check reads a views folder at one corner, and the reset and SRAM
+guard band checks read a database with its SPEF or a netlist and a mode SDC:
 
     CAU_VIEWS=build/cau CAU_VIEW_CORNER=fast openroad -threads 4 -no_splash -exit scripts/view_check.tcl
+    CAU_RESET_DB=build/cau/final.odb openroad -threads 4 -no_splash -exit scripts/reset_ready.tcl
+    CAU_GUARD_DESIGN=build/cau/final.odb CAU_GUARD_SDC=build/cau/cau_func.sdc \
+      openroad -threads 4 -no_splash -exit scripts/sram_guard.tcl
 
 The second clock report routes the tree-step database globally in its own session and
 reads global-route estimates. Run r21 found that estimate unstable: two
