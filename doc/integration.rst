@@ -281,20 +281,27 @@ File                Content
 ``script/``         the ECO script, in ``build/cau_eco`` only
 ==================  ================================================================
 
-Each Liberty view is written in an OpenROAD session that has only its own
-corner loaded, because with both corners loaded the fast view takes the slow
-clock-to-output delays and hides hold misses at the top. The views are
-written from the routed constraints without their driving cells, because
-``write_timing_model`` counts a port's driving cell into every arc, the
-clock port's too; the views of release 1.1 carried 8.4 ps at FF and
-21.8 ps at SS of the clock port's driver in every ``core_clk``
-clock-to-output arc (``runs/r28_views_port_drive.rst``). The views carry no
-derate, and the top applies its own.
+The mode SDCs are written from the mode files alone on the routed
+database, so they carry only their mode's sign-off constraints and none of
+the flow's own (``cau.sdc``, which leaves ``scan_en`` without a hold check).
+Each Liberty view is written from ``cau_scan.sdc``, in an OpenROAD session
+that has only its own corner loaded, because with both corners loaded the
+fast view takes the slow clock-to-output delays and hides hold misses at
+the top. Mode ``scan`` is the one mode that leaves ``scan_en`` free, so the
+views hold setup and hold arcs for ``scan_en``. The functional inputs' arcs
+equal those of mode ``func``, and the ``scan_in`` arcs are larger than in
+mode ``func``, where ``scan_en`` is held at 0. A top in mode ``func`` holds
+``scan_en`` at 0 itself. The views are written without the driving cells of
+the mode SDC, because ``write_timing_model`` counts a port's driving cell
+into every arc, the clock port's too. The views carry no derate, and the
+top applies its own.
 
 ``scripts/view_check.tcl`` compares each view with flat timing of the
-routed block, driven at its ports by nothing and without derates. The
-earliest and latest register clock arrival of each clock equal the view's
-clock tree paths within 0.5 ps. The clock-to-output arcs do not equal flat
+routed block in mode ``scan``, driven at its ports by nothing and without
+derates. The earliest and latest register clock arrival of each clock equal
+the view's clock tree paths, and every input's setup and hold arcs equal
+flat timing, within 0.5 ps, and ``cau_scan.sdc`` holds the exceptions and
+case analysis of the mode file. The clock-to-output arcs do not equal flat
 timing: the view leaves out most of the wire between an output's buffer and
 its pin. Table 8 gives the difference on run r28's base revision.
 
