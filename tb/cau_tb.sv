@@ -188,11 +188,15 @@ module cau_tb;
     end
   endtask
 
-  function automatic logic [1055:0] case_record(int set, int index);
+  function automatic bit record_exists(int set, int index);
     if (index < 0 || index >= set_size[set]) begin
       fail($sformatf("record %0d of set %0d does not exist", index, set));
-      return '0;
+      return 0;
     end
+    return 1;
+  endfunction
+
+  function automatic logic [1055:0] stored_record(int set, int index);
     case (set)
       SET_WORKLOAD: return workload_file[index + 1];
       SET_DIRECTED: return directed_file[index + 1];
@@ -200,15 +204,30 @@ module cau_tb;
     endcase
   endfunction
 
+  function automatic logic [1055:0] case_record(int set, int index);
+    if (!record_exists(set, index)) return '0;
+    return stored_record(set, index);
+  endfunction
+
   // ==========================================================================
   // Stimulus queues
   // ==========================================================================
+  // A queued candidate holds the number of its record, not the record, which
+  // is read where the candidate is driven and accepted. A 1056-bit record
+  // copied at every push made the main process too large to compile quickly.
+  typedef enum int {CANDIDATE_RECORD, CANDIDATE_RECIPROCAL, CANDIDATE_FULL_DEMAND} candidate_kind_t;
+
   typedef struct {
-    logic [415:0] data;
-    logic [319:0] fields_reset_base;
-    logic [319:0] fields_second_base;
-    int           delay;
-    int           mark;
+    candidate_kind_t kind;
+    int              set;
+    int              index;
+    bit              exists;
+    int              reciprocal;
+    int              warp;
+    int              lane;
+    int              serial;
+    int              delay;
+    int              mark;
   } candidate_item_t;
 
   typedef struct {
@@ -243,19 +262,57 @@ module cau_tb;
 
   function automatic candidate_item_t make_candidate(int set, int index, int warp, int lane,
                                                      int delay, int mark);
-    logic [1055:0]   record;
     candidate_item_t item;
-    record = case_record(set, index);
-    item.data = record[415:0];
-    item.data[2:0] = 3'(warp);
-    item.data[7:3] = 5'(lane);
-    item.data[71:40] = 32'hA000_0000 | 32'(serial);
-    item.fields_reset_base = record[735:416];
-    item.fields_second_base = record[1055:736];
+    item.kind = CANDIDATE_RECORD;
+    item.set = set;
+    item.index = index;
+    item.exists = record_exists(set, index);
+    item.reciprocal = 0;
+    item.warp = warp;
+    item.lane = lane;
+    item.serial = serial;
     item.delay = delay;
     item.mark = mark;
     serial++;
     return item;
+  endfunction
+
+  function automatic logic [1055:0] item_record(candidate_item_t item);
+    if (!item.exists) return '0;
+    return stored_record(item.set, item.index);
+  endfunction
+
+  function automatic logic [415:0] candidate_data(candidate_item_t item);
+    logic [415:0] data;
+    data = item_record(item)[415:0];
+    data[2:0] = 3'(item.warp);
+    data[7:3] = 5'(item.lane);
+    data[71:40] = 32'hA000_0000 | 32'(item.serial);
+    case (item.kind)
+      CANDIDATE_RECIPROCAL: begin
+        data[103:72] = RECIPROCAL_INSTANCE;
+        data[183:168] = 16'hFFFF;
+        data[375:184] = RECIPROCAL_RAY[item.reciprocal];
+        data[415:376] = RECIPROCAL_TRIANGLE;
+      end
+      CANDIDATE_FULL_DEMAND: data[183:168] = 16'hFFFF;
+      default: ;
+    endcase
+    return data;
+  endfunction
+
+  // Fields 6 to 15 at the reset base, or at the second base
+  function automatic logic [319:0] candidate_fields(candidate_item_t item, bit second);
+    logic [1055:0] record;
+    logic [319:0]  fields;
+    record = item_record(item);
+    fields = second ? record[1055:736] : record[735:416];
+    case (item.kind)
+      CANDIDATE_RECIPROCAL:  fields = second ? '0 : RECIPROCAL_FIELDS[item.reciprocal];
+      CANDIDATE_FULL_DEMAND: fields[303:288] = 16'hFFFF;
+      default: ;
+    endcase
+    return fields;
   endfunction
 
   task automatic push_candidate(int set, int index, int warp, int lane, int delay = 0,
@@ -266,12 +323,8 @@ module cau_tb;
   task automatic push_reciprocal(int index, int warp, int lane);
     candidate_item_t item;
     item = make_candidate(SET_DIRECTED, RECIPROCAL_RECORD, warp, lane, 0, -1);
-    item.data[103:72] = RECIPROCAL_INSTANCE;
-    item.data[183:168] = 16'hFFFF;
-    item.data[375:184] = RECIPROCAL_RAY[index];
-    item.data[415:376] = RECIPROCAL_TRIANGLE;
-    item.fields_reset_base = RECIPROCAL_FIELDS[index];
-    item.fields_second_base = '0;
+    item.kind = CANDIDATE_RECIPROCAL;
+    item.reciprocal = index;
     candidate_queue.push_back(item);
   endtask
 
@@ -395,7 +448,7 @@ module cau_tb;
     int              l;
     bit              miss;
     item = candidate_queue.pop_front();
-    d = item.data;
+    d = candidate_data(item);
     w = int'(d[2:0]);
     l = int'(d[7:3]);
     demand = d[183:168];
@@ -413,9 +466,9 @@ module cau_tb;
     if ((demand & COMPUTED_FIELDS) != 0) begin
       miss = cache_lookup(instance_index, base);
       if (base == 40'h0) begin
-        fields = item.fields_reset_base;
+        fields = candidate_fields(item, 0);
       end else if (base == second_base) begin
-        fields = item.fields_second_base;
+        fields = candidate_fields(item, 1);
       end else begin
         fields = '0;
         fail($sformatf("no expected fields for matrix base %010h", base));
@@ -870,7 +923,7 @@ module cau_tb;
         candidate_queue[0].delay = candidate_queue[0].delay - 1;
       end else begin
         cand_valid = 1'b1;
-        cand_data = candidate_queue[0].data;
+        cand_data = candidate_data(candidate_queue[0]);
       end
     end
     if (cand_valid && cand_ready && checks_on && !core_in_reset) accept_candidate(e);
@@ -2381,9 +2434,7 @@ module cau_tb;
     int              count;
     count = shared_records[instance_number].size();
     item = make_candidate(SET_RANDOM, shared_records[instance_number][round % count], warp, lane, 0, mark);
-    item.data[183:168] = 16'hFFFF;
-    item.fields_reset_base[303:288] = 16'hFFFF;
-    item.fields_second_base[303:288] = 16'hFFFF;
+    item.kind = CANDIDATE_FULL_DEMAND;
     return item;
   endfunction
 
