@@ -2728,21 +2728,24 @@ module cau_tb;
       $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
       apply_power_on_reset();
 
+      // Each run is a process of its own, so that its code compiles as a
+      // function of its own. Called inline, every run went into the one
+      // function of this process, which took minutes to compile.
       case (test_name)
-        "workload":       run_workload();
-        "same_bank":      run_same_bank();
-        "core_reset":     run_core_reset();
-        "fabric_reset":   run_fabric_reset();
-        "ahb_core_reset": run_ahb_core_reset();
-        "matrix_alias":   run_matrix_alias();
-        "query_stream":   run_query_stream();
-        "visibility":     run_visibility();
-        "invalidate":     run_invalidate();
-        "credits":        run_credits();
-        "random":         run_random();
-        "reset_edge":     run_reset_edge();
-        "stale_return":   run_stale_return();
-        "shared_bank":    run_shared_bank();
+        "workload":       fork run_workload(); join
+        "same_bank":      fork run_same_bank(); join
+        "core_reset":     fork run_core_reset(); join
+        "fabric_reset":   fork run_fabric_reset(); join
+        "ahb_core_reset": fork run_ahb_core_reset(); join
+        "matrix_alias":   fork run_matrix_alias(); join
+        "query_stream":   fork run_query_stream(); join
+        "visibility":     fork run_visibility(); join
+        "invalidate":     fork run_invalidate(); join
+        "credits":        fork run_credits(); join
+        "random":         fork run_random(); join
+        "reset_edge":     fork run_reset_edge(); join
+        "stale_return":   fork run_stale_return(); join
+        "shared_bank":    fork run_shared_bank(); join
         default:          fail($sformatf("unknown run %s", test_name));
       endcase
 
