@@ -399,11 +399,9 @@ The sign-off list runs at the frozen ``FMA_PIPES`` = 2. ``tests/pipes/run.sh``,
 which ``make unit`` calls, builds the testbench with Verilator at other pipe
 counts through the define ``CAU_FMA_PIPES`` and runs ``shared_bank``,
 ``workload`` and ``same_bank`` at four pipes and ``shared_bank`` at three.
-The model is compiled without C++ optimization, because the testbench's main
-process becomes one very large function that takes about 8 minutes to
-compile with it. A run passes on the same terms as in the sign-off list.
-Other runs are given as ``PIPES:RUN`` arguments (``tests/pipes/run.sh
-4:reset_edge``).
+The model is compiled without C++ optimization. A run passes on the same
+terms as in the sign-off list. Other runs are given as ``PIPES:RUN``
+arguments (``tests/pipes/run.sh 4:reset_edge``).
 
 5. Figures
 ==========
@@ -453,10 +451,11 @@ testbench takes the readings below.
 
 The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. They
 come from ``make bench-check``, which runs the sign-off list through the
-sign-off command (Verilator, C++ at ``-O1``, 4 jobs). In two such checks the
-twelve entries took 9.8 s and 11.7 s of simulation together, of which the two
-random runs took 4.4 s and 4.9 s and the three entries that name two runs 1.0
-to 1.5 s each. The build took most of each check's 17 minutes.
+sign-off command (Verilator, C++ at ``-O1``, 4 jobs). In such a check the
+twelve entries took 11.3 s of simulation together, of which the two random
+runs took 2.3 s and 1.6 s and the three entries that name two runs 1.3 to
+1.8 s each. The whole check took 100 s, most of it in the build of the
+testbench.
 
 Table 7. Results.
 
