@@ -83,14 +83,12 @@ if {![file readable $database]} {
   give_up "database $database can't be read"
 }
 
-define_corners {*}$corners
+set corner_tags {}
 foreach corner $corners {
-  if {[catch {cau_corner_libraries [dict get $corner_files $corner]} files]} {
-    give_up $files
-  }
-  foreach file $files {
-    read_liberty -corner $corner $file
-  }
+  dict set corner_tags $corner [dict get $corner_files $corner]
+}
+if {[catch {cau_read_libraries $corner_tags} message]} {
+  give_up $message
 }
 
 if {[catch {read_db $database} message]} {

@@ -25,3 +25,13 @@ proc cau_corner_libraries {tag} {
   }
   return $files
 }
+
+# Corners by name, each with its file tag, as {slow SS fast FF}
+proc cau_read_libraries {corner_files} {
+  define_corners {*}[dict keys $corner_files]
+  dict for {corner tag} $corner_files {
+    foreach file [cau_corner_libraries $tag] {
+      read_liberty -corner $corner $file
+    }
+  }
+}

@@ -40,14 +40,8 @@ if {![info exists ::env(CAU_RESET_DB)] || ![file readable $::env(CAU_RESET_DB)]}
 }
 set database $::env(CAU_RESET_DB)
 
-define_corners {*}$corners
-foreach corner $corners {
-  if {[catch {cau_corner_libraries [dict get $corner_files $corner]} files]} {
-    give_up $files
-  }
-  foreach file $files {
-    read_liberty -corner $corner $file
-  }
+if {[catch {cau_read_libraries $corner_files} message]} {
+  give_up $message
 }
 if {[catch {read_db $database} message]} {
   give_up "read_db failed: $message"
