@@ -108,3 +108,85 @@ against two strap pitches (10.8 um). ``flow/floorplan.py`` now keeps the
 frozen core and the memory port's frozen gap, and rounds the second matrix
 macro up from the first one's edge. Every macro then stands where Table 8
 of the specification puts it.
+
+5. Run
+======
+
+r30 is ``make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6`` in a fresh clone with
+an empty ``build/``, on this machine's ORFS. Its first two starts stopped in
+the floorplan stage (section 4). Table 2 gives the stages through detailed
+routing.
+
+Table 2. Stages through detailed routing, r30.
+
+=========================  ========  ==========  ========  ========  ==========
+Stage                      Setup ps  TNS ps      Failing   Cells     Time
+=========================  ========  ==========  ========  ========  ==========
+synthesis                                                            3 min
+floorplan                                                            2 min
+placement                  19.7      0.0         0         79,298    13 min
+tree step                  5.9       0.0         0         84,692    10 min
+global route               -82.1     -14,546.3   810       88,730    84 min
+detailed routing                                                     63 min
+=========================  ========  ==========  ========  ========  ==========
+
+The global-route stage ended 76 ps below r19's -6.2 ps, and beyond the
+swing of -75.0 to -1.3 ps that r21's trials saw on one placement. Its worst
+path runs from ``u_attr_store/g_bank[5].u_bank/space_reserve`` through the
+intake's head logic to a far clone of a skid register's clock gate,
+``u_intake/g_slice[1].u_skid_gate/u_icg_clone_22/ENA``, with 138 ps in one
+rebuffered wire. The second repair round started at -124.9 ps after the
+first round's legalization and ended at -82.0 ps. Detailed routing ran on
+12 threads for 62 min 47 s (peak 33.0 GB).
+
+The stage reports' hold line reads the first path group that OpenSTA
+returns. With the asynchronous clears of the ready flops that group is
+now the removal checks, so the line printed 146.0 ps after the tree step
+and 147.1 ps after global route, which are removal slacks and not the hold
+of the block. Sign-off's hold figures stand.
+
+The routed database read -70.9 ps of setup at SS (r19: -44.1 ps). The
+routed repair stage then repaired on extracted parasitics, changed 779
+cells (268 added, 410 resized, 101 moved; 117 threshold swaps kept their
+wires), found 369 cells overlapping before legalization, and routed all
+88,938 nets again: 20,365 violations after the first pass, then 4,307, and
+0 at the end. It ended at -60.0 ps with a TNS of -21,757.7 ps over 872
+endpoints (r19: -53.3 ps, -305.8 ps, 13 endpoints), and took 106 minutes at
+12 threads beside other work.
+
+The worst path after the routed repair runs from
+``u_fp_seq/issue_ready`` through the pending queue and the intake's head
+logic to the memory port's vertex-address enables
+(``u_mem_port/vertex_address[0][38]``): 908 ps of data path across three
+units, launched 318.8 ps and captured 255.6 ps into the tree, so 63 ps of
+clock skew work against it. This is the tree's open local skew (pending
+row ``local_skew``) on a path that crosses the block from the sequencer to
+the west gap. The next paths start at the same register and end at the
+matrix cache's reader slots (``u_matrix_cache/reader_slot[46][1]``,
+-58.7 ps) and at the other vertex-address bits. The threshold mix after the
+stage was 25.9% SLVT, above the 25% of the specification.
+
+The fix stage split one high-fanout net first
+(``u_mem_port/net26097``, 105 loads, 5 buffers), as r19's did, and its
+first round's threshold swaps (45 of them kept their wires) brought the
+estimate to -32.2 ps (TNS -1,964.6 ps, 513 endpoints), on the routed
+extraction with placement estimates for the changed nets. Its upsizing
+pass then stopped on ``GRT-0703`` at -50.6 ps on the same estimates, as in
+r24 (``runs/r23_g3_full_flow.rst``). The SRAM clock trim found
+``u_matrix_cache/u_rows_01`` at -27.0 ps against its window of -20 to
+20 ps and resized its branch driver. The round's 1,218 nets without wires
+needed a second routing try after a pin without an access point
+(``FLW-0992``), and the run was stopped during that try, with the session's
+time spent, so no routed figure of the round exists.
+
+6. Not run
+==========
+
+The final stage, the views of both revisions, the ECO revision, the
+sign-off of both revisions and the project's own checks on routed views
+did not run at the head. So the view check's new comparison has been
+seen only on the tree-step copy of section 3, ``scripts/reset_ready.tcl``
+only on the floorplan database (254.8 and 249.6 ps at SS with placement
+estimates), and ``scripts/sram_guard.tcl`` only on the synthesized
+netlist. The gate-level bench runs of the new entries have not run on a
+netlist of the repaired RTL.

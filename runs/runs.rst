@@ -64,7 +64,14 @@ driving cells; its setup, TNS and hold are sign-off's on the base revision
 (``runs/r28_views_port_drive.rst``). r29a to r29d are tree trials on
 insertion delay, run through the tree step on r19's placement; their WNS
 and hold are the tree step's report, and r29c's second row is its
-global-route stage (``runs/r29_insertion_trials.rst``).
+global-route stage (``runs/r29_insertion_trials.rst``). r30 is the full
+flow of the repaired RTL and constraints from an empty build, stopped in
+its fix stage; its first row is the global-route stage, its second the
+routed repair stage, each from the stage's own report on its parasitics,
+and its third the first fix round's repair on placement estimates of the
+changed nets, before that round's routing was stopped. The hold column is
+left out, because the stage reports' hold line read the removal checks
+(``runs/r30_repairs.rst``).
 The last ``--record`` was written on the views of r28.
 
 Table 1. Runs.
@@ -106,5 +113,8 @@ r29b   2           tree step (trial)               -14.2     -68.6         0.7  
 r29c   2           tree step (trial)               2.4       0.0           2.2       n/a       n/a     n/a
 r29c   2           global route (trial)            -68.3     -19,740.3     0.2       0         n/a     13,337
 r29d   2           tree step (trial)               10.0      0.0           3.5       n/a       n/a     n/a
+r30    2           global route                    -82.1     -14,546.3     n/a       0         n/a     13,315
+r30    2           routed repair                   -60.0     -21,757.7     n/a       0         0       n/a
+r30    2           fix stage, round 1 (stopped)    -32.2     -1,964.6      n/a       n/a       n/a     n/a
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

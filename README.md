@@ -21,6 +21,42 @@ of the south edge.*
 
 ## Status
 
+The head commit repairs five faults of release 1.2
+(`doc/design_review.rst`, section 5, Table 5; `runs/r30_repairs.rst`):
+
+- A memory return of a free tag, sampled at the edge that issues that tag
+  again, was taken as the new request's line (`cau_mem_port`).
+- A candidate and a query were transferred at the first edge after the
+  assertion of `core_rst_n` and lost. The ready flops now clear at the
+  assertion, and the interface (section 7) states the lead that an
+  assertion needs (`cau_intake`, `cau_query`).
+- At four FMA pipes the bank write queue held back full-demand candidates
+  whose lanes share a bank. It is now sized from the interval
+  (`cau_attr_bank`, specification section 3.2).
+- The hand-off views and mode SDCs carried the flow's own `scan_en`
+  exceptions. They are now written from the mode files alone, and the views
+  from mode `scan` (`flow/mode_sdc.tcl`, `flow/abstract.tcl`).
+- The SRAMs' 10% derate left out their setup and hold checks, and now
+  covers them (`constraints/cau_common.sdc`).
+
+Each repair has a bench run or an own check that fails on release 1.2 and
+passes at the head. The testbench passes all twelve entries, mutants (29 of
+30, 19 of 20 in control) and coverage pass, and the top-level bench passes
+at three and four pipes. The floorplan now keeps the frozen outline and
+memory gap (`flow/floorplan.py`), so the macros stand as before.
+
+The head has not been signed off. Run r30, `make -j2 signoff NUM_CORES=8
+SIGNOFF_JOBS=6` from an empty build in a fresh clone at commit `bc51b2d`,
+laid the repaired block out through the routed repair, and was stopped
+while its first fix round routed the changed nets again. Every stage from synthesis to the fix
+stage hashes at the head as in r30; the head changes the final stage's
+view and mode-SDC writers. r30's global-route stage ended at -82.1 ps and
+its routed repair at -60.0 ps, against -6.2 and -53.3 ps in r19 (Open,
+below). The figures from here to the end of the Targets section are
+release 1.2's.
+
+### Release 1.2 (run r28)
+
 The figures below are from run r28 (`runs/r28_views_port_drive.rst`), one
 `make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` of commit `efbcc5f` in a
 fresh clone whose build was a copy of run r25's; while its fix stage ran,
@@ -31,9 +67,9 @@ synthesis to the routed repair is the same as in r19, the run from a clean
 checkout with an empty `build/` (`runs/r19_clean_release.rst`, release
 1.0, tag `v1.0`), so r28 began at the fix stage and its databases up to
 there are r19's. Its fix stage met setup and hold in one round with the
-figures of r25 (`runs/r25_clock_trim.rst`). At the head commit every stage
-hashes as in r28; later commits change records and documents only. The
-RTL is frozen at commit `d661328` with `FMA_PIPES` = 2.
+figures of r25 (`runs/r25_clock_trim.rst`). Release 1.2's RTL is that of
+the freeze, commit `d661328`, with `FMA_PIPES` = 2; the head's RTL differs
+from it by the three RTL repairs above.
 
 r28 writes the timing views without the ports' driving cells
 (`flow/abstract.tcl`). The views of releases 1.0 and 1.1 counted the clock
@@ -84,8 +120,13 @@ center at the port pin, read 248.0 ps at the tree step against 282.3 ps,
 but unbalanced the trunk's halves (local skew 65.1 against 54.1 ps) and
 ended global route at -68.3 ps, so none entered the flow.
 
-Closed (sign-off, r28, both revisions unless marked):
-- RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16), coverage and mutants pass
+Closed at the head:
+- RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
+- the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
+- the SRAM guard band of both modes on the synthesized netlist, `scripts/sram_guard.tcl`, and its failing case
+- CI (`.ci/run`): 9 of 9 steps pass at commit `0c37a79` in a fresh clone with an empty home, in 24 min beside run r30
+
+Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
 - routing (router's checker afresh and trace: no marker), drc, lvs (GDS traced to the cells' pins)
 - slew, capacitance and port buffers at every corner (electrical)
@@ -99,9 +140,13 @@ Closed (sign-off, r28, both revisions unless marked):
 - scan shift, reset check with unknown values, design figures and their fault runs pass
 - outline frozen: core 376.272 x 83.700 um, die 380.592 x 88.020 um
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
-- CI (`.ci/run`): test, unit benches, model checks, placement, `signoff --early`, floorplan check and its failing case; 7 of 7 steps pass at commit `fcb9568` in a fresh clone with an empty home, in 16 min alone (and at `863f21c` in 21 min beside run r28)
 
 Open (rows of `signoff/pending`, or listed here):
+- the head is not signed off and has no views: run r30 (`runs/r30_repairs.rst`) was stopped in the routing of its first fix round, whose repair had read -32.2 ps on placement estimates of the changed nets after threshold swaps and then stopped on `GRT-0703` in its upsizing pass, as in r24; the global-route stage ended at -82.1 ps and the routed repair at -60.0 ps (TNS -21,757.7 ps, 872 endpoints), against -6.2 and -53.3 ps in r19; the worst path runs from `u_fp_seq/issue_ready` through the pending queue and the intake's head logic to the memory port's vertex-address enables, with 63 ps of clock skew against it; the SLVT share after the routed repair was 25.9% against 25%; the ECO revision, the views, the sign-off of both revisions and the own checks on routed views (view check, `scripts/reset_ready.tcl`, `scripts/sram_guard.tcl`) have not run at the head
+- the readies' fall at a reset assertion was timed only on the floorplan database with placement estimates (254.8 and 249.6 ps at SS against the interface's 335 ps); the routed figure awaits a run of the head
+- the view check's new input-arc and exception comparison was run only on a copy of r30's tree-step database with global-route parasitics (old-style views fail, new-style views pass at SS and FF), and the ECO revision's views have not been written the new way
+- the flow's stage reports read hold from the first path group that OpenSTA returns, which with the ready flops' asynchronous clears is the removal group, so their hold line (146.0 ps after r30's tree step) is not the block's hold (`flow/stage_reports.tcl`); a change there rehashes every stage from placement, so it waits for the next full run
+- the two ready flops have no scan twin and stand outside the scan chains, beside the reset synchronizer's flops (specification, section 6)
 - local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
 - insertion delay (pending row `insertion_delay`): 267.3 ps mean at SS (229.2 to 299.7 ps) against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
 - the views' clock-to-output arcs read earlier than flat timing: by 10.6 ps (median, SS) and 5.2 ps (FF), and by 49.9 ps at SS on `cand_ready`, because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
@@ -111,15 +156,18 @@ Open (rows of `signoff/pending`, or listed here):
 - the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19, r25 and r28 closed in one round without needing more
 - the routed repair stage routes every net again (64 of its 84 minutes in r19) and ends 9.2 ps below the routed database's setup, which the fix stage recovers in one round; r27 tried an incremental reroute there (7,065 nets routed again among kept wires) and left 1,175 router violations that 60 passes did not reduce, in 75 minutes of routing, so that change is reverted (`runs/r27_incremental_repair.rst`)
 - repeated code: the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
-- setup margin: the worst path, the write data into `u_rows_01`, has 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window
+- setup margin at release 1.2: the worst path, the write data into `u_rows_01`, had 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window; the SRAM checks' 10% derate adds 5 ps to that setup time at the head
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
 - the `lock` check was not applicable in r28's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
 
 ## Targets
 
-Figures are from run r28's sign-off and own checks (`make -j2 signoff` of
-commit `efbcc5f`, checks at `863f21c`) on extracted parasitics unless
-marked.
+Figures are release 1.2's, from run r28's sign-off and own checks (`make
+-j2 signoff` of commit `efbcc5f`, checks at `863f21c`) on extracted
+parasitics unless marked. The head has not been signed off, and its layout
+figures so far are r30's stage reports (`runs/r30_repairs.rst`); the
+candidate interval at four pipes is 12 cycles at the head (bench
+`shared_bank`, `tests/pipes/run.sh`).
 
 | Target | Limit | Measured (r28) | Source |
 |---|---|---|---|
