@@ -17,6 +17,7 @@ source $::env(CAU_FLOW)/plan.tcl
 source $::env(CAU_FLOW)/incremental.tcl
 source $::env(CAU_FLOW)/incremental_route.tcl
 source $::env(CAU_FLOW)/clock_trim.tcl
+source $::env(CAU_FLOW)/launch_advance.tcl
 set ::cau_stage fix
 
 # Round ROUND reads the database and extraction that the round before it
@@ -136,6 +137,20 @@ proc cau_split_fanout {min_loads group cell_name} {
   utl::info FLW 994 "$split high-fanout nets split, $count buffers."
 }
 cau_split_fanout 48 24 BUFx6f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Launch and capture clocks
+# ----------------------------------------------------------------------------
+# Registers that launch many failing paths and whose inputs have time to
+# spare are clocked earlier, twice, since the paths that the first pass
+# uncovers start elsewhere; then failing registers whose own paths have
+# time to spare are clocked later (flow/launch_advance.tcl). On r30's routed
+# repair with the wires of the moved clock pins left out, this took the
+# estimate from -60.0 to -40.9 ps and the TNS from -21,757.7 to -2,451.7 ps.
+foreach pass {1 2} {
+  cau_launch_advance 16 10 60
+}
+cau_capture_delay 10 40 25 BUFx4f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Repair
