@@ -12,6 +12,11 @@
 # delays the launch, and the spare time of the register's own inputs pays
 # for it; no clock gate is ever passed, so every register keeps its gating.
 #
+# The sign-off clocks check holds every register on a port path within 5%
+# of the period (47 ps) of the mean register arrival at every corner, and
+# in mode scan the scan enable puts every scan register on a port path; so
+# no register is moved beyond BOUND ps of the mean at SS.
+#
 # A register is advanced when it launches at least MIN_ENDS of the failing
 # endpoints, and by the fewest levels whose delays cover its worst slack
 # plus the round's setup margin, as long as its inputs keep KEEP ps of
@@ -24,6 +29,16 @@
 # paths that the earlier launch made short.
 
 set ::cau_advance_levels {core_clk_leaf_* core_clk_branch_*}
+set ::cau_advance_bound  40.0
+
+# Mean register arrival of core_clk in ps at SS, as the SDC measures it
+proc cau_advance_mean {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict exists $means slow]} {
+    error "launch advance: no register arrival at the slow corner"
+  }
+  return [expr {[dict get $means slow] * 1e12}]
+}
 
 # Clock arrival in ps at SS of a pin (mean of early and late)
 proc cau_advance_arrival {name} {
@@ -76,7 +91,7 @@ proc cau_launch_advance {min_ends setup_margin keep} {
       dict set worst $inst $slack
     }
   }
-  set block [ord::get_db_block]
+  set mean [cau_advance_mean]
   set advanced 0
   set moves {}
   foreach inst_name [dict keys $count] {
@@ -103,6 +118,7 @@ proc cau_launch_advance {min_ends setup_margin keep} {
     set spare [expr {[cau_advance_input_slack $inst $clock_pin] - $keep}]
     # Climb through leaf and branch buffers while the gain falls short
     set net [$clock_iterm getNet]
+    set arrival [cau_advance_arrival $inst_name/$clock_pin]
     set gain 0.0
     set passed {}
     while {$gain < $need} {
@@ -128,16 +144,16 @@ proc cau_launch_advance {min_ends setup_margin keep} {
       if {$input eq "NULL" || [$input getNet] eq "NULL"} {
         break
       }
-      set step [expr {[cau_advance_arrival $inst_name/$clock_pin] - [cau_advance_arrival $buffer_name/A] - $gain}]
-      if {$gain + $step > $spare} {
+      set step [expr {$arrival - [cau_advance_arrival $buffer_name/A] - $gain}]
+      if {$gain + $step > $spare || $arrival - $gain - $step < $mean - $::cau_advance_bound} {
         break
       }
       set gain [expr {$gain + $step}]
       lappend passed $buffer_name
       set net [$input getNet]
     }
-    utl::info FLW 951 [format "Launch advance: %s launches %d failing endpoints, worst %.1f ps, inputs' spare %.1f ps; passes {%s}, %.1f ps earlier at SS." \
-      $inst_name $ends [dict get $worst $inst_name] $spare [join $passed " "] $gain]
+    utl::info FLW 951 [format "Launch advance: %s launches %d failing endpoints, worst %.1f ps, inputs' spare %.1f ps, clocked %.1f ps against the mean %.1f ps; passes {%s}, %.1f ps earlier at SS." \
+      $inst_name $ends [dict get $worst $inst_name] $spare $arrival $mean [join $passed " "] $gain]
     if {[llength $passed]} {
       lappend moves [list $clock_iterm $net]
     }
@@ -162,7 +178,8 @@ proc cau_launch_advance {min_ends setup_margin keep} {
 # net whose launched paths keep KEEP ps beyond the added delay move behind a
 # buffer of their own on that net, placed at their centre. Only registers
 # on a leaf buffer's net move, never those behind a clock gate, and each at
-# most once: a register that already sits behind such a buffer is left.
+# most once: a register that already sits behind such a buffer is left,
+# and none whose arrival plus DELAY_PS would end beyond the bound.
 proc cau_capture_delay {setup_margin keep delay_ps cell_name} {
   set ends [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
@@ -178,8 +195,10 @@ proc cau_capture_delay {setup_margin keep delay_ps cell_name} {
       dict set ends $name [list $cell $slack]
     }
   }
+  set mean [cau_advance_mean]
   set groups [dict create]
   set skipped 0
+  set late 0
   dict for {name entry} $ends {
     lassign $entry cell slack
     set inst [sta::sta_to_db_inst $cell]
@@ -204,6 +223,10 @@ proc cau_capture_delay {setup_margin keep delay_ps cell_name} {
     }
     if {$launched ne "" && $launched < $delay_ps + $keep} {
       incr skipped
+      continue
+    }
+    if {[cau_advance_arrival $name/CLK] + $delay_ps > $mean + $::cau_advance_bound} {
+      incr late
       continue
     }
     dict lappend groups [$net getName] [list $inst $clock_iterm]
@@ -231,6 +254,6 @@ proc cau_capture_delay {setup_margin keep delay_ps cell_name} {
       -buffer_name core_clk_capture_$count -net_name core_clk_capture_net_$count
     incr moved $n
   }
-  utl::info FLW 953 "Capture delay: [dict size $ends] failing endpoints, $moved registers on $count leaf nets moved behind a buffer each, $skipped left."
+  utl::info FLW 953 "Capture delay: [dict size $ends] failing endpoints, $moved registers on $count leaf nets moved behind a buffer each, $skipped left, $late left since they would end beyond the bound."
   return $moved
 }
