@@ -48,7 +48,7 @@ REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/inc
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/launch_advance.tcl flow/incremental.tcl flow/incremental_route.tcl \
                     flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)
-FINAL_INPUTS     := flow/backend.mk flow/final_pre.tcl flow/mode_sdc.tcl flow/abstract.tcl scripts/pin_table.tcl
+FINAL_INPUTS     := flow/backend.mk flow/vt_recover.tcl flow/incremental.tcl flow/final_pre.tcl flow/mode_sdc.tcl flow/abstract.tcl scripts/pin_table.tcl
 
 SYNTH_SETTINGS     := $(RTL_FILES) $(DONT_USE)
 FLOORPLAN_SETTINGS := $(DONT_USE)
@@ -183,7 +183,10 @@ $(STAMPS)/fix: $(STAMPS)/fix.sum $(STAMPS)/repair
 # ----------------------------------------------------------------------------
 final: $(STAMPS)/final
 
+# SLVT cells with time to spare go back to LVT in place first, for the
+# specification's share (flow/vt_recover.tcl)
 $(STAMPS)/final: $(STAMPS)/final.sum $(STAMPS)/fix
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_vt_recover run
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
