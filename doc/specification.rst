@@ -371,6 +371,21 @@ The SRAM's buffer itself stays at BUFx12f when the SRAM is late, since on
 r19's routed wires every other size of it clocked ``u_rows_01`` later
 (``runs/r25_clock_trim.rst``, section 2).
 
+Before its repair, each round of the fix stage also moves register clock
+pins where the tree works against a family of failing paths
+(``flow/launch_advance.tcl``). A register that launches at least 16
+failing endpoints, and whose own inputs keep 60 ps of setup slack beyond
+the move, leaves its leaf net for the net that drives the leaf buffer,
+and leaves the branch buffer too if one level does not cover its worst
+slack and 10 ps; this is done twice, since the first moves uncover paths
+that start elsewhere. Then the failing registers of each leaf net whose
+own paths keep 40 ps beyond 25 ps move behind one BUFx4f of their own on
+that net. No clock gate is passed, and no register is moved beyond 40 ps
+of the mean register arrival at SS, inside the 47 ps that the sign-off
+``clocks`` check allows registers on port paths (in mode ``scan`` the scan
+enable puts every scan register on one). These offsets are deliberate and
+count in the local skew of Table 12.
+
 The trunk nets carry a non-default rule of double spacing. The kit's width
 table allows no double width on M4 to M7 (M5 takes 0.024, 0.12 or 0.216 um,
 M6 0.032, 0.16 or 0.288 um), so the width stays at its minimum. The global

@@ -103,6 +103,10 @@ proc cau_launch_advance {min_ends setup_margin keep} {
     if {$inst eq "NULL" || $inst eq ""} {
       error "launch advance: no instance $inst_name"
     }
+    # Registers only: an SRAM keeps its clock window (flow/clock_trim.tcl)
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
     set clock_iterm ""
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
@@ -202,6 +206,10 @@ proc cau_capture_delay {setup_margin keep delay_ps cell_name} {
   dict for {name entry} $ends {
     lassign $entry cell slack
     set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      incr skipped
+      continue
+    }
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
       incr skipped
