@@ -284,19 +284,8 @@ proc cau_mend_hold {margin setup_spare rounds} {
       break
     }
     foreach name $pins {
-      # At the pin: an SRAM's origin is its lower left corner, and in run
-      # r31a a delay cell put there drove 25 um of wire up the macro's edge
-      # to wd_in[127] (212 ps, 243 ps of slew) and cost 117 ps of setup
       set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-      set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
       lassign [$inst getLocation] x y
-      if {$iterm ne "NULL"} {
-        lassign [$iterm getAvgXY] found px py
-        if {$found} {
-          set x $px
-          set y $py
-        }
-      }
       set dbu [$block getDbUnitsPerMicron]
       incr count
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \

@@ -18,6 +18,7 @@ source $::env(CAU_FLOW)/incremental.tcl
 source $::env(CAU_FLOW)/incremental_route.tcl
 source $::env(CAU_FLOW)/clock_trim.tcl
 source $::env(CAU_FLOW)/launch_advance.tcl
+source $::env(CAU_FLOW)/hold_mend.tcl
 set ::cau_stage fix
 
 # Round ROUND reads the database and extraction that the round before it
