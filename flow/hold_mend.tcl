@@ -2,8 +2,8 @@
 # hold_mend.tcl : the fix stage's hold mending, with each delay cell at its pin
 # ============================================================================
 # This replaces cau_mend_hold of flow/incremental.tcl in the fix stage, and
-# differs from it only in where the delay cell goes: at the endpoint's pin,
-# not at its instance's origin. For an SRAM the origin is the macro's lower
+# differs from it in where the delay cell goes, at the endpoint's pin, not
+# at its instance's origin, and in the cell's size. For an SRAM the origin is the macro's lower
 # left corner: in run r31a's first fix round the mender put a delay cell for
 # u_matrix_cache/u_row_2 wd_in[127] there, 25 um below the pin, and the cell
 # drove that wire in 212 ps (243 ps of slew), which took setup at SS to
@@ -11,11 +11,19 @@
 # routed repair stage keeps the procedure of flow/incremental.tcl, since a
 # change there rehashes that stage; the two become one at the next run of
 # the whole flow.
+#
+# Round N of the mending uses the Nth cell of the ladder below, smallest
+# first: at the pin, r31c's HB4xp67 on wd_in[127] still took 158.1 ps at SS
+# and turned a hold miss of a few picoseconds into 53.3 ps of hold slack and
+# -32.2 ps of setup, through the 100 ps of setup spare that the endpoint
+# had. A cell added in a later round stands in series with the first.
+set ::cau_mend_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc cau_mend_hold {margin setup_spare rounds} {
-  set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
   set block [ord::get_db_block]
   set count 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    set cell_name [lindex $::cau_mend_cells [expr {min($round, [llength $::cau_mend_cells]) - 1}]]
+    set cell [lindex [get_lib_cells */$cell_name] 0]
     # A later search frees the paths of an earlier one, so every endpoint is
     # read before any setup slack
     set ends {}
@@ -56,7 +64,7 @@ proc cau_mend_hold {margin setup_spare rounds} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name hold_mend_$count -net_name hold_mend_net_$count
     }
-    utl::info FLW 972 "Hold mending round $round: [llength $pins] endpoints, $count delay cells in all."
+    utl::info FLW 972 "Hold mending round $round: [llength $pins] endpoints, $cell_name, $count delay cells in all."
   }
   return $count
 }
