@@ -159,18 +159,60 @@ cau_capture_delay 10 40 25 BUFx4f_ASAP7_75t_SL
 # Slew and capacitance without margin, so that only the pins over their
 # limits change; then setup with a margin of 10 ps for the rerouted nets,
 # and hold
+#
+# The setup repair is threshold swaps alone. A second repair with every
+# move stopped on GRT-0703 at its first move in r24, r30 and both rounds of
+# r31c, and in r31c it left a buffer's input without a driver each time
+# (u_intake/place11660 in round 1, rebuffer17790 on the enable of the
+# intake's skid gate clone 22 in round 2), which the sign-off structure
+# check found in the routed netlist. Without buffer removal it ran on r30's
+# routed repair (trial, runs/r31_clock_moves.rst) but read the estimate
+# worse at every move, from -36.0 to -50.3 ps in its first ten.
 set setup_margin 10
 set hold_margin  3
 foreach step {
   {repair_design -verbose}
   {repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -verbose}
-  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning -verbose}
 } {
   if {[catch {log_cmd {*}[subst $step]} message]} {
     utl::warn FLW 985 "[lindex $step 0] stopped: $message"
   }
 }
 cau_repair_hold $hold_margin $setup_margin {986 987}
+
+# Every input pin of a cell keeps a driven net: a repair stopped inside a
+# move can leave one open
+proc cau_undriven_pins {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        if {[$net getFirstOutput] ne "NULL"} {
+          continue
+        }
+        set driven 0
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set driven 1
+          }
+        }
+        if {$driven} {
+          continue
+        }
+      }
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+set undriven [cau_undriven_pins $block]
+if {[llength $undriven]} {
+  error "fix: [llength $undriven] input pins without a driver after the repair: [lrange $undriven 0 9]"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock offsets
