@@ -1,0 +1,161 @@
+..  ==========================================================================
+..  r31_clock_moves.rst : clock moves and threshold recovery on r30's layout
+..  ==========================================================================
+
+==================================================================
+r31: Clock moves in the fix stage and threshold recovery, on r30
+==================================================================
+
+1. Aim
+======
+
+Run r30 laid out the repaired RTL and constraints from an empty build and
+ended its routed repair at -60.0 ps of setup at SS, with a TNS of
+-21,757.7 ps over 872 endpoints and 25.9% of the cells in SLVT
+(``runs/r30_repairs.rst``, section 5). Every stage of r30 up to the routed
+repair hashes at the head as in r30, so r31 takes r30's databases through
+the routed repair and runs the fix stage and every later stage again, with
+two changes aimed at what r30's reports show: clock moves for the failing
+paths (section 2) and a threshold recovery for the SLVT share (section 4).
+
+2. The failing paths of r30's routed repair
+===========================================
+
+On the routed repair's database and extraction (``5_3_fillcell.odb``,
+``5_3_repair_after.spef``), 824 of the 872 failing endpoints at SS were
+launched by one register, ``u_fp_seq/issue_ready``, 47 by
+``u_pending/issue_pointer[2]`` and one by ``u_pending/alloc_slot[2]``
+(``find_timing_paths``, one path an endpoint). The worst path runs from
+``issue_ready`` through the pending queue and the intake's head logic to
+``u_mem_port/vertex_address[0][38]``. The tree clocks ``issue_ready`` at
+318.8 ps (late, derated) behind seven stages, and the capture register at
+255.6 ps. The paths into ``issue_ready`` had 249 ps of setup slack to
+spare (550 ps on its D pin; the scan input's path is the shorter), and the
+endpoints are wide registers (vertex addresses, matrix reader slots) whose
+own outputs have time to spare.
+
+``flow/launch_advance.tcl`` therefore moves clock pins in each fix round,
+before the repair (specification, section 6.1): a register that launches
+at least 16 failing endpoints and whose inputs keep 60 ps beyond the move
+leaves its leaf net for the net that drives the leaf buffer, and the
+branch buffer too if one level is not enough; then the failing registers
+of each leaf net whose own paths keep 40 ps beyond 25 ps go behind a
+BUFx4f of their own. No clock gate is passed, and no register moves beyond
+40 ps of the mean register arrival at SS, since the sign-off ``clocks``
+check holds registers on port paths within 47 ps of the mean and mode
+``scan`` puts every scan register on one.
+
+Table 1 gives the trials on r30's routed repair database, with the moved
+pins timed without wire (the nets' extracted parasitics no longer fit
+them), so the figures are estimates.
+
+Table 1. Clock-move trials on r30's routed repair database, SS.
+
+==========================================================  ========  ===========
+Trial                                                       WNS ps    TNS ps
+==========================================================  ========  ===========
+as read                                                     -60.0     -21,757.7
+launch advance, two levels, no bound on the mean            -49.7     -13,026.1
+the same, a second pass, then capture delay (597 registers  -40.9     -2,451.7
+on 46 leaf nets)
+launch advance within 40 ps of the mean (one level each:    -49.7     -11,925.7
+``issue_ready`` 28.0 ps, ``head_lookup[1]`` 25.7 ps,
+``space_reserve`` of bank 5 34.6 ps), two passes
+==========================================================  ========  ===========
+
+The second pass uncovers ``u_pending/alloc_slot[2]``, which launches 358
+failing endpoints at -49.7 ps, but its own inputs are 43.7 ps short, so it
+stays. After the bound, ``issue_ready``'s second level (to 230 ps against
+a mean of 272.5 ps) is not taken.
+
+3. Fix stage runs
+=================
+
+A first start at commit ``b613ab7`` was stopped in its first minutes,
+before any clock move, to add the bound on the mean arrival. r31a started
+the fix stage at commit ``152fa4c`` at 19:30. Its first
+round moved the three launch registers of Table 1 and put 597 capture
+registers behind 46 buffers; the threshold swaps then took the estimate
+from -40.9 to -36.0 ps (TNS -1,841.5 ps), and the upsizing pass stopped
+on ``GRT-0703`` at its first move, as in r24 and r30. The hold repair
+added 37 buffers, and the hold mending one delay cell. The routing of the
+round's 2,720 nets needed a second try (``DRT-1231`` on the scan enable
+of ``u_mem_port/g_vertex[1].g_line[2].line[32]``, as in r30), 19 minutes
+on 12 threads at a peak of 35.1 GB. On the round's extraction, setup at
+SS read -117.1 ps, with a TNS of only -200.0 ps over 10 endpoints: every
+path class but the matrix cache ended at -10.7 ps or better (memory port
+-10.7 ps, pending queue -6.9 ps), and hold -0.1 ps.
+
+The -117.1 ps path ends at ``u_matrix_cache/u_row_2/u_macro/wd_in[127]``
+through ``hold_mend_126455``, an HB4xp67 delay cell that took 212.1 ps
+with 243.2 ps of slew: the hold mending (``cau_mend_hold``) put its delay
+cell at the endpoint instance's origin, which for an SRAM is the macro's
+lower left corner, 25 um below that pin. The fix stage now sources
+``flow/hold_mend.tcl``, whose ``cau_mend_hold`` puts the cell at the pin.
+The first version of this change (commit ``1536aab``, r31b) edited
+``flow/incremental.tcl``, which the routed repair stage sources too, so
+r31b began the routed repair again; it was stopped after 12 minutes, the
+file was restored to r30's content (commit ``e3943a7``), and the repair
+stage's hash file was written back with r30's content, which equals the
+head's. In those 12 minutes r31b wrote ``5_3_repair_before.spef`` again
+from the unchanged routed database; no other file of the stage changed.
+
+r31c started the fix stage at commit ``e3943a7`` at 20:49. Table 2 gives
+its rounds; the figures after each round are the round's own report on its
+extraction.
+
+Table 2. Fix rounds of r31c, SS.
+
+==========================================  ==================================  ==================================
+Step                                        Round 1                             Round 2
+==========================================  ==================================  ==================================
+read on the round before's extraction       -60.0 ps, TNS -21,757.7 (872)       -32.2 ps, TNS -119.9 (10)
+launch advance                              3 registers, 25.7 to 34.6 ps        none
+capture delay                               597 registers, 46 buffers           1 register, 1 buffer
+threshold swaps (estimate)                  -40.9 to -36.0 ps, 321 s            from -32.2 ps, 132 s
+upsizing pass                               stopped on ``GRT-0703``             stopped on ``GRT-0703``
+hold repair and mending                     37 buffers, 1 HB4xp67 at its pin    17 buffers, 1 HB4xp67
+SRAM clock trim, ``u_rows_01``              -26.3 ps: branch driver to BUFx12f  -27.2 ps: branch driver to BUFx16f
+changed cells                               144 (90 added, 46 resized, 8 moved) 24 (19 added, 4 resized, 1 moved)
+nets routed again                           2,730, second try after DRT-1231    709, second try after DRT-1231
+after the round: setup, TNS (endpoints)     -32.2 ps, -119.9 ps (10)            -19.3 ps, -117.5 ps (21)
+after the round: hold                       -0.1 ps                             +3.0 ps
+time                                        73 min                              59 min
+==========================================  ==================================  ==================================
+
+After round 1 the worst path still ran through the mending's delay cell on
+``u_row_2``'s ``wd_in[127]``, now at the pin: the HB4xp67 took 158.1 ps at
+SS and left 53.3 ps of hold slack at FF on an endpoint that had missed by
+a few picoseconds. The other failing endpoints were the intake's skid clock
+gates (``u_icg_clone_22`` ENA -24.8 ps, ``u_icg`` ENA -16.3 ps), the memory
+port's ``vertex_landed[1]`` (-10.6 ps) and the ray store's ``ce_in``
+(-7.0 ps). After round 2 the matrix cache ended at +0.4 ps, the memory port
+at -14.9 ps and the pending queue at -14.2 ps; the worst path's endpoint is
+named in section 5. The SLVT share in the round reports stayed at 25.9%.
+
+The stage's third round began at 23:02, and the run was stopped there by
+hand and the stage's stamp set, since the round database of round 2 is the
+routed database (``5_route.odb``, compared byte for byte) and the session
+had no time for a third round and the stages after it. The run then went
+on at the same commit from the final stage. The mending now takes HB1xp67
+in its first round, HB2xp67 in its second and HB4xp67 in its third (commit
+``e63bba3``), which r31 did not run.
+
+4. Threshold recovery
+=====================
+
+The requirements allow at most 25% of the cells in SLVT. r30's routed
+repair left 25.9%, and every repair of the flow swaps cells to SLVT. The
+final stage now starts with ``flow/vt_recover.tcl``: on the routed
+database and the last fix round's extraction, logic cells outside the
+clock network whose outputs keep over 60 ps of setup slack at SS go to
+their LVT twins in place, the most spare first, until 24.5%. On r30's
+routed repair database (25.48% by the count of ``scripts/design_figures.tcl``,
+88,998 cells) it swapped 872 cells for 24.50%, and the worst setup slack
+stayed at -60.0 ps. In r31c it found 25.54% (22,756 of 89,107 cells, 1,401
+of them in the clock network) and swapped 925 cells for 24.50%, with the
+worst setup slack at -19.3 ps before and after. In that session ``report_worst_slack`` read -475.0 ps
+after the swaps, whether made in the database or through ``replace_cell``,
+while the worst path read -60.0 ps, and a fresh session on the written
+database read -60.0 ps and a TNS of -21,757.6 ps against -21,757.7 ps
+before; the script therefore reads the worst slack from the paths.
