@@ -159,3 +159,95 @@ after the swaps, whether made in the database or through ``replace_cell``,
 while the worst path read -60.0 ps, and a fresh session on the written
 database read -60.0 ps and a TNS of -21,757.6 ps against -21,757.7 ps
 before; the script therefore reads the worst slack from the paths.
+
+5. Sign-off of r31c
+===================
+
+The final stage, the views, the ECO revision and the sign-off of both
+revisions ran unattended after the restart at 23:02 (``make -j2 signoff
+NUM_CORES=8 SIGNOFF_JOBS=6`` at commit ``e3943a7``). The ECO stage moved
+its pins and repaired the port paths with 138 changed cells (8 resized,
+130 moved); on its extraction the return inputs keep +32.0 ps of setup and
++65.6 ps of hold, the query outputs +254.3 ps and +21.2 ps. Its routing of
+348 nets ended with no violation.
+
+Table 3 gives the sign-off checks that fail; every other check of the
+command passes on both revisions, or is not applicable, as the excerpts
+below give.
+
+Table 3. Sign-off checks of r31c that fail.
+
+=========  ==================================================================  ==================
+Check      Base revision                                                       ECO revision
+=========  ==================================================================  ==================
+slack      setup/func/SS -19.3 ps, 21 of 33,300 endpoints, -116.5 ps in all;   -19.1 ps, 20
+           ``u_attr_store/late_head[5]`` to ``u_intake/g_slice[1].u_skid_      endpoints,
+           gate/u_icg/ENA``                                                    -110.5 ps
+structure  undriven: ``rebuffer17790.A``, ``u_intake.place11660.A``            the same
+SIGNOFF_TABLE_PLACEHOLDER
+=========  ==================================================================  ==================
+
+The two open inputs come from the fix stage's second setup repair, which
+``GRT-0703`` stopped inside a move in each round: ``u_intake/place11660/A``
+had no net after round 1 and ``rebuffer17790/A`` none after round 2, while
+both were driven on r30's routed repair database (``5_3_fillcell.odb``).
+``rebuffer17790`` drives the enable of ``u_intake/g_slice[1].u_skid_gate/
+u_icg_clone_22``, and ``place11660`` an input of the intake's head logic.
+The gate-level simulation of this netlist passes (24 of 24 items), so the
+bench does not reach a difference through these inputs.
+
+The project's own checks, on the views of each revision:
+
+- ``scripts/clock_report.tcl`` fails on six aims: local skew 87.4 ps (SS),
+  67.9 ps (FF) and 74.2 ps (TT) against 30 ps; hold buffers 5,218, 6.0% of
+  the cells, against 5%; ``u_matrix_cache/u_rows_01`` at -26.5 ps from the
+  mean register arrival at SS against its window of -20 to 20 ps; and
+  103.6 ps of clock-pin slew at TT on
+  ``u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg`` against 60 ps.
+  The port registers lie within 33.2 ps of the mean at SS (47.2 ps
+  allowed). Insertion delay is 273.6 ps mean at SS (236.2 to 327.9 ps).
+- ``scripts/reset_ready.tcl`` fails: the readies fall 709.1 ps
+  (``cand_ready``) and 642.9 ps (``query_req_ready``) at SS after the
+  assertion of ``core_rst_n``, and 438.5 and 409.2 ps at FF, against
+  335 ps. The synchronized reset reaches the two clears through three
+  buffers of the block's reset tree (5, 33 and 40 loads; 63.6, 89.2 and
+  126.6 ps at SS in the recovery path to ``query_req_ready`` on r31a's
+  first fix round database).
+- ``scripts/view_check.tcl`` passes at SS and FF on both revisions; the
+  clock-to-output arcs of the views read up to 52.9 ps (SS) and 27.4 ps
+  (FF) early at ``cand_ready``, printed and not judged.
+- ``scripts/sram_guard.tcl`` passes on both routed mode SDCs of both
+  revisions (48 of 48 checks each, guard 1.10).
+- ``scripts/design_figures.tcl`` passes: 89,107 cells, 24.5% SLVT,
+  utilization 63.3%.
+- ``scripts/scan_shift.py`` traces 15,877 flops in 16 chains with no
+  fault.
+OWN_REST_PLACEHOLDER
+
+6. At the head
+==============
+
+r31c's failures led to four changes of the fix stage after its commit,
+none of which a run has carried yet:
+
+- The hold mending takes HB1xp67, HB2xp67 and HB4xp67 in its first,
+  second and third rounds (``flow/hold_mend.tcl``), since HB4xp67 took
+  158.1 ps at SS on ``wd_in[127]``.
+- The setup repair is threshold swaps alone: the second repair stopped on
+  ``GRT-0703`` at its first move in r24, r30 and both rounds of r31c, and
+  left the open inputs above. A trial with ``-skip_buffer_removal`` on
+  r30's routed repair database (``fix_trial_a``, after the same clock
+  moves and threshold swaps) ran without that error but read the estimate
+  worse at each move, from -36.0 to -50.3 ps over its first ten
+  iterations, and was stopped.
+- After the repair a round stops if any input pin lacks a driven net. The
+  count reads 0 on r30's routed repair database, 1 after r31c's round 1
+  and 2 after its round 2.
+- A round stops if its router leaves any violation, or if the router's
+  report is missing. Read in ``tclsh``, the lines fail on r31c's round-2
+  report (1,553 violations) and on a missing report, and pass on an empty
+  one.
+
+The pin without access point that starts each round's second routing try,
+the scan enable of ``u_mem_port/g_vertex[1].g_line[2].line[32]``, has not
+been looked into, nor why the second try left violations across the die.

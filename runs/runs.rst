@@ -72,7 +72,16 @@ and its third the first fix round's repair on placement estimates of the
 changed nets, before that round's routing was stopped. The hold column is
 left out, because the stage reports' hold line read the removal checks
 (``runs/r30_repairs.rst``).
-The last ``--record`` was written on the views of r28.
+r31 took r30's databases through the routed repair and ran the fix stage
+and every later stage again with the clock moves of the fix stage and the
+threshold recovery of the final stage (``runs/r31_clock_moves.rst``); its
+rows are the fix stage's two rounds of r31c, each from the round's report
+on its own extraction, with the hold of the fix stage's own reading (the
+worst hold or removal slack of any path group) and the router's count
+at the round's end in the DRC column, and the sign-off of the base
+revision. The last ``--record`` was written on the views of r28; r31's
+sign-off ran with ``--record`` in its own clone, and that record was not
+taken into the project.
 
 Table 1. Runs.
 
@@ -116,5 +125,8 @@ r29d   2           tree step (trial)               10.0      0.0           3.5  
 r30    2           global route                    -82.1     -14,546.3     n/a       0         n/a     13,315
 r30    2           routed repair                   -60.0     -21,757.7     n/a       0         0       n/a
 r30    2           fix stage, round 1 (stopped)    -32.2     -1,964.6      n/a       n/a       n/a     n/a
+r31    2           fix stage, round 1              -32.2     -119.9        -0.1      n/a       4,430   n/a
+r31    2           fix stage, round 2              -19.3     -117.5        3.0       n/a       1,553   n/a
+r31    2           SIGNOFF_ROW_PLACEHOLDER
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

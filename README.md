@@ -8,16 +8,16 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_routed_r25.png" width="800" alt="cau after detailed routing, run r25">
+<img src="doc/images/cau_routed_r31.png" width="800" alt="cau after detailed routing, run r31">
 
-*The base revision as routed (run r25, `make -j2 signoff` of commit
-`2534490`; ORFS's `final_routing` view, scaled; run r28's netlist and
-extraction are byte for byte r25's but for the date in their headers):
-memory port on the west,
-matrix cache and FP32 sequencer, ray store, and the eight attribute banks in
-four pairs toward the east. The ECO revision is
-`doc/images/cau_eco_routed_r25.png`, with the return pins at the west end
-of the south edge.*
+*The base revision at the head as routed (run r31c: run r30's databases
+through the routed repair, then the fix stage and every later stage at
+commit `e3943a7`; ORFS's `final_routing` view, scaled with ImageMagick's
+`convert -resize 1600x`): memory port on the west, matrix cache and FP32
+sequencer, ray store, and the eight attribute banks in four pairs toward
+the east. This database fails sign-off (Status, below). The ECO revision
+is `doc/images/cau_eco_routed_r31.png`; release 1.2's pictures are
+`doc/images/cau_routed_r25.png` and `doc/images/cau_eco_routed_r25.png`.*
 
 ## Status
 
@@ -45,15 +45,57 @@ passes at the head. The testbench passes all twelve entries, mutants (29 of
 at three and four pipes. The floorplan now keeps the frozen outline and
 memory gap (`flow/floorplan.py`), so the macros stand as before.
 
-The head has not been signed off. Run r30, `make -j2 signoff NUM_CORES=8
+The head has not been signed off. Its layout so far is run r31
+(`runs/r31_clock_moves.rst`). Run r30, `make -j2 signoff NUM_CORES=8
 SIGNOFF_JOBS=6` from an empty build in a fresh clone at commit `bc51b2d`,
-laid the repaired block out through the routed repair, and was stopped
-while its first fix round routed the changed nets again. Every stage from synthesis to the fix
-stage hashes at the head as in r30; the head changes the final stage's
-view and mode-SDC writers. r30's global-route stage ended at -82.1 ps and
-its routed repair at -60.0 ps, against -6.2 and -53.3 ps in r19 (Open,
-below). The figures from here to the end of the Targets section are
-release 1.2's.
+laid the repaired block out through the routed repair (-60.0 ps at SS, TNS
+-21,757.7 ps over 872 endpoints, `runs/r30_repairs.rst`); every stage up to
+there hashes at the head as in r30. r31c took r30's databases from there
+and ran the fix stage and every later stage at commit `e3943a7`, with two
+additions:
+
+- Clock moves in each fix round (specification, section 6.1,
+  `flow/launch_advance.tcl`): 824 of r30's 872 failing endpoints were
+  launched by `u_fp_seq/issue_ready`, whose own inputs had 249 ps to
+  spare. Registers that launch a family of failing paths now leave their
+  leaf buffer, and failing capture registers whose own paths have time to
+  spare go behind a buffer of their own, within 40 ps of the mean register
+  arrival. After the first round the TNS was -119.9 ps over 10 endpoints.
+- A threshold recovery at the start of the final stage
+  (`flow/vt_recover.tcl`): 925 SLVT cells with over 60 ps of slack went
+  back to LVT in place, for 24.5% SLVT against the 25% of the
+  requirements.
+
+The fix stage ended at -19.3 ps of setup at SS (TNS -117.5 ps over 21
+endpoints) and +3.0 ps of hold after two rounds; its third round was cut
+by hand for the session's time, and the stage's stamp was set on the
+second round's database. The sign-off of both revisions (`make -j2 signoff`,
+run in r31's clone with `--record`, a record not taken into the project)
+ends in SIGNOFF FAIL on each:
+
+- slack: setup at SS in mode `func` misses by 19.3 ps over 21 endpoints
+  (ECO 19.1 ps, 20), worst from `u_attr_store/late_head[5]` to the enable
+  of the intake's skid clock gate; every hold item passes.
+- structure: two buffer inputs have no driver (`rebuffer17790/A` on the
+  enable of the intake's skid gate clone 22, `u_intake/place11660/A`). The
+  fix stage's second setup repair left them open when `GRT-0703` stopped it
+  inside a move. The gate-level simulation of the same netlist passes 24 of
+  24 items, so the bench does not see these inputs.
+ROUTING_DRC_PLACEHOLDER
+
+The project's own checks fail on the clock report (local skew 87.4 ps at
+SS; hold buffers 6.0% of the cells; `u_rows_01` clocked -26.5 ps from the
+mean; 103.6 ps of clock-pin slew at TT on one clock gate) and on the
+readies' fall at a reset assertion: 709.1 ps at SS against the interface's
+335 ps, through the block's reset buffer tree. The view check, the SRAM
+guard band (48 of 48 checks a mode), the design figures (24.5% SLVT,
+89,107 cells) and the scan shift pass on both revisions.
+
+The head differs from r31c's commit in the fix stage alone, in changes
+that r31c's failures called for and that no run has carried yet: the hold
+mending takes its smallest delay cell first (`flow/hold_mend.tcl`), the
+setup repair is threshold swaps alone, and a round stops on an input pin
+left without a driver or on any violation that its router leaves.
 
 ### Release 1.2 (run r28)
 
@@ -123,8 +165,15 @@ ended global route at -68.3 ps, so none entered the flow.
 Closed at the head:
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
-- the SRAM guard band of both modes on the synthesized netlist, `scripts/sram_guard.tcl`, and its failing case
-- CI (`.ci/run`): 9 of 9 steps pass at commit `0c37a79` in a fresh clone with an empty home, in 24 min beside run r30
+- CI (`.ci/run`): 9 of 9 steps pass at commit `e63bba3` in a fresh clone with an empty home, in 1,475 s beside run r31; later commits change the fix stage, which CI does not run, the pending list and documents
+
+Closed on r31c's layout (commit `e3943a7`; both revisions unless marked):
+- SLVT share 24.5% (89,107 cells), `scripts/design_figures.tcl`
+- the views: each clock's register arrivals, every input's setup and hold arcs and the hand-off exceptions equal flat timing within 0.5 ps at SS and FF, `scripts/view_check.tcl`
+- the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
+- scan shift (15,877 flops in 16 chains, no fault), `scripts/scan_shift.py`
+- the ECO revision's port budgets on its extraction: return inputs +32.0 ps setup and +65.6 ps hold, query outputs +254.3 ps and +21.2 ps; 138 changed cells by the ECO stage's count (8 resized, 130 moved)
+SIGNOFF_PASSED_PLACEHOLDER
 
 Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
@@ -142,18 +191,21 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off and has no views: run r30 (`runs/r30_repairs.rst`) was stopped in the routing of its first fix round, whose repair had read -32.2 ps on placement estimates of the changed nets after threshold swaps and then stopped on `GRT-0703` in its upsizing pass, as in r24; the global-route stage ended at -82.1 ps and the routed repair at -60.0 ps (TNS -21,757.7 ps, 872 endpoints), against -6.2 and -53.3 ps in r19; the worst path runs from `u_fp_seq/issue_ready` through the pending queue and the intake's head logic to the memory port's vertex-address enables, with 63 ps of clock skew against it; the SLVT share after the routed repair was 25.9% against 25%; the ECO revision, the views, the sign-off of both revisions and the own checks on routed views (view check, `scripts/reset_ready.tcl`, `scripts/sram_guard.tcl`) have not run at the head
-- the readies' fall at a reset assertion was timed only on the floorplan database with placement estimates (254.8 and 249.6 ps at SS against the interface's 335 ps); the routed figure awaits a run of the head
-- the view check's new input-arc and exception comparison was run only on a copy of r30's tree-step database with global-route parasitics (old-style views fail, new-style views pass at SS and FF), and the ECO revision's views have not been written the new way
+- the head is not signed off: r31c's sign-off fails on setup (-19.3 ps, ECO -19.1 ps, pending rows `cau:slack`, `cau_eco:slack`) and structure (two open buffer inputs, `cau:structure`, `cau_eco:structure`)ROUTING_OPEN_PLACEHOLDER; the head's fix stage, changed after r31c (smallest hold-mending cell first, threshold swaps alone, a round stops on an open input or on router violations), has not run (`runs/r31_clock_moves.rst`)
+- the fix stage's routing of changed nets: in r30 and in every round of r31 the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]`, and the second try that follows routed with thousands of violations in its first pass and ended with 4,430 (round 1) and 1,553 (round 2); r19, r25 and r28 routed their rounds clean
+- the readies' fall at a reset assertion (pending row `reset_ready`): 709.1 ps at SS on r31c's views against the interface's 335 ps; the reset reaches the two clears through the block's reset buffer tree
+- clock report aims missed on r31c's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -26.5 ps against its window of -20 to 20 ps after two trim steps, and 103.6 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
+- the gate-level simulation passes on r31c's netlist with the two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
 - the flow's stage reports read hold from the first path group that OpenSTA returns, which with the ready flops' asynchronous clears is the removal group, so their hold line (146.0 ps after r30's tree step) is not the block's hold (`flow/stage_reports.tcl`); a change there rehashes every stage from placement, so it waits for the next full run
+- the fix stage keeps its own copy of the hold mending (`flow/hold_mend.tcl`) beside the routed repair's in `flow/incremental.tcl`, since a change there rehashes the routed repair stage; and the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
 - the two ready flops have no scan twin and stand outside the scan chains, beside the reset synchronizer's flops (specification, section 6)
-- local skew 76.8 ps at SS, 60.5 ps at FF and 65.9 ps at TT against the aim of 30 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- insertion delay (pending row `insertion_delay`): 267.3 ps mean at SS (229.2 to 299.7 ps) against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
-- the views' clock-to-output arcs read earlier than flat timing: by 10.6 ps (median, SS) and 5.2 ps (FF), and by 49.9 ps at SS on `cand_ready`, because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
+- local skew (pending row `local_skew`) 87.4 ps at SS, 67.9 ps at FF and 74.2 ps at TT on r31c's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- insertion delay (pending row `insertion_delay`): 273.6 ps mean at SS (236.2 to 327.9 ps) on r31c's views, 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
+- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r31c's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
 - port buffers far from their pins: `cand_ready`'s output buffer stands 101.1 um from its pin and `cand_valid`'s input buffer 116.1 um; `ahb_readyout` and `ahb_rdata[9]` have theirs 35.9 and 29.5 um away (`runs/r28/port_buffer_distance.tcl` on r28's database); not moved, since that is a placement change
 - the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25 and r28); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
-- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out), and its second setup repair stopped on `GRT-0703` at its first move in r24, so the stage repairs by threshold swaps and upsizing alone; r19, r25 and r28 closed in one round without needing more
+- the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out); its second setup repair stopped on `GRT-0703` at its first move in r24, r30 and r31 and left open inputs in r31, so the head repairs by threshold swaps alone; r19, r25 and r28 closed in one round
 - the routed repair stage routes every net again (64 of its 84 minutes in r19) and ends 9.2 ps below the routed database's setup, which the fix stage recovers in one round; r27 tried an incremental reroute there (7,065 nets routed again among kept wires) and left 1,175 router violations that 60 passes did not reduce, in 75 minutes of routing, so that change is reverted (`runs/r27_incremental_repair.rst`)
 - repeated code: the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
 - setup margin at release 1.2: the worst path, the write data into `u_rows_01`, had 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window; the SRAM checks' 10% derate adds 5 ps to that setup time at the head
@@ -234,10 +286,11 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make synth floorplan place     # through detailed placement
     make cts grt route             # clock tree, global and detailed routing
     make repair                    # repair on extracted parasitics, every net routed again, fill
-    make fix                       # last repair on the repair stage's extraction, then the SRAM
-                                   # clock trim; changed nets routed alone, in rounds
-                                   # (FIX_ROUNDS, default 3)
-    make final views               # GDS; GDS, LEF, Liberty and SPEF per corner, netlist,
+    make fix                       # clock moves for failing path families, last repair on the
+                                   # repair stage's extraction, then the SRAM clock trim;
+                                   # changed nets routed alone, in rounds (FIX_ROUNDS, default 3)
+    make final views               # SLVT cells with time to spare back to LVT in place, GDS;
+                                   # GDS, LEF, Liberty and SPEF per corner, netlist,
                                    # SDC per mode and pin table in build/cau
     make eco                       # ECO revision on the base's routed database, views in build/cau_eco
     make -j2 signoff               # both revisions: the sign-off command on cau and cau_eco
