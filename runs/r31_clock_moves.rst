@@ -45,8 +45,8 @@ BUFx4f of their own. No clock gate is passed, and no register moves beyond
 check holds registers on port paths within 47 ps of the mean and mode
 ``scan`` puts every scan register on one.
 
-Table 1 gives the trials on r30's routed repair database, with the moved
-pins timed without wire (the nets' extracted parasitics no longer fit
+Table 1 gives the trials on r30's routed repair database
+(``runs/r31/advance_trial.tcl``), with the moved pins timed without wire (the nets' extracted parasitics no longer fit
 them), so the figures are estimates.
 
 Table 1. Clock-move trials on r30's routed repair database, SS.
@@ -116,7 +116,7 @@ threshold swaps (estimate)                  -40.9 to -36.0 ps, 321 s            
 upsizing pass                               stopped on ``GRT-0703``             stopped on ``GRT-0703``
 hold repair and mending                     37 buffers, 1 HB4xp67 at its pin    17 buffers, 1 HB4xp67
 SRAM clock trim, ``u_rows_01``              -26.3 ps: branch driver to BUFx12f  -27.2 ps: branch driver to BUFx16f
-changed cells                               144 (90 added, 46 resized, 8 moved) 24 (19 added, 4 resized, 1 moved)
+changed cells                               144: 90 added, 46 resized, 8 moved  24: 19 added, 4 resized, 1 moved
 nets routed again                           2,730, second try after DRT-1231    709, second try after DRT-1231
 after the round: setup, TNS (endpoints)     -32.2 ps, -119.9 ps (10)            -19.3 ps, -117.5 ps (21)
 after the round: hold                       -0.1 ps                             +3.0 ps
@@ -171,9 +171,16 @@ its pins and repaired the port paths with 138 changed cells (8 resized,
 +65.6 ps of hold, the query outputs +254.3 ps and +21.2 ps. Its routing of
 348 nets ended with no violation.
 
-Table 3 gives the sign-off checks that fail; every other check of the
-command passes on both revisions, or is not applicable, as the excerpts
-below give.
+Table 3 gives the sign-off checks that fail. These pass on both revisions:
+placement, size, grid, design, crossings, equiv, bench, coverage, mutants,
+gatesim, rtl, lvs, routing, drc, macros, power, ir, electrical, parasitics
+and corners, and ``frozen`` on the ECO revision. ``lock`` is not
+applicable in the run's clone (no locked limits beside it). Every hold item
+passes: the worst hold path in the reports reads +3.0 ps at FF, +10.3 ps at
+TT and +19.4 ps at SS, in both modes and both revisions. The routing check
+(the router's checker afresh and the trace) and the DRC deck pass although
+the fix stage's router counted 4,430 and 1,553 violations at the end of
+its two rounds. SIGNOFF_REST_PLACEHOLDER
 
 Table 3. Sign-off checks of r31c that fail.
 
@@ -184,7 +191,6 @@ slack      setup/func/SS -19.3 ps, 21 of 33,300 endpoints, -116.5 ps in all;   -
            ``u_attr_store/late_head[5]`` to ``u_intake/g_slice[1].u_skid_      endpoints,
            gate/u_icg/ENA``                                                    -110.5 ps
 structure  undriven: ``rebuffer17790.A``, ``u_intake.place11660.A``            the same
-SIGNOFF_TABLE_PLACEHOLDER
 =========  ==================================================================  ==================
 
 The two open inputs come from the fix stage's second setup repair, which
@@ -222,12 +228,15 @@ The project's own checks, on the views of each revision:
   utilization 63.3%.
 - ``scripts/scan_shift.py`` traces 15,877 flops in 16 chains with no
   fault.
-OWN_REST_PLACEHOLDER
+- ``scripts/reset_xcheck.py`` passes (the reset with unknown values).
+- The checks of the checks that had ended when this record was written
+  fail as they must: the design figures on a copy with SLVT swapped in
+  (58.4%) and the clock report on the placed database (24 failures).
 
 6. At the head
 ==============
 
-r31c's failures led to four changes of the fix stage after its commit,
+r31c's failures led to three changes of the fix stage after its commit,
 none of which a run has carried yet:
 
 - The hold mending takes HB1xp67, HB2xp67 and HB4xp67 in its first,
@@ -236,18 +245,22 @@ none of which a run has carried yet:
 - The setup repair is threshold swaps alone: the second repair stopped on
   ``GRT-0703`` at its first move in r24, r30 and both rounds of r31c, and
   left the open inputs above. A trial with ``-skip_buffer_removal`` on
-  r30's routed repair database (``fix_trial_a``, after the same clock
+  r30's routed repair database (``runs/r31/fix_trial_a.tcl``, after the same clock
   moves and threshold swaps) ran without that error but read the estimate
   worse at each move, from -36.0 to -50.3 ps over its first ten
   iterations, and was stopped.
 - After the repair a round stops if any input pin lacks a driven net. The
   count reads 0 on r30's routed repair database, 1 after r31c's round 1
   and 2 after its round 2.
-- A round stops if its router leaves any violation, or if the router's
-  report is missing. Read in ``tclsh``, the lines fail on r31c's round-2
-  report (1,553 violations) and on a missing report, and pass on an empty
-  one.
+
+A fourth change, a stop on any violation left by the round's router, was
+committed and taken out again once r31c's routing and drc checks had
+passed (commits ``0b9c1fa`` and ``855634e``): both rounds had ended with
+violations by the router's own count (4,430 and 1,553, mostly shorts and
+end-of-line keep-outs), and the sign-off's checker, run afresh on the
+final database, found none.
 
 The pin without access point that starts each round's second routing try,
 the scan enable of ``u_mem_port/g_vertex[1].g_line[2].line[32]``, has not
-been looked into, nor why the second try left violations across the die.
+been looked into, nor why the router's count at the end of the second try
+differs from the sign-off's checker.

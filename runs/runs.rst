@@ -127,6 +127,6 @@ r30    2           routed repair                   -60.0     -21,757.7     n/a  
 r30    2           fix stage, round 1 (stopped)    -32.2     -1,964.6      n/a       n/a       n/a     n/a
 r31    2           fix stage, round 1              -32.2     -119.9        -0.1      n/a       4,430   n/a
 r31    2           fix stage, round 2              -19.3     -117.5        3.0       n/a       1,553   n/a
-r31    2           SIGNOFF_ROW_PLACEHOLDER
+r31    2           sign-off, both revisions        -19.3     -116.5        3.0       n/a       0       13,378
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

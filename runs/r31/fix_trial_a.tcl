@@ -1,0 +1,183 @@
+# ============================================================================
+# fix_trial_a.tcl : the fix stage's first round up to its setup repair, with
+# -skip_buffer_removal in the second repair (runs/r31_clock_moves.rst, section 6)
+# ============================================================================
+# Made from flow/route_fix.tcl of commit 152fa4c by cutting it before the hold
+# repair and adding the flag; run through ORFS's 'run' target with
+# RUN_SCRIPT set to this file, on a copy of r30's 5_3_fillcell.odb,
+# 5_3_repair_after.spef and 5_1_grt.sdc, and stopped by hand.
+# ============================================================================
+# route_fix.tcl : last repair on the routed database, routed incrementally
+# ============================================================================
+# The routed repair stage routes every net again, and that alone moves
+# slack and slew: in run r18 its 20% slew margin put a BUFx24 on a net of
+# 107 loads, and after routing every net again setup read -53.3 ps and hold
+# -5.0 ps. This stage repairs what is left on the routed database with the
+# repair stage's extraction, and routes only the changed nets and their
+# surroundings, so that every other net keeps its wires and its parasitics.
+#
+# The database is never extracted here before it is written: extraction
+# drops the router's patches, and the router's incremental run in r17 (on a
+# database extracted in the same session) counted 2,992,692 violations and
+# ended on signal 11.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(CAU_FLOW)/plan.tcl
+source $::env(CAU_FLOW)/incremental.tcl
+source $::env(CAU_FLOW)/incremental_route.tcl
+source $::env(CAU_FLOW)/clock_trim.tcl
+source $::env(CAU_FLOW)/launch_advance.tcl
+set ::cau_stage fix
+
+# Round ROUND reads the database and extraction that the round before it
+# wrote (the repair stage's for round 1) and writes 5_4_fix_ROUND.odb and
+# its extraction; the Makefile runs rounds until one meets setup and hold
+set round $::env(CAU_FIX_ROUND)
+if {$round == 1} {
+  set in_odb  5_3_fillcell.odb
+  set in_spef $::env(RESULTS_DIR)/5_3_repair_after.spef
+} else {
+  set in_odb  5_4_fix_[expr {$round - 1}].odb
+  set in_spef $::env(RESULTS_DIR)/5_4_fix_[expr {$round - 1}]_after.spef
+}
+set out $::env(RESULTS_DIR)/5_4_fix_$round
+
+load_design $in_odb 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(CAU_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_fix {when} {
+  source $::env(CAU_FLOW)/stage_reports.tcl
+  file rename -force $::env(CAU_BUILD)/fix/place_report.txt $::env(CAU_BUILD)/fix/${when}_$::round.txt
+  report_tns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed database
+# ----------------------------------------------------------------------------
+# The round before extracted this database after writing it. Nets that the
+# repair below changes take placement estimates; every other net keeps its
+# extracted parasitics.
+# Placement estimates are taken after the incremental router has started,
+# as in the routed repair: taken before it, every repair step stopped on
+# EST-0104 (inconsistent parasitics state).
+file mkdir $::env(CAU_BUILD)/fix
+cau_read_spef $in_spef
+report_fix before
+
+log_cmd remove_fillers
+cau_snapshot
+source $::env(CAU_FLOW)/grt_pre.tcl
+log_cmd global_route -start_incremental
+log_cmd estimate_parasitics -placement
+cau_read_spef $in_spef
+
+# ----------------------------------------------------------------------------
+# High-fanout nets on failing paths
+# ----------------------------------------------------------------------------
+# In r18 every failing path crossed one net of 107 loads whose routed wire
+# took 136 to 170 ps to its farthest load, and the resizer, which estimates
+# a net again from placement as soon as a cell on it changes, saw a small
+# part of that and left setup at -37.5 ps. A signal net of more than
+# MIN_LOADS loads whose driver misses setup is therefore split by location:
+# its loads, sorted along the longer side of their spread, go in groups of
+# GROUP, each behind a buffer at the group's centre.
+proc cau_split_fanout {min_loads group cell_name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cell  [lindex [get_lib_cells */$cell_name] 0]
+  set split 0
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $min_loads} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $min_loads} {
+      continue
+    }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set slack [get_property [sta::find_pin $name] slack_max]
+    if {$slack eq "" || $slack >= 0} {
+      continue
+    }
+    set points {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set groups [expr {int(ceil(double([llength $points]) / $group))}]
+    set size   [expr {int(ceil(double([llength $points]) / $groups))}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+      set part [lrange $points $first [expr {$first + $size - 1}]]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach point $part {
+        lassign $point x y iterm
+        incr sx $x
+        incr sy $y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {double($sx) / [llength $part] / $dbu}] [expr {double($sy) / [llength $part] / $dbu}]] \
+        -buffer_name fanout_split_$count -net_name fanout_split_net_$count
+    }
+    incr split
+    utl::info FLW 993 "Net [$net getName] ([llength $loads] loads, driver slack [format %.1f $slack] ps) split in $groups groups."
+  }
+  utl::info FLW 994 "$split high-fanout nets split, $count buffers."
+}
+cau_split_fanout 48 24 BUFx6f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Launch and capture clocks
+# ----------------------------------------------------------------------------
+# Registers that launch many failing paths and whose inputs have time to
+# spare are clocked earlier, twice, since the paths that the first pass
+# uncovers start elsewhere; then failing registers whose own paths have
+# time to spare are clocked later (flow/launch_advance.tcl). On r30's routed
+# repair with the wires of the moved clock pins left out, this took the
+# estimate from -60.0 to -40.9 ps and the TNS from -21,757.7 to -2,451.7 ps.
+foreach pass {1 2} {
+  cau_launch_advance 16 10 60
+}
+cau_capture_delay 10 40 25 BUFx4f_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Slew and capacitance without margin, so that only the pins over their
+# limits change; then setup with a margin of 10 ps for the rerouted nets,
+# and hold
+set setup_margin 10
+set hold_margin  3
+foreach step {
+  {repair_design -verbose}
+  {repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -verbose}
+  {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning -skip_buffer_removal -verbose}
+} {
+  if {[catch {log_cmd {*}[subst $step]} message]} {
+    utl::warn FLW 985 "[lindex $step 0] stopped: $message"
+  }
+}
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] { puts "group worst [get_property $path slack]" }

@@ -81,7 +81,9 @@ ends in SIGNOFF FAIL on each:
   fix stage's second setup repair left them open when `GRT-0703` stopped it
   inside a move. The gate-level simulation of the same netlist passes 24 of
   24 items, so the bench does not see these inputs.
-ROUTING_DRC_PLACEHOLDER
+- routing (the router's checker afresh and the trace) and the DRC deck
+  pass on both revisions, although the fix stage's router counted 4,430 and
+  1,553 violations at the end of its two rounds.
 
 The project's own checks fail on the clock report (local skew 87.4 ps at
 SS; hold buffers 6.0% of the cells; `u_rows_01` clocked -26.5 ps from the
@@ -95,7 +97,7 @@ The head differs from r31c's commit in the fix stage alone, in changes
 that r31c's failures called for and that no run has carried yet: the hold
 mending takes its smallest delay cell first (`flow/hold_mend.tcl`), the
 setup repair is threshold swaps alone, and a round stops on an input pin
-left without a driver or on any violation that its router leaves.
+left without a driver.
 
 ### Release 1.2 (run r28)
 
@@ -165,6 +167,7 @@ ended global route at -68.3 ps, so none entered the flow.
 Closed at the head:
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
+- `make test` passes at commit `aa5a609`, which adds the pending rows of r31c, in a fresh clone with an empty home (597 s)
 - CI (`.ci/run`): 9 of 9 steps pass at commit `e63bba3` in a fresh clone with an empty home, in 1,475 s beside run r31; later commits change the fix stage, which CI does not run, the pending list and documents
 
 Closed on r31c's layout (commit `e3943a7`; both revisions unless marked):
@@ -173,7 +176,8 @@ Closed on r31c's layout (commit `e3943a7`; both revisions unless marked):
 - the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
 - scan shift (15,877 flops in 16 chains, no fault), `scripts/scan_shift.py`
 - the ECO revision's port budgets on its extraction: return inputs +32.0 ps setup and +65.6 ps hold, query outputs +254.3 ps and +21.2 ps; 138 changed cells by the ECO stage's count (8 resized, 130 moved)
-SIGNOFF_PASSED_PLACEHOLDER
+- sign-off checks that pass on both revisions: placement, size, grid, design, crossings, equiv, bench, coverage, mutants, gatesim, rtl, lvs, routing, drc, macros, power, ir, electrical, parasitics, corners, and `frozen` on the ECO revision; every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
+- the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures and clock report
 
 Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
@@ -191,8 +195,8 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: r31c's sign-off fails on setup (-19.3 ps, ECO -19.1 ps, pending rows `cau:slack`, `cau_eco:slack`) and structure (two open buffer inputs, `cau:structure`, `cau_eco:structure`)ROUTING_OPEN_PLACEHOLDER; the head's fix stage, changed after r31c (smallest hold-mending cell first, threshold swaps alone, a round stops on an open input or on router violations), has not run (`runs/r31_clock_moves.rst`)
-- the fix stage's routing of changed nets: in r30 and in every round of r31 the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]`, and the second try that follows routed with thousands of violations in its first pass and ended with 4,430 (round 1) and 1,553 (round 2); r19, r25 and r28 routed their rounds clean
+- the head is not signed off: r31c's sign-off fails on setup (-19.3 ps, ECO -19.1 ps, pending rows `cau:slack`, `cau_eco:slack`) and structure (two open buffer inputs, `cau:structure`, `cau_eco:structure`); the head's fix stage, changed after r31c (smallest hold-mending cell first, threshold swaps alone, a round stops on an open input), has not run (`runs/r31_clock_moves.rst`)
+- the fix stage's routing of changed nets: in r30 and in every round of r31 the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]`, and the second try that follows ended with 4,430 (round 1) and 1,553 (round 2) violations by the router's own count, against none in r19, r25 and r28; the sign-off's routing and drc checks pass on r31c's base revision all the same, and why the router's count and the checker differ has not been looked into; each round spends about 16 minutes on the first try
 - the readies' fall at a reset assertion (pending row `reset_ready`): 709.1 ps at SS on r31c's views against the interface's 335 ps; the reset reaches the two clears through the block's reset buffer tree
 - clock report aims missed on r31c's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -26.5 ps against its window of -20 to 20 ps after two trim steps, and 103.6 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
 - the gate-level simulation passes on r31c's netlist with the two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
@@ -214,34 +218,36 @@ Open (rows of `signoff/pending`, or listed here):
 
 ## Targets
 
-Figures are release 1.2's, from run r28's sign-off and own checks (`make
--j2 signoff` of commit `efbcc5f`, checks at `863f21c`) on extracted
-parasitics unless marked. The head has not been signed off, and its layout
-figures so far are r30's stage reports (`runs/r30_repairs.rst`); the
-candidate interval at four pipes is 12 cycles at the head (bench
-`shared_bank`, `tests/pipes/run.sh`).
+Figures are those of run r31c's sign-off and own checks (`make -j2
+signoff` at commit `e3943a7`, on r30's databases through the routed
+repair) on extracted parasitics unless marked, with release 1.2's (run
+r28, commit `efbcc5f`) in brackets. The head's fix stage differs from
+r31c's (Status). The candidate interval at four pipes is 12 cycles at the
+head (bench `shared_bank`, `tests/pipes/run.sh`).
 
-| Target | Limit | Measured (r28) | Source |
+| Target | Limit | Measured: r31c [r28] | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | base +5.5 ps, ECO +6.4 ps; flow reports: +22.8 placed, +9.9 after the tree, -6.2 at global route, -44.1 routed, -53.3 after the routed repair (these as r19), +5.5 after the fix stage | sign-off `slack` |
-| hold, SS/TT/FF, both modes | slack >= 0 | +2.6 ps (FF; ECO +2.5 ps) | sign-off `slack` |
-| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met (worst slew 296.6 ps at FF) | sign-off `electrical` |
-| port registers about the mean clock arrival | within 47 ps | 37.4 ps | sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | 58.7 ps on a clock gate (every clock pin); 46.3 ps on register clock pins | `scripts/clock_report.tcl`; sign-off `clocks` |
-| local skew on register paths | at most 30 ps | 76.8 ps (SS), 60.5 ps (FF), 65.9 ps (TT) | `scripts/clock_report.tcl` |
-| insertion delay, SS | about 200 ps | 267.3 ps mean | `scripts/clock_report.tcl` (not judged) |
-| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | met; `u_rows_01` -15.3 ps | `scripts/clock_report.tcl` |
-| static IR drop | at most 2% | 1.50% VDD, 1.77% VSS (12.4 mV) | sign-off `ir` |
-| power, TT, workload | | 88.0 mW (ECO 88.1 mW) | sign-off `power` |
-| routing, DRC, LVS | no violation | met, both revisions | sign-off `routing`, `drc`, `lvs` |
-| global route overflow | 0 | 0 | flow |
-| SLVT share | at most 25% | 24.7% | `scripts/design_figures.tcl` |
-| cells | ceiling 100,000 | 88,527 | `scripts/design_figures.tcl` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | **missed**: base -19.3 ps (21 endpoints), ECO -19.1 ps [+5.5, +6.4]; flow reports: -60.0 after r30's routed repair, -32.2 and -19.3 after the fix rounds | sign-off `slack` |
+| hold, SS/TT/FF, both modes | slack >= 0 | +3.0 ps at FF, both revisions [+2.6, +2.5] | sign-off `slack` |
+| netlist structure | no undriven pin | **missed**: 2 open buffer inputs, both revisions [met] | sign-off `structure` |
+| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
+| port registers about the mean clock arrival | within 47 ps | 33.2 ps at SS by the clock report; the sign-off `clocks` check had not ended at this writing [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
+| clock-pin slew, typical corner | at most 60 ps | **missed**: 103.6 ps on a clock gate [58.7 ps] | `scripts/clock_report.tcl` |
+| local skew on register paths | at most 30 ps | **missed**: 87.4 ps (SS), 67.9 ps (FF), 74.2 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
+| insertion delay, SS | about 200 ps | 273.6 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
+| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -26.5 ps; banks 47.4 to 55.7 ps early [met; `u_rows_01` -15.3 ps] | `scripts/clock_report.tcl` |
+| hold buffers | at most 5% of cells | **missed**: 6.0% [met] | `scripts/clock_report.tcl` |
+| readies after a `core_rst_n` assertion | within 335 ps | **missed**: 709.1 ps (`cand_ready`, SS) [not built] | `scripts/reset_ready.tcl` |
+| static IR drop | at most 2% | met [1.50% VDD, 1.77% VSS] | sign-off `ir` |
+| power, TT, workload | | sign-off `power` passes [88.0 mW] | sign-off `power` |
+| routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
+| SLVT share | at most 25% | 24.5% [24.7%] | `scripts/design_figures.tcl` |
+| cells | ceiling 100,000 | 89,107 [88,527] | `scripts/design_figures.tcl` |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
-| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +59.6 ps setup, +13.2 ps hold; query +239.9 ps, +28.0 ps (ECO stage's report on its extraction); sign-off setup +6.4 ps over the whole block | `eco/report.tcl`; sign-off `slack` |
-| ECO changed data-path instances | at most 2,500 | 167 (sign-off), 139 (ECO stage: 1 added, 28 resized, 110 moved) | sign-off `goals`; `eco/edit.tcl` |
+| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +32.0 ps setup, +65.6 ps hold; query +254.3 ps, +21.2 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
+| ECO changed data-path instances | at most 2,500 | 138 by the ECO stage (8 resized, 130 moved); the sign-off `goals` check had not ended at this writing [167] | `eco/edit.tcl`; sign-off `goals` |
 
 ## Layout of the repository
 
