@@ -173,14 +173,24 @@ its pins and repaired the port paths with 138 changed cells (8 resized,
 
 Table 3 gives the sign-off checks that fail. These pass on both revisions:
 placement, size, grid, design, crossings, equiv, bench, coverage, mutants,
-gatesim, rtl, lvs, routing, drc, macros, power, ir, electrical, parasitics
-and corners, and ``frozen`` on the ECO revision. ``lock`` is not
+gatesim, rtl, lvs, routing, drc, macros, power, ir, electrical, parasitics,
+corners, clocks, constrained, sdc, exceptions and goals, and ``frozen`` on
+the ECO revision. ``lock`` is not
 applicable in the run's clone (no locked limits beside it). Every hold item
 passes: the worst hold path in the reports reads +3.0 ps at FF, +10.3 ps at
 TT and +19.4 ps at SS, in both modes and both revisions. The routing check
 (the router's checker afresh and the trace) and the DRC deck pass although
 the fix stage's router counted 4,430 and 1,553 violations at the end of
-its two rounds. SIGNOFF_REST_PLACEHOLDER
+its two rounds. The runs ended:
+
+::
+
+    SIGNOFF FAIL cau (not signed off): 25 passed; failed: structure, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: structure, slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The clocks, constrained, sdc, exceptions and goals checks pass on both
+revisions as well (power 88.6 mW, ECO 88.7 mW; drop 1.77%; 146 changed
+cells in the ECO revision by the sign-off's count).
 
 Table 3. Sign-off checks of r31c that fail.
 
@@ -229,9 +239,16 @@ The project's own checks, on the views of each revision:
 - ``scripts/scan_shift.py`` traces 15,877 flops in 16 chains with no
   fault.
 - ``scripts/reset_xcheck.py`` passes (the reset with unknown values).
-- The checks of the checks that had ended when this record was written
-  fail as they must: the design figures on a copy with SLVT swapped in
-  (58.4%) and the clock report on the placed database (24 failures).
+- The checks of the checks fail on their bad inputs as they must: the
+  design figures on a copy with SLVT swapped in (58.4%), the clock report
+  on the placed database (24 failures), the view check without the
+  ``scan_en`` hold arcs, the reset check on ready flops without a clear,
+  and the SRAM guard band without the check derates.
+  The fault runs of the scan shift check and of the reset check with
+  unknown values (``scripts/scan_shift_faults.sh``,
+  ``scripts/reset_xcheck_faults.sh``) were still running on the base
+  revision when this record was written, so their outcome on r31c is not
+  known here.
 
 6. At the head
 ==============

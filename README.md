@@ -71,7 +71,11 @@ endpoints) and +3.0 ps of hold after two rounds; its third round was cut
 by hand for the session's time, and the stage's stamp was set on the
 second round's database. The sign-off of both revisions (`make -j2 signoff`,
 run in r31's clone with `--record`, a record not taken into the project)
-ends in SIGNOFF FAIL on each:
+ended:
+
+    SIGNOFF FAIL cau (not signed off): 25 passed; failed: structure, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: structure, slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
 
 - slack: setup at SS in mode `func` misses by 19.3 ps over 21 endpoints
   (ECO 19.1 ps, 20), worst from `u_attr_store/late_head[5]` to the enable
@@ -176,8 +180,8 @@ Closed on r31c's layout (commit `e3943a7`; both revisions unless marked):
 - the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
 - scan shift (15,877 flops in 16 chains, no fault), `scripts/scan_shift.py`
 - the ECO revision's port budgets on its extraction: return inputs +32.0 ps setup and +65.6 ps hold, query outputs +254.3 ps and +21.2 ps; 138 changed cells by the ECO stage's count (8 resized, 130 moved)
-- sign-off checks that pass on both revisions: placement, size, grid, design, crossings, equiv, bench, coverage, mutants, gatesim, rtl, lvs, routing, drc, macros, power, ir, electrical, parasitics, corners, and `frozen` on the ECO revision; every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
-- the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures and clock report
+- sign-off checks that pass on both revisions: placement, size, grid, design, crossings, equiv, bench, coverage, mutants, gatesim, rtl, lvs, routing, drc, macros, power (88.6 mW, ECO 88.7 mW), ir (1.77%), electrical, parasitics, corners, clocks, constrained, sdc, exceptions, goals, and `frozen` on the ECO revision (146 changed cells by its count); every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
+- the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures, clock report, view check, reset check and SRAM guard band, each of which fails on its bad input as it must; the fault runs of the scan shift and unknown-value checks were still running when these figures were written, so their outcome on r31c is not known
 
 Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
@@ -231,15 +235,15 @@ head (bench `shared_bank`, `tests/pipes/run.sh`).
 | hold, SS/TT/FF, both modes | slack >= 0 | +3.0 ps at FF, both revisions [+2.6, +2.5] | sign-off `slack` |
 | netlist structure | no undriven pin | **missed**: 2 open buffer inputs, both revisions [met] | sign-off `structure` |
 | slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
-| port registers about the mean clock arrival | within 47 ps | 33.2 ps at SS by the clock report; the sign-off `clocks` check had not ended at this writing [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
+| port registers about the mean clock arrival | within 47 ps | met: sign-off `clocks` passes on both revisions; 33.2 ps at SS by the clock report [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
 | clock-pin slew, typical corner | at most 60 ps | **missed**: 103.6 ps on a clock gate [58.7 ps] | `scripts/clock_report.tcl` |
 | local skew on register paths | at most 30 ps | **missed**: 87.4 ps (SS), 67.9 ps (FF), 74.2 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
 | insertion delay, SS | about 200 ps | 273.6 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
 | SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -26.5 ps; banks 47.4 to 55.7 ps early [met; `u_rows_01` -15.3 ps] | `scripts/clock_report.tcl` |
 | hold buffers | at most 5% of cells | **missed**: 6.0% [met] | `scripts/clock_report.tcl` |
 | readies after a `core_rst_n` assertion | within 335 ps | **missed**: 709.1 ps (`cand_ready`, SS) [not built] | `scripts/reset_ready.tcl` |
-| static IR drop | at most 2% | met [1.50% VDD, 1.77% VSS] | sign-off `ir` |
-| power, TT, workload | | sign-off `power` passes [88.0 mW] | sign-off `power` |
+| static IR drop | at most 2% | 1.77% (12.4 mV) [1.50% VDD, 1.77% VSS] | sign-off `ir` |
+| power, TT, workload | | 88.6 mW, ECO 88.7 mW [88.0 mW] | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
 | SLVT share | at most 25% | 24.5% [24.7%] | `scripts/design_figures.tcl` |
 | cells | ceiling 100,000 | 89,107 [88,527] | `scripts/design_figures.tcl` |
@@ -247,7 +251,7 @@ head (bench `shared_bank`, `tests/pipes/run.sh`).
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
 | ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +32.0 ps setup, +65.6 ps hold; query +254.3 ps, +21.2 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
-| ECO changed data-path instances | at most 2,500 | 138 by the ECO stage (8 resized, 130 moved); the sign-off `goals` check had not ended at this writing [167] | `eco/edit.tcl`; sign-off `goals` |
+| ECO changed data-path instances | at most 2,500 | 146 (sign-off), 138 by the ECO stage (8 resized, 130 moved) [167] | `eco/edit.tcl`; sign-off `goals` |
 
 ## Layout of the repository
 
