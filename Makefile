@@ -46,7 +46,7 @@ GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post
 ROUTE_INPUTS     := flow/backend.mk
 REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/grt_pre.tcl \
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
-FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/launch_advance.tcl flow/hold_mend.tcl flow/incremental.tcl flow/incremental_route.tcl \
+FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/launch_advance.tcl flow/wire_repeat.tcl flow/hold_mend.tcl flow/incremental.tcl flow/incremental_route.tcl \
                     flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     := flow/backend.mk flow/vt_recover.tcl flow/incremental.tcl flow/final_pre.tcl flow/mode_sdc.tcl flow/abstract.tcl scripts/pin_table.tcl
 

@@ -72,12 +72,17 @@ proc cau_advance_input_slack {inst clock_pin} {
 }
 
 proc cau_launch_advance {min_ends setup_margin keep} {
-  # Failing endpoints at SS by the register that launches them
-  set count [dict create]
+  # Failing endpoints at SS by the register that launches them. Every
+  # failing path counts, up to PATHS per endpoint, not only the worst: in
+  # r31c the worst paths of one endpoint started at eight bits of one
+  # register (u_attr_store/late_head), and advancing the worst bit alone
+  # left the next bit's path within 0.3 ps of it.
+  set paths 64
+  set ends  [dict create]
   set worst [dict create]
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+                  -endpoint_path_count $paths -slack_max 0] {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} {
       continue
@@ -86,10 +91,14 @@ proc cau_launch_advance {min_ends setup_margin keep} {
     set inst [get_full_name $cell]
     dict set cells $inst $cell
     set slack [expr {[get_property $path slack]}]
-    dict incr count $inst
+    dict set ends $inst [get_full_name [get_property $path endpoint]] 1
     if {![dict exists $worst $inst] || $slack < [dict get $worst $inst]} {
       dict set worst $inst $slack
     }
+  }
+  set count [dict create]
+  dict for {inst end_set} $ends {
+    dict set count $inst [dict size $end_set]
   }
   set mean [cau_advance_mean]
   set advanced 0

@@ -18,6 +18,7 @@ source $::env(CAU_FLOW)/incremental.tcl
 source $::env(CAU_FLOW)/incremental_route.tcl
 source $::env(CAU_FLOW)/clock_trim.tcl
 source $::env(CAU_FLOW)/launch_advance.tcl
+source $::env(CAU_FLOW)/wire_repeat.tcl
 source $::env(CAU_FLOW)/hold_mend.tcl
 set ::cau_stage fix
 
@@ -140,6 +141,15 @@ proc cau_split_fanout {min_loads group cell_name} {
 cau_split_fanout 48 24 BUFx6f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Long wires on failing paths
+# ----------------------------------------------------------------------------
+# A load more than 40 um from its driver whose wire takes more than 20 ps
+# at SS on a failing path gets a repeater halfway (flow/wire_repeat.tcl).
+# On r31c's second-round database (setup -19.3 ps), this cut 14 wires
+# and took the estimate to +11.0 ps (runs/r32/advance_trial.tcl).
+cau_repeat_long_wires 20 40 BUFx12f_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
 # Launch and capture clocks
 # ----------------------------------------------------------------------------
 # Registers that launch many failing paths and whose inputs have time to
@@ -148,8 +158,12 @@ cau_split_fanout 48 24 BUFx6f_ASAP7_75t_L
 # time to spare are clocked later (flow/launch_advance.tcl). On r30's routed
 # repair with the wires of the moved clock pins left out, this took the
 # estimate from -60.0 to -40.9 ps and the TNS from -21,757.7 to -2,451.7 ps.
+# The first round, with hundreds of failing endpoints, advances the
+# registers that launch 16 of them or more; later rounds, with few left,
+# every register that launches one.
+set min_ends [expr {$round == 1 ? 16 : 1}]
 foreach pass {1 2} {
-  cau_launch_advance 16 10 60
+  cau_launch_advance $min_ends 10 60
 }
 cau_capture_delay 10 40 25 BUFx4f_ASAP7_75t_SL
 
