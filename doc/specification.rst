@@ -373,9 +373,10 @@ r19's routed wires every other size of it clocked ``u_rows_01`` later
 
 Before its repair, each round of the fix stage also moves register clock
 pins where the tree works against a family of failing paths
-(``flow/launch_advance.tcl``). A register that launches at least 16
-failing endpoints, and whose own inputs keep 60 ps of setup slack beyond
-the move, leaves its leaf net for the net that drives the leaf buffer,
+(``flow/launch_advance.tcl``). A register that launches failing paths
+to at least 16 endpoints in the first round, or to one in a later round,
+and whose own inputs keep 60 ps of setup slack beyond the move, leaves
+its leaf net for the net that drives the leaf buffer,
 and leaves the branch buffer too if one level does not cover its worst
 slack and 10 ps; this is done twice, since the first moves uncover paths
 that start elsewhere. Then the failing registers of each leaf net whose
