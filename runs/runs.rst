@@ -82,6 +82,11 @@ at the round's end in the DRC column, and the sign-off of the base
 revision. The last ``--record`` was written on the views of r28; r31's
 sign-off ran with ``--record`` in its own clone, and that record was not
 taken into the project.
+r32 took r30's databases through the routed repair and ran the fix stage,
+with repeaters on long wires and the wider launch advance, and every later
+stage, with at most two fix rounds (``runs/r32_wire_repeats.rst``); its
+rows are read as r31's, and its sign-off too ran with ``--record`` in its
+own clone, a record not taken into the project.
 
 Table 1. Runs.
 
@@ -128,5 +133,8 @@ r30    2           fix stage, round 1 (stopped)    -32.2     -1,964.6      n/a  
 r31    2           fix stage, round 1              -32.2     -119.9        -0.1      n/a       4,430   n/a
 r31    2           fix stage, round 2              -19.3     -117.5        3.0       n/a       1,553   n/a
 r31    2           sign-off, both revisions        -19.3     -116.5        3.0       n/a       0       13,378
+r32    2           fix stage, round 1              -31.7     -524.8        -1.5      n/a       5,631   n/a
+r32    2           fix stage, round 2              -27.0     -60.0         0.5       n/a       0       n/a
+r32    2           sign-off, both revisions        -27.0     -59.8         0.5       n/a       0       13,378
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -8,15 +8,15 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_routed_r31.png" width="800" alt="cau after detailed routing, run r31">
+<img src="doc/images/cau_routed_r32.png" width="800" alt="cau after detailed routing, run r32">
 
-*The base revision at the head as routed (run r31c: run r30's databases
+*The base revision at the head as routed (run r32: run r30's databases
 through the routed repair, then the fix stage and every later stage at
-commit `e3943a7`; ORFS's `final_routing` view, scaled with ImageMagick's
+commit `ff7b29f`; ORFS's `final_routing` view, scaled with ImageMagick's
 `convert -resize 1600x`): memory port on the west, matrix cache and FP32
 sequencer, ray store, and the eight attribute banks in four pairs toward
 the east. This database fails sign-off (Status, below). The ECO revision
-is `doc/images/cau_eco_routed_r31.png`; release 1.2's pictures are
+is `doc/images/cau_eco_routed_r32.png`; release 1.2's pictures are
 `doc/images/cau_routed_r25.png` and `doc/images/cau_eco_routed_r25.png`.*
 
 ## Status
@@ -45,63 +45,62 @@ passes at the head. The testbench passes all twelve entries, mutants (29 of
 at three and four pipes. The floorplan now keeps the frozen outline and
 memory gap (`flow/floorplan.py`), so the macros stand as before.
 
-The head has not been signed off. Its layout so far is run r31
-(`runs/r31_clock_moves.rst`). Run r30, `make -j2 signoff NUM_CORES=8
+The head has not been signed off. Its layout is run r32
+(`runs/r32_wire_repeats.rst`), which took run r30's databases through the
+routed repair and ran the fix stage and every later stage at commit
+`ff7b29f`, with at most two fix rounds (`FIX_ROUNDS=2` on the command
+line, for the session's time). Run r30, `make -j2 signoff NUM_CORES=8
 SIGNOFF_JOBS=6` from an empty build in a fresh clone at commit `bc51b2d`,
 laid the repaired block out through the routed repair (-60.0 ps at SS, TNS
 -21,757.7 ps over 872 endpoints, `runs/r30_repairs.rst`); every stage up to
-there hashes at the head as in r30. r31c took r30's databases from there
-and ran the fix stage and every later stage at commit `e3943a7`, with two
-additions:
+there hashes at the head as in r30. The fix stage now does, in each round:
 
-- Clock moves in each fix round (specification, section 6.1,
-  `flow/launch_advance.tcl`): 824 of r30's 872 failing endpoints were
-  launched by `u_fp_seq/issue_ready`, whose own inputs had 249 ps to
-  spare. Registers that launch a family of failing paths now leave their
-  leaf buffer, and failing capture registers whose own paths have time to
-  spare go behind a buffer of their own, within 40 ps of the mean register
-  arrival. After the first round the TNS was -119.9 ps over 10 endpoints.
-- A threshold recovery at the start of the final stage
-  (`flow/vt_recover.tcl`): 925 SLVT cells with over 60 ps of slack went
-  back to LVT in place, for 24.5% SLVT against the 25% of the
-  requirements.
+- Repeaters on long wires (`flow/wire_repeat.tcl`): a load more than 40 um
+  from its driver whose wire takes more than 20 ps at SS on a failing path
+  gets a buffer halfway. The failing paths of run r31c crossed the block
+  from the intake to the memory port on wires of 80 to 131 um that took up
+  to 85 ps.
+- Clock moves (specification, section 6.1, `flow/launch_advance.tcl`):
+  registers that launch a family of failing paths leave their leaf buffer,
+  and failing capture registers whose own paths have time to spare go
+  behind a buffer of their own, within 40 ps of the mean register arrival.
+- Threshold swaps as the setup repair, hold mending at the pin, the SRAM
+  clock trim, and a stop if any input pin is left without a driver.
 
-The fix stage ended at -19.3 ps of setup at SS (TNS -117.5 ps over 21
-endpoints) and +3.0 ps of hold after two rounds; its third round was cut
-by hand for the session's time, and the stage's stamp was set on the
-second round's database. The sign-off of both revisions (`make -j2 signoff`,
-run in r31's clone with `--record`, a record not taken into the project)
-ended:
+The final stage starts with a threshold recovery (`flow/vt_recover.tcl`):
+917 SLVT cells with over 60 ps of slack went back to LVT in place, for
+24.5% SLVT against the 25% of the requirements.
 
-    SIGNOFF FAIL cau (not signed off): 25 passed; failed: structure, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: structure, slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+The fix stage ended at -27.0 ps of setup at SS (TNS -60.0 ps over 15
+endpoints) and +0.5 ps of hold after two rounds. The worst path runs from
+`u_pending/issue_pointer[1]` into the chip enable of the ray store's SRAM;
+the launching registers are clocked 12 ps before the mean already, so the
+clock moves cannot take them a leaf level earlier within their bound. A
+trial on the first round's database shows the SRAM's own clock, one buffer
+later, taking that miss to -0.8 ps at the cost of hold on its write data
+and address (`runs/r32_wire_repeats.rst`, section 5); it is not in the
+flow.
 
+The sign-off of both revisions (`make -j2 signoff`, run in r32's clone
+with `--record`, a record not taken into the project) ended:
 
-- slack: setup at SS in mode `func` misses by 19.3 ps over 21 endpoints
-  (ECO 19.1 ps, 20), worst from `u_attr_store/late_head[5]` to the enable
-  of the intake's skid clock gate; every hold item passes.
-- structure: two buffer inputs have no driver (`rebuffer17790/A` on the
-  enable of the intake's skid gate clone 22, `u_intake/place11660/A`). The
-  fix stage's second setup repair left them open when `GRT-0703` stopped it
-  inside a move. The gate-level simulation of the same netlist passes 24 of
-  24 items, so the bench does not see these inputs.
-- routing (the router's checker afresh and the trace) and the DRC deck
-  pass on both revisions, although the fix stage's router counted 4,430 and
-  1,553 violations at the end of its two rounds.
+    SIGNOFF FAIL cau (not signed off): 25 passed; failed: structure; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: structure; open: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The project's own checks fail on the clock report (local skew 87.4 ps at
-SS; hold buffers 6.0% of the cells; `u_rows_01` clocked -26.5 ps from the
-mean; 103.6 ps of clock-pin slew at TT on one clock gate) and on the
-readies' fall at a reset assertion: 709.1 ps at SS against the interface's
-335 ps, through the block's reset buffer tree. The view check, the SRAM
-guard band (48 of 48 checks a mode), the design figures (24.5% SLVT,
-89,107 cells) and the scan shift pass on both revisions.
+- slack: setup at SS in mode `func` misses by 27.0 ps over 15 endpoints (TNS -59.8 ps; ECO -25.6 ps over 13, -42.9 ps), worst from `u_pending/issue_pointer[1]` into the chip enable of the ray store's SRAM; the check is open rather than failed, since `signoff/pending` lists it. Every hold item passes, worst +0.5 ps at FF on both revisions.
+- structure: every finding item passes (no undriven pin, loop, latch or
+  fighting driver); the check failed only because `signoff/pending` still
+  held a row for it, with nothing failing under it. The head drops those
+  rows.
+- Every other check passes on both revisions, routing and drc included.
 
-The head differs from r31c's commit in the fix stage alone, in changes
-that r31c's failures called for and that no run has carried yet: the hold
-mending takes its smallest delay cell first (`flow/hold_mend.tcl`), the
-setup repair is threshold swaps alone, and a round stops on an input pin
-left without a driver.
+The project's own checks on r32's views fail on the clock report (local
+skew 86.8 ps at SS; hold buffers 6.0% of the cells; `u_rows_01` clocked
+-31.3 ps from the mean; 103.3 ps of clock-pin slew at TT on one clock
+gate) and on the readies' fall at a reset assertion: 708.8 ps at SS
+against the interface's 335 ps, through the block's reset buffer tree.
+The view check, the SRAM guard band (48 of 48 checks a mode), the design
+figures (24.5% SLVT, 89,090 cells) and the scan shift and the reset check with unknown values pass.
 
 ### Release 1.2 (run r28)
 
@@ -171,17 +170,17 @@ ended global route at -68.3 ps, so none entered the flow.
 Closed at the head:
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
-- `make test` passes at commit `aa5a609`, which adds the pending rows of r31c, in a fresh clone with an empty home (597 s)
-- CI (`.ci/run`): 9 of 9 steps pass at commit `e63bba3` in a fresh clone with an empty home, in 1,475 s beside run r31; later commits change the fix stage, which CI does not run, the pending list and documents
+- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `ff7b29f`, r32's commit, in a fresh clone with an empty home, in 2,956 s beside run r32; later commits change documents, records, the pending list and the layout pictures
 
-Closed on r31c's layout (commit `e3943a7`; both revisions unless marked):
-- SLVT share 24.5% (89,107 cells), `scripts/design_figures.tcl`
-- the views: each clock's register arrivals, every input's setup and hold arcs and the hand-off exceptions equal flat timing within 0.5 ps at SS and FF, `scripts/view_check.tcl`
+Closed on r32's layout (commit `ff7b29f`; both revisions unless marked):
+- netlist structure: no undriven pin, loop, latch or fighting driver (every finding item of the sign-off `structure` check; the check itself failed on the pending rows of r31c's open inputs, which the head removes)
+- SLVT share 24.5% (89,090 cells), `scripts/design_figures.tcl`
+- the views: each clock's register arrivals, every input's setup and hold arcs (1,331) and the hand-off exceptions equal flat timing within 0.5 ps at SS and FF, `scripts/view_check.tcl`
 - the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
-- scan shift (15,877 flops in 16 chains, no fault), `scripts/scan_shift.py`
-- the ECO revision's port budgets on its extraction: return inputs +32.0 ps setup and +65.6 ps hold, query outputs +254.3 ps and +21.2 ps; 138 changed cells by the ECO stage's count (8 resized, 130 moved)
-- sign-off checks that pass on both revisions: placement, size, grid, design, crossings, equiv, bench, coverage, mutants, gatesim, rtl, lvs, routing, drc, macros, power (88.6 mW, ECO 88.7 mW), ir (1.77%), electrical, parasitics, corners, clocks, constrained, sdc, exceptions, goals, and `frozen` on the ECO revision (146 changed cells by its count); every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
-- the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures, clock report, view check, reset check and SRAM guard band, each of which fails on its bad input as it must; the fault runs of the scan shift and unknown-value checks were still running when these figures were written, so their outcome on r31c is not known
+- scan shift (16 chains, no fault), `scripts/scan_shift.py`
+- the ECO revision's port budgets on its extraction: return inputs +36.4 ps setup and +57.3 ps hold, query outputs +244.6 ps and +30.2 ps; 138 changed cells by the ECO stage's count (2 resized, 136 moved)
+- sign-off checks that pass on both revisions: placement, size, grid, design, equiv, crossings, lvs, bench, coverage, mutants, gatesim, rtl, electrical, parasitics, corners, power (88.6 mW, ECO 88.7 mW), ir (1.77%), macros, routing, drc, exceptions, constrained, clocks, sdc, goals, and `frozen` on the ECO revision (140 changed cells by its count); every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
+- the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures, clock report, view check, reset check and SRAM guard band, each of which fails on its bad input as it must; the fault run of the scan shift was still running when these figures were written, and the fault run of the unknown-value check had not started, so their outcome on r32 is not known
 
 Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
@@ -199,17 +198,18 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: r31c's sign-off fails on setup (-19.3 ps, ECO -19.1 ps, pending rows `cau:slack`, `cau_eco:slack`) and structure (two open buffer inputs, `cau:structure`, `cau_eco:structure`); the head's fix stage, changed after r31c (smallest hold-mending cell first, threshold swaps alone, a round stops on an open input), has not run (`runs/r31_clock_moves.rst`)
-- the fix stage's routing of changed nets: in r30 and in every round of r31 the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]`, and the second try that follows ended with 4,430 (round 1) and 1,553 (round 2) violations by the router's own count, against none in r19, r25 and r28; the sign-off's routing and drc checks pass on r31c's base revision all the same, and why the router's count and the checker differ has not been looked into; each round spends about 16 minutes on the first try
-- the readies' fall at a reset assertion (pending row `reset_ready`): 709.1 ps at SS on r31c's views against the interface's 335 ps; the reset reaches the two clears through the block's reset buffer tree
-- clock report aims missed on r31c's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -26.5 ps against its window of -20 to 20 ps after two trim steps, and 103.6 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
-- the gate-level simulation passes on r31c's netlist with the two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
+- the head is not signed off: r32's sign-off fails on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13, pending rows `cau:slack`, `cau_eco:slack`); the worst path, into the chip enable of the ray store's SRAM, starts at `u_pending/issue_pointer` and `u_pending/alloc_slot` bits that the clock moves leave, since one leaf level would clock them beyond 40 ps before the mean; a later clock at that SRAM took the path to -0.8 ps in a trial on r32's first round and broke hold on its write data and address by up to 10.1 ps at FF, and is not in the flow (`runs/r32_wire_repeats.rst`, section 5)
+- r32 is not a run from an empty build: it took r30's databases through the routed repair (every stage up to there hashes at the head as in r30) and ran at most two fix rounds (`FIX_ROUNDS=2` on the command line; the Makefile's default is 3)
+- the fix stage's routing of changed nets: in r30, in every round of r31c and in r32's first round the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]` (an M2 pin under a VDD strap on M5), and in r32's second try on the scan input of `u_matrix_cache/reader_slot[51][6]`; each try routes every net of the round again (about 20 minutes), and a round stops after three; r32's first round ended with 5,631 violations by the router's own count, which its second round, routed in one try, brought to none; the cause of the missing access has not been found
+- the readies' fall at a reset assertion (pending row `reset_ready`): 708.8 ps at SS on r32's views against the interface's 335 ps; the reset reaches the two clears through the block's reset buffer tree (297.0 ps of that on r31c's layout), and `cand_ready`'s flop stands about 140 um from its pin
+- clock report aims missed on r32's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -31.3 ps against its window of -20 to 20 ps after two trim steps that each clocked it later, and 103.3 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
+- the gate-level simulation passed on r31c's netlist with two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
 - the flow's stage reports read hold from the first path group that OpenSTA returns, which with the ready flops' asynchronous clears is the removal group, so their hold line (146.0 ps after r30's tree step) is not the block's hold (`flow/stage_reports.tcl`); a change there rehashes every stage from placement, so it waits for the next full run
 - the fix stage keeps its own copy of the hold mending (`flow/hold_mend.tcl`) beside the routed repair's in `flow/incremental.tcl`, since a change there rehashes the routed repair stage; and the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
 - the two ready flops have no scan twin and stand outside the scan chains, beside the reset synchronizer's flops (specification, section 6)
-- local skew (pending row `local_skew`) 87.4 ps at SS, 67.9 ps at FF and 74.2 ps at TT on r31c's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- insertion delay (pending row `insertion_delay`): 273.6 ps mean at SS (236.2 to 327.9 ps) on r31c's views, 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
-- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r31c's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
+- local skew (pending row `local_skew`) 86.8 ps at SS, 68.6 ps at FF and 74.6 ps at TT on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- insertion delay (pending row `insertion_delay`): 273.3 ps mean at SS (236.4 to 327.7 ps) on r32's views, 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
+- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
 - port buffers far from their pins: `cand_ready`'s output buffer stands 101.1 um from its pin and `cand_valid`'s input buffer 116.1 um; `ahb_readyout` and `ahb_rdata[9]` have theirs 35.9 and 29.5 um away (`runs/r28/port_buffer_distance.tcl` on r28's database); not moved, since that is a placement change
 - the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25 and r28); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
@@ -222,36 +222,36 @@ Open (rows of `signoff/pending`, or listed here):
 
 ## Targets
 
-Figures are those of run r31c's sign-off and own checks (`make -j2
-signoff` at commit `e3943a7`, on r30's databases through the routed
-repair) on extracted parasitics unless marked, with release 1.2's (run
-r28, commit `efbcc5f`) in brackets. The head's fix stage differs from
-r31c's (Status). The candidate interval at four pipes is 12 cycles at the
-head (bench `shared_bank`, `tests/pipes/run.sh`).
+Figures are those of run r32's sign-off and own checks (`make -j2
+signoff` at commit `ff7b29f`, on r30's databases through the routed
+repair, at most two fix rounds) on extracted parasitics unless marked,
+with release 1.2's (run r28, commit `efbcc5f`) in brackets. The
+candidate interval at four pipes is 12 cycles at the head (bench
+`shared_bank`, `tests/pipes/run.sh`).
 
-| Target | Limit | Measured: r31c [r28] | Source |
+| Target | Limit | Measured: r32 [r28] | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | **missed**: base -19.3 ps (21 endpoints), ECO -19.1 ps [+5.5, +6.4]; flow reports: -60.0 after r30's routed repair, -32.2 and -19.3 after the fix rounds | sign-off `slack` |
-| hold, SS/TT/FF, both modes | slack >= 0 | +3.0 ps at FF, both revisions [+2.6, +2.5] | sign-off `slack` |
-| netlist structure | no undriven pin | **missed**: 2 open buffer inputs, both revisions [met] | sign-off `structure` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | **missed**: base -27.0 ps (15 endpoints), ECO -25.6 ps (13) [+5.5, +6.4]; flow reports: -60.0 after r30's routed repair, -31.7 and -27.0 after the two fix rounds | sign-off `slack` |
+| hold, SS/TT/FF, both modes | slack >= 0 | +0.5 ps at FF, both revisions [+2.6, +2.5] | sign-off `slack` |
+| netlist structure | no undriven pin | met: no finding on either revision; the check failed on its stale pending rows [met] | sign-off `structure` |
 | slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
-| port registers about the mean clock arrival | within 47 ps | met: sign-off `clocks` passes on both revisions; 33.2 ps at SS by the clock report [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | **missed**: 103.6 ps on a clock gate [58.7 ps] | `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | **missed**: 87.4 ps (SS), 67.9 ps (FF), 74.2 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
-| insertion delay, SS | about 200 ps | 273.6 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
-| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -26.5 ps; banks 47.4 to 55.7 ps early [met; `u_rows_01` -15.3 ps] | `scripts/clock_report.tcl` |
+| port registers about the mean clock arrival | within 47 ps | met: sign-off `clocks` passes on both revisions (32.0 ps at SS); 32.0 ps at SS by the clock report as well [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
+| clock-pin slew, typical corner | at most 60 ps | **missed**: 103.3 ps on a clock gate [58.7 ps] | `scripts/clock_report.tcl` |
+| local skew on register paths | at most 30 ps | **missed**: 86.8 ps (SS), 68.6 ps (FF), 74.6 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
+| insertion delay, SS | about 200 ps | 273.3 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
+| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -31.3 ps; banks 47.2 to 54.8 ps early [met; `u_rows_01` -15.3 ps] | `scripts/clock_report.tcl` |
 | hold buffers | at most 5% of cells | **missed**: 6.0% [met] | `scripts/clock_report.tcl` |
-| readies after a `core_rst_n` assertion | within 335 ps | **missed**: 709.1 ps (`cand_ready`, SS) [not built] | `scripts/reset_ready.tcl` |
-| static IR drop | at most 2% | 1.77% (12.4 mV) [1.50% VDD, 1.77% VSS] | sign-off `ir` |
+| readies after a `core_rst_n` assertion | within 335 ps | **missed**: 708.8 ps (`cand_ready`, SS) [not built] | `scripts/reset_ready.tcl` |
+| static IR drop | at most 2% | 1.77% on VSS, 1.44% on VDD [1.50% VDD, 1.77% VSS] | sign-off `ir` |
 | power, TT, workload | | 88.6 mW, ECO 88.7 mW [88.0 mW] | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
 | SLVT share | at most 25% | 24.5% [24.7%] | `scripts/design_figures.tcl` |
-| cells | ceiling 100,000 | 89,107 [88,527] | `scripts/design_figures.tcl` |
+| cells | ceiling 100,000 | 89,090 [88,527] | `scripts/design_figures.tcl` |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
-| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +32.0 ps setup, +65.6 ps hold; query +254.3 ps, +21.2 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
-| ECO changed data-path instances | at most 2,500 | 146 (sign-off), 138 by the ECO stage (8 resized, 130 moved) [167] | `eco/edit.tcl`; sign-off `goals` |
+| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +36.4 ps setup, +57.3 ps hold; query +244.6 ps, +30.2 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
+| ECO changed data-path instances | at most 2,500 | 140 (sign-off), 138 by the ECO stage (2 resized, 136 moved) [167] | `eco/edit.tcl`; sign-off `goals` |
 
 ## Layout of the repository
 
@@ -296,7 +296,8 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make synth floorplan place     # through detailed placement
     make cts grt route             # clock tree, global and detailed routing
     make repair                    # repair on extracted parasitics, every net routed again, fill
-    make fix                       # clock moves for failing path families, last repair on the
+    make fix                       # repeaters on long wires of failing paths, clock moves for
+                                   # failing path families, last repair on the
                                    # repair stage's extraction, then the SRAM clock trim;
                                    # changed nets routed alone, in rounds (FIX_ROUNDS, default 3)
     make final views               # SLVT cells with time to spare back to LVT in place, GDS;
