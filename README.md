@@ -215,7 +215,7 @@ Open (rows of `signoff/pending`, or listed here):
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
 - the fix stage's setup repair is judged on placement estimates of every net that it changes: pin swaps read +38.8 and +23.7 ps in r23 and made setup worse once routed (`runs/r23/fix_skip_pin_swap.patch` leaves them out); its second setup repair stopped on `GRT-0703` at its first move in r24, r30 and r31 and left open inputs in r31, so the head repairs by threshold swaps alone; r19, r25 and r28 closed in one round
 - the routed repair stage routes every net again (64 of its 84 minutes in r19) and ends 9.2 ps below the routed database's setup, which the fix stage recovers in one round; r27 tried an incremental reroute there (7,065 nets routed again among kept wires) and left 1,175 router violations that 60 passes did not reduce, in 75 minutes of routing, so that change is reverted (`runs/r27_incremental_repair.rst`)
-- repeated code: the ECO's routing step repeats a part of the routed repair (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
+- repeated code: the ECO's routing step repeats a part of the routed repair, and the trial scripts under `runs/` repeat the same loading of a database with its extraction (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
 - setup margin at release 1.2: the worst path, the write data into `u_rows_01`, had 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window; the SRAM checks' 10% derate adds 5 ps to that setup time at the head
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
 - the `lock` check was not applicable in r28's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
