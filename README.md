@@ -100,7 +100,9 @@ skew 86.8 ps at SS; hold buffers 6.0% of the cells; `u_rows_01` clocked
 gate) and on the readies' fall at a reset assertion: 708.8 ps at SS
 against the interface's 335 ps, through the block's reset buffer tree.
 The view check, the SRAM guard band (48 of 48 checks a mode), the design
-figures (24.5% SLVT, 89,090 cells) and the scan shift and the reset check with unknown values pass.
+figures (24.5% SLVT, 89,090 cells), the scan shift and the reset check
+with unknown values pass; the scan shift's fault run was still running
+when these figures were written.
 
 ### Release 1.2 (run r28)
 
