@@ -48,13 +48,26 @@ module cau
   // ------------------------------------------------------------------
   // Core reset
   // ------------------------------------------------------------------
+  // The synchronizer's output falls at the assertion. port_rst_n is its
+  // one sampled copy: the readies fall at the edge after it falls, and the
+  // core logic takes its reset (rst_n) two edges after that, so no ready is
+  // high at an edge at which the logic behind it takes or holds its reset.
+  logic sync_rst_n;
+  logic port_rst_n;
+  logic hold_rst_n;
   logic rst_n;
 
   cau_reset_sync u_reset_sync (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
-    .rst_n       (rst_n)
+    .rst_n       (sync_rst_n)
   );
+
+  always_ff @(posedge core_clk) begin
+    port_rst_n <= sync_rst_n;
+    hold_rst_n <= port_rst_n;
+    rst_n      <= hold_rst_n;
+  end
 
   // ------------------------------------------------------------------
   // Internal nets
@@ -170,6 +183,7 @@ module cau
   cau_intake u_intake (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .port_rst_n         (port_rst_n),
     .scan_en            (scan_en),
     .cand_valid         (cand_valid),
     .cand_data          (cand_data),
@@ -382,6 +396,7 @@ module cau
   cau_query u_query (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .port_rst_n         (port_rst_n),
     .scan_en            (scan_en),
     .query_req_valid    (query_req_valid),
     .query_req_warp     (query_req_warp),

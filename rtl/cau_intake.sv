@@ -6,6 +6,7 @@ module cau_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // Candidate port
@@ -121,10 +122,11 @@ module cau_intake
     end
   end
 
-  // Cleared at the reset's assertion, so that no candidate is taken at the
-  // first edge in reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // Low from the cycle after the sampled reset (port_rst_n) falls, two
+  // edges before the logic behind it takes its reset (rst_n), until that
+  // logic has left its reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
       cand_ready <= 1'b0;
     else
       cand_ready <= ~(in_valid_next & skid_valid_next);

@@ -6,6 +6,7 @@ module cau_query
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic                  query_req_valid,
@@ -204,10 +205,11 @@ module cau_query
       urgent_gap <= ready_base & write_urgent & ~urgent_gap;
   end
 
-  // Cleared at the reset's assertion, so that no query is taken at the
-  // first edge in reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // Low from the cycle after the sampled reset (port_rst_n) falls, two
+  // edges before the logic behind it takes its reset (rst_n), until that
+  // logic has left its reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
       ready <= 1'b0;
     else
       ready <= ready_base & ~(write_urgent & ~urgent_gap);
