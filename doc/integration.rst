@@ -108,7 +108,10 @@ bound that the AHB crossing needs after a reset (Rockling-CAU Interface,
 section 7).
 
 ``core_rst_n`` may be asserted at any time and is released through a
-two-stage synchronizer. Its release must be driven from the ``core_clk``
+two-stage synchronizer. The core takes its reset three cycles after the edge
+that samples the assertion, and the readies are low from the edge before
+that, so no candidate or query is transferred into the core in reset at any
+phase of the assertion (Rockling-CAU Interface, section 7, Table 6). Its release must be driven from the ``core_clk``
 domain and meet the setup time of ``core_clk``, because the block counts the
 cycles after the release to decide when credits and returns are first
 sampled. It is timed as a bound of 943 ps into the synchronizer.
@@ -117,7 +120,7 @@ and is timed as an AHB input. It resets the AHB slave only.
 
 The two resets are independent, and either may be released first. Let E1 be
 the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
-and E3 the edge two cycles after E1. The interface gives when credits,
+and E6 the edge five cycles after E1. The interface gives when credits,
 returns, candidates and queries are first taken after a core reset, and which
 AHB accesses around a core reset end with ERROR (Rockling-CAU Interface,
 sections 4.4, 6.2 and 7). After ``fabric_rst_n`` the slave accepts transfers
@@ -125,9 +128,10 @@ at once. The memory system must keep these rules:
 
 * It grants at most 16 credits beyond the requests that it has seen, and its
   first credit after a core reset comes no earlier than the cycle that ends
-  at E3.
-* It drains or drops every request made before a core reset before it grants
-  the first credit after that reset.
+  at E6.
+* It drains or drops every request made before the core takes a core reset
+  (edge A4 of the interface's Table 6) before it grants the first credit
+  after that reset.
 * It returns exactly one line for each request, with the request's tag, in
   any order.
 

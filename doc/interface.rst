@@ -200,15 +200,15 @@ holds vertex ``k`` in x, y and z, and its w word is ignored.
 
 The block holds no credits and sends no request until credits are granted.
 Let E1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
-sampled high. Credits and returns are sampled from the edge E3, two cycles
+sampled high. Credits and returns are sampled from the edge E6, five cycles
 after E1. The memory system may therefore raise ``mem_rtn_credit`` for the
-first time in the cycle that ends at E3. ``cand_ready`` and
-``query_req_ready`` are first high in the cycle after E3. An AHB access whose
-address phase comes within two core cycles and two fabric cycles after E3 may
+first time in the cycle that ends at E6. ``cand_ready`` and
+``query_req_ready`` are first high in the cycle after E6. An AHB access whose
+address phase comes within two core cycles and two fabric cycles after E6 may
 still end with ERROR. The release of ``core_rst_n`` must meet the setup time
-of ``core_clk`` at E1. A credit or return presented before E3 is lost. The
-memory system must drain or drop every request made before the reset before it
-grants the first credit.
+of ``core_clk`` at E1. A credit or return presented before E6 is lost. The
+memory system must drain or drop every request made before the reset (edge A4
+of section 7) before it grants the first credit.
 
 5. Query port
 =============
@@ -342,27 +342,28 @@ Table 6. Resets.
 Reset             Effect
 ================  ==============================================================
 ``core_rst_n``    Asserted asynchronously and released through a two-stage
-                  synchronizer. Clears every register of Table 5, the credit
-                  count, every valid bit of the matrix cache, every pending bit,
-                  pending slot, queued write and outstanding request. SRAM
-                  contents become undefined for reading until written again.
-                  ``cand_ready`` and ``query_req_ready`` are cleared at the
-                  assertion, through the asynchronous clears of the
-                  synchronizer and of their own flops, and stay low until the
-                  core is ready. Returns and credits are ignored (section
-                  4.4). The readies reach their pins at most 335 ps after the
-                  assertion, so with their output budget of 515 ps a receiver
-                  sees them low at every rising edge of ``core_clk`` that
-                  comes at least 850 ps after the assertion. At an edge
-                  closer to the assertion a candidate or query may still be
-                  transferred, and the reset then discards it. A source that
-                  must lose none asserts ``core_rst_n`` at least 850 ps before
-                  an edge, or holds ``cand_valid`` and ``query_req_valid`` low
-                  from the edge before the assertion. An AHB access that is open
-                  or starts during this time ends as section 6.2 states, and
-                  an access ending within one core cycle and three fabric
-                  cycles of the assertion may still end OKAY with the state
-                  from before the reset, because the core-ready status
+                  synchronizer. The block samples the assertion once, at A1,
+                  the first or second rising edge of ``core_clk`` after it,
+                  and takes its reset at A4, three cycles after A1. The reset
+                  clears every register of Table 5, the credit count, every
+                  valid bit of the matrix cache, every pending bit, pending
+                  slot, queued write and outstanding request. SRAM contents
+                  become undefined for reading until written again. Until A4
+                  the core works on: a candidate or query transferred after
+                  the assertion and before A3 is taken and then discarded at
+                  A4 with all that the block holds, and requests, returns,
+                  credits and response beats still pass. ``cand_ready`` and
+                  ``query_req_ready`` come from flops that fall at A2, so they
+                  are low at every rising edge from A3, at any phase of the
+                  assertion, and stay low until the core is ready (section
+                  4.4): no candidate or query is transferred at an edge at
+                  which the core takes or holds its reset. Returns and
+                  credits are ignored from A4 (section 4.4). An AHB access
+                  that is open or starts during this time ends as section 6.2
+                  states, and an access ending
+                  within five core cycles and three fabric cycles of the
+                  assertion may still end OKAY with the state from before the
+                  reset, because the core-ready status falls at A4 and
                   reaches the slave through a core flop and a two-stage
                   synchronizer. An ERROR access may still be made once in the
                   core after the reset, so a write that ended with ERROR may

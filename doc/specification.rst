@@ -288,11 +288,13 @@ status into the fabric domain, and ``core_rst_n`` into its reset synchronizer.
 Each crossing is bounded by a maximum delay of one core period with its hold
 check removed.
 
-Every flop except the two flops of the reset synchronizer and the flops of
-``cand_ready`` and ``query_req_ready`` is a scan flop with a synchronous reset.
-The two ready flops are cleared asynchronously by the synchronized reset, so
-that the readies fall at the assertion (interface document, section 7), and
-have no scan twin. The 16 scan chains are stitched by location, each within one
+Every flop except the two flops of the reset synchronizer is a scan flop with
+a synchronous reset. The synchronizer's output, which falls at the assertion,
+passes through three more flops at the top: the first, its one sampled copy,
+clears the flops of ``cand_ready`` and ``query_req_ready`` at the next edge,
+and the third gives every unit its reset two edges after that, so the readies
+are low at the edge before the core takes its reset and stay low while it
+holds it (interface document, section 7). The 16 scan chains are stitched by location, each within one
 clock domain, and the last chain holds the fabric domain. Clock gates are
 ``ICGx1`` cells behind ``cau_clock_gate`` in the synthesized netlist, with
 ``scan_en`` as their test enable; the tree step sizes and clones them

@@ -121,6 +121,7 @@ module cau_back_tb;
   cau_query u_query (
     .clk                (clk),
     .rst_n              (rst_n),
+    .port_rst_n         (rst_n),
     .scan_en            (1'b0),
     .query_req_valid    (query_req_valid),
     .query_req_warp     (query_req_warp),

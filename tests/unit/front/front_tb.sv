@@ -114,7 +114,7 @@ module front_tb;
   logic                 result_last;
   logic [5:0]           result_slot;
 
-  cau_intake u_intake (.*, .scan_en(1'b0));
+  cau_intake u_intake (.*, .port_rst_n(rst_n), .scan_en(1'b0));
   cau_pending u_pending (.*);
   cau_matrix_cache u_cache (.*);
   cau_mem_port u_mem (.*, .scan_en(1'b0));
