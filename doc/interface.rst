@@ -325,8 +325,8 @@ AHB-Lite (``ahb_resp`` high with ``ahb_readyout`` low, then high) when:
 An ERROR of the last case withdraws a request that the access has already
 raised toward the core, and the slave then settles for five fabric cycles as
 after a fabric reset (section 7). An access that starts while the slave still
-settles after such an ERROR is held until the settle ends, and then ends with
-ERROR only if the core is still not ready.
+settles, after such an ERROR or after a fabric reset (section 7), is held until
+the settle ends, and then ends with ERROR only if the core is still not ready.
 
 IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_readyout`` is high while
 ``fabric_rst_n`` is low.
