@@ -46,7 +46,7 @@ GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post
 ROUTE_INPUTS     := flow/backend.mk
 REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/grt_pre.tcl \
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
-FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/launch_advance.tcl flow/wire_repeat.tcl flow/hold_mend.tcl flow/incremental.tcl flow/incremental_route.tcl \
+FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/launch_advance.tcl flow/wire_repeat.tcl flow/buffer_bypass.tcl flow/hold_mend.tcl flow/incremental.tcl flow/incremental_route.tcl \
                     flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS     := flow/backend.mk flow/vt_recover.tcl flow/incremental.tcl flow/final_pre.tcl flow/mode_sdc.tcl flow/abstract.tcl scripts/pin_table.tcl
 
@@ -250,8 +250,6 @@ OWN_CHECKS = mkdir -p $(2); \
 	  CAU_VIEWS=$(1) CAU_VIEW_CORNER=$$corner openroad -threads 4 -no_splash -exit \
 	    scripts/view_check.tcl > $(2)/view_check_$$corner.log 2>&1 || status=1; \
 	done; \
-	CAU_RESET_DB=$(1)/final.odb openroad -threads 4 -no_splash -exit \
-	  scripts/reset_ready.tcl > $(2)/reset_ready.log 2>&1 || status=1; \
 	for mode in func scan; do \
 	  CAU_GUARD_DESIGN=$(1)/final.odb CAU_GUARD_SDC=$(1)/cau_$$mode.sdc openroad -threads 4 -no_splash -exit \
 	    scripts/sram_guard.tcl > $(2)/sram_guard_$$mode.log 2>&1 || status=1; \
@@ -269,7 +267,6 @@ OWN_BAD = CAU_ODB=$(RESULTS)/3_place.odb CAU_BAD_ODB=$(OWN)/slvt_heavy.odb \
 	! CAU_CLOCK_DB=$(RESULTS)/3_place.odb openroad -threads $(NUM_CORES) -no_splash -exit \
 	  scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1 || status=1; \
 	scripts/view_check_bad.sh $(VIEWS) $(OWN)/view_bad > $(OWN)/view_check_bad.log 2>&1 || status=1; \
-	scripts/reset_ready_bad.sh $(VIEWS) $(OWN)/reset_bad > $(OWN)/reset_ready_bad.log 2>&1 || status=1; \
 	scripts/sram_guard_bad.sh $(VIEWS)/synth.v $(OWN)/sram_guard_bad > $(OWN)/sram_guard_bad.log 2>&1 || status=1; \
 	scripts/scan_shift_faults.sh $(OWN)/cau_flat.v $(BUILD)/cts/scan_chains.txt $(OWN)/scan_faults \
 	  > $(OWN)/scan_faults.log 2>&1 || status=1; \
@@ -377,7 +374,8 @@ model-check:
 	python3 scripts/gen_fp_schedule.py --check
 	python3 tb/reciprocal_records.py --check
 
-# The floorplan check must fail on a placed design with one SRAM turned R90
+# The floorplan check must fail on a placed design with one SRAM turned R90,
+# and on one whose cand_ready flop is a plain flop
 check-floorplan-bad: $(STAMPS)/place
 	sed -E '0,/(u_pending\/u_ray_store\/u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 E ;/' \
 	  $(BUILD)/place/cau_placed.def > $(BUILD)/place/bad_rotated.def
@@ -385,5 +383,13 @@ check-floorplan-bad: $(STAMPS)/place
 	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/bad_rotated.def \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --chains $(BUILD)/place/scan_chains.txt \
 	  --config flow/config.mk
+	sed -E 's/^( *- u_intake\/cand_ready\S* )SDFH\w+/\1DFFHQNx1_ASAP7_75t_L/' \
+	  $(BUILD)/place/cau_placed.def > $(BUILD)/place/bad_ready.def
+	! cmp -s $(BUILD)/place/cau_placed.def $(BUILD)/place/bad_ready.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/bad_ready.def \
+	  --floorplan $(BUILD)/floorplan/floorplan.json --chains $(BUILD)/place/scan_chains.txt \
+	  --config flow/config.mk > $(BUILD)/place/bad_ready.log 2>&1
+	cat $(BUILD)/place/bad_ready.log
+	grep -Eq 'flop u_intake/cand_ready\S* is neither a scan flop nor in the reset synchronizer' $(BUILD)/place/bad_ready.log
 
 include eco/eco.mk

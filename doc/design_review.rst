@@ -341,10 +341,14 @@ cover fails on release 1.2's RTL or constraints and passes on the mended ones
        assertion of ``core_rst_n``, at which the logic behind the readies
        takes its reset values, and were lost.
      - high
-     - The ready flops are cleared asynchronously by the synchronized reset.
-       The interface (section 7) states the lead that an assertion needs.
-     - bench ``reset_edge`` and the readies' check at every edge in reset;
-       ``scripts/reset_ready.tcl`` on the routed block
+     - One sampled copy of the synchronized reset clears the ready flops at
+       the next edge, and the core takes its reset two edges later, so the
+       readies are low at the receiver one edge before it at any phase of the
+       assertion (specification, section 6). Both ready flops are scan flops
+       on the chains.
+     - bench ``reset_edge`` and the readies' checks at every edge; the scan
+       shift simulation and the floorplan check reject an unscanned ready
+       flop
    * - F3
      - At four pipes, full-demand candidates whose lanes share a bank came
        every 16.5 or 17.6 cycles against 12.

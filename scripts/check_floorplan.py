@@ -227,11 +227,10 @@ def check_chains(plan, design, chains_file, faults):
     scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
     other_flops = {name for name, master in masters.items()
                    if master.startswith(("DFF", "SDF")) and name not in scan_flops}
-    # The ready flops are cleared at the reset assertion and have no scan twin
-    unscanned = tuple(plan["reset_synchronizers"]) + ("u_intake/cand_ready", "u_query/query_req_ready")
+    unscanned = tuple(plan["reset_synchronizers"])
     for name in other_flops:
         if not name.startswith(unscanned):
-            faults.append(f"flop {name} is neither a scan flop, a ready flop nor in the reset synchronizer")
+            faults.append(f"flop {name} is neither a scan flop nor in the reset synchronizer")
 
     listed = {}
     with open(chains_file) as source:

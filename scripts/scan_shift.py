@@ -24,8 +24,6 @@ CHAINS = 16
 FABRIC_CHAIN = 15
 SCAN_FLOP = re.compile(r"^SDFH")
 RESET_SYNC = "u_reset_sync/"
-# The ready flops are cleared at the reset assertion and have no scan twin
-READY_FLOPS = ("u_intake/cand_ready", "u_query/query_req_ready")
 SIM_TIMEOUT = 900
 
 
@@ -228,8 +226,6 @@ def trace(netlist, cells, planned):
     for name in others:
         if name.startswith(RESET_SYNC):
             notes.append(f"not scanned (reset synchronizer): {name}")
-        elif name.startswith(READY_FLOPS):
-            notes.append(f"not scanned (asynchronous clear): {name}")
         else:
             faults.append(f"flop {name} ({netlist.instances[name][0]}) is not a scan flop")
 

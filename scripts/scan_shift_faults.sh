@@ -3,8 +3,8 @@
 # scan_shift_faults.sh : scan shift check against a miswired netlist
 # ============================================================================
 # Usage: scripts/scan_shift_faults.sh NETLIST CHAIN_FILE OUT
-# Exits 0 only when scan_shift.py rejects the netlist with two scan inputs
-# swapped between chains 3 and 7.
+# Exits 0 only when scan_shift.py rejects both bad netlists: two scan inputs
+# swapped between chains 3 and 7, and cand_ready's flop made a plain flop.
 set -euo pipefail
 
 netlist=$1
@@ -53,10 +53,43 @@ python3 "$here/scan_shift.py" --netlist "$swapped" --chains "$chains" --out "$ou
 status=$?
 set -e
 grep -E 'FAIL' "$out/run.log" | head -12 || true
+verdict=0
 if [[ $status -ne 0 ]] && grep -q '^SCAN FAIL structure: chain 3' "$out/run.log" \
    && grep -q '^SCAN chain 3 FAIL' "$out/run.log" && grep -q '^SCAN chain 7 FAIL' "$out/run.log"; then
   echo "FAULT PASS scan_shift.py rejected the swapped netlist (exit $status)"
-  exit 0
+else
+  echo "FAULT FAIL scan_shift.py did not reject the swapped netlist (exit $status)"
+  verdict=1
 fi
-echo "FAULT FAIL scan_shift.py did not reject the swapped netlist (exit $status)"
-exit 1
+
+# cand_ready's flop without its scan mux: only the reset synchronizer may
+# stand outside the chains
+plain=$out/plain_ready.v
+python3 - "$netlist" "$plain" <<'PYTHON' || { echo "FAULT FAIL could not make cand_ready's flop a plain flop"; exit 1; }
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+pattern = re.compile(r"(SDFH\w+)(\s+\\u_intake/cand_ready\S*\s*\()([^;]*)\);")
+match = pattern.search(text)
+if not match:
+    sys.exit("no scan flop named u_intake/cand_ready")
+pins = re.sub(r",?\s*\.(SE|SI)\([^)]*\)", "", match.group(3))
+text = text[:match.start()] + "DFFHQNx1_ASAP7_75t_L" + match.group(2) + pins + ");" + text[match.end():]
+open(sys.argv[2], "w").write(text)
+PYTHON
+echo "FAULT made cand_ready's flop a DFFHQNx1 without SE and SI in $plain"
+diff "$netlist" "$plain" | grep '^[<>]' | sed 's/^/FAULT diff /' || true
+
+set +e
+python3 "$here/scan_shift.py" --netlist "$plain" --chains "$chains" --out "$out/plain" > "$out/plain.log" 2>&1
+status=$?
+set -e
+grep -E 'FAIL' "$out/plain.log" | head -12 || true
+if [[ $status -ne 0 ]] && grep -Eq 'flop u_intake/cand_ready\S* \(DFFHQNx1_ASAP7_75t_L\) is not a scan flop' "$out/plain.log"; then
+  echo "FAULT PASS scan_shift.py rejected the unscanned ready flop (exit $status)"
+else
+  echo "FAULT FAIL scan_shift.py did not reject the unscanned ready flop (exit $status)"
+  verdict=1
+fi
+exit $verdict
