@@ -26,6 +26,11 @@ module cau_tb;
   localparam real FABRIC_HALF_NS  = 0.938;
   localparam real FABRIC_PHASE_NS = 0.311;
 
+  // Core reset phases, in cycles after A1 or E1
+  localparam int READIES_LOW = 2;
+  localparam int RESET_TAKEN = 3;
+  localparam int PORTS_ACT   = 5;
+
   localparam int SET_WORKLOAD = 0;
   localparam int SET_DIRECTED = 1;
   localparam int SET_RANDOM   = 2;
@@ -828,23 +833,43 @@ module cau_tb;
   // ==========================================================================
   // Every output is sampled at the falling edge, where it holds the value
   // that the coming rising edge samples, and every input is driven there.
+  // Reset phases: A1 is the first edge after the assertion, the core takes
+  // its reset at A4, E1 is the first edge that samples core_rst_n high, and
+  // the ports act from E6.
   bit     core_in_reset;
-  bit     first_reset;
+  bit     reset_open;
   bit     checks_on;
   longint reset_edge;
+  real    reset_assert_ns;
   longint release_edge;
   longint ready_edge;
   bit     query_stream_on;
 
-  function automatic void core_reset_begins(longint edge_number);
+  function automatic void note_assertion(longint edge_number);
+    reset_open = 1;
     reset_edge = edge_number;
+    reset_assert_ns = $realtime;
     release_edge = -1;
     ready_edge = -1;
-    if (cand_valid && cand_ready && candidate_queue.size() > 0)
-      void'(candidate_queue.pop_front());
-    if (query_req_valid && query_req_ready && query_queue.size() > 0)
-      void'(query_queue.pop_front());
-    if (mem_req_valid) stale_tags.push_back(mem_req_tag);
+  endfunction
+
+  always @(negedge core_rst_n) note_assertion(core_edges + 1);
+
+  // From A1 + offset of the last reset until E6
+  function automatic bit in_reset_window(longint edge_number, int offset);
+    return reset_edge >= 0 && edge_number >= reset_edge + longint'(offset) &&
+           (ready_edge < 0 || edge_number <= ready_edge);
+  endfunction
+
+  function automatic string reset_phase(longint edge_number);
+    if (release_edge > 0 && edge_number >= release_edge)
+      return $sformatf("E%0d", edge_number - release_edge + 1);
+    return $sformatf("A%0d", edge_number - reset_edge + 1);
+  endfunction
+
+  // Everything from before A4 is dropped. Requests still outstanding leave
+  // their tags for a stale return after the reset.
+  function automatic void core_reset_begins();
     foreach (return_list[i]) stale_tags.push_back(return_list[i].tag);
     return_list.delete();
     inject_list.delete();
@@ -873,30 +898,23 @@ module cau_tb;
     bit     request;
     e = core_edges + 1;
 
-    // Reset phases: A1 is the first edge after assertion, E1 the first that
-    // samples core_rst_n high, and the ports act from E3 = E1 + 2
-    if (!core_rst_n) begin
-      if (!core_in_reset) begin
-        core_in_reset = 1;
-        core_reset_begins(e);
-      end
-    end else if (core_in_reset && release_edge < 0) begin
+    // Reset phases
+    if (reset_open && core_rst_n && release_edge < 0) begin
       release_edge = e;
-      ready_edge = e + 2;
+      ready_edge = e + longint'(PORTS_ACT);
     end
-    if (core_in_reset && ready_edge > 0 && e >= ready_edge) begin
+    if (reset_open && ready_edge > 0 && e >= ready_edge) begin
+      reset_open = 0;
       core_in_reset = 0;
+      checks_on = 1;
       core_ready_begins(e);
-      if (first_reset) begin
-        first_reset = 0;
-        checks_on = 1;
-      end
     end
-    if (core_in_reset && !first_reset && e > reset_edge) begin
-      if (cand_ready) fail("cand_ready high during core reset");
-      if (query_req_ready) fail("query_req_ready high during core reset");
-      if (query_rsp_valid) fail("query_rsp_valid high during core reset");
-      if (mem_req_valid) fail("memory request during core reset");
+
+    // Registered outputs are low from the cycle after A4 until E6
+    if (in_reset_window(e, RESET_TAKEN + 1)) begin
+      if (query_rsp_valid) fail($sformatf("query_rsp_valid high at %s of a core reset", reset_phase(e)));
+      if (query_rsp_data != '0) fail($sformatf("query_rsp_data not zero at %s of a core reset", reset_phase(e)));
+      if (mem_req_valid) fail($sformatf("memory request at %s of a core reset", reset_phase(e)));
     end
 
     // Query responses
@@ -964,8 +982,16 @@ module cau_tb;
       drive_credit(request);
     end
 
-    // A credit and a return at E1 and E2, which the block must ignore
-    if (core_in_reset && release_edge > 0 && e < ready_edge) begin
+    // The core takes its reset at A4, once the outputs that A4 samples
+    // have been checked
+    if (reset_open && !core_in_reset && e >= reset_edge + longint'(RESET_TAKEN)) begin
+      core_in_reset = 1;
+      core_reset_begins();
+    end
+
+    // A credit and a return at every edge from A4 to E5, which the block
+    // must ignore
+    if (core_in_reset) begin
       mem_rtn_credit = 1'b1;
       mem_rtn_valid = 1'b1;
     end
@@ -974,16 +1000,45 @@ module cau_tb;
     query_count_at[e % 256] = accepted_queries;
   end
 
-  // The readies are also sampled 2 ps before each rising edge, so that a
-  // reset asserted after the falling edge is seen at its first edge
-  int reset_edges_checked;
+  // ==========================================================================
+  // Readies
+  // ==========================================================================
+  // Each ready is read 1 ps after every rising edge and 1 ps before the
+  // next, and the two must agree, because a ready comes straight from a flop.
+  // The value read after an edge is what the receiver samples at the next
+  // edge, so a transfer there is that value with valid high.
+  logic   cand_ready_launched;
+  logic   query_ready_launched;
+  longint ready_edges_checked;
+  longint reset_edges_checked;
 
-  always @(negedge core_clk) begin : ready_at_edge
-    #(core_low_ns - 0.002);
-    if (checks_on && core_rst_n === 1'b0) begin
+  always @(posedge core_clk) begin : ready_watch
+    longint n;
+    #0.001;
+    n = core_edges + 1;
+    cand_ready_launched = cand_ready;
+    query_ready_launched = query_req_ready;
+    #(core_low_ns + core_high_ns - 0.002);
+
+    ready_edges_checked++;
+    if (cand_ready !== cand_ready_launched)
+      fail($sformatf("cand_ready changed from %b to %b between rising edges of core_clk",
+                     cand_ready_launched, cand_ready));
+    if (query_req_ready !== query_ready_launched)
+      fail($sformatf("query_req_ready changed from %b to %b between rising edges of core_clk",
+                     query_ready_launched, query_req_ready));
+
+    // No transfer from A3 until the block is ready after E6
+    if (in_reset_window(n, READIES_LOW)) begin
       reset_edges_checked++;
-      if (cand_ready !== 1'b0) fail("cand_ready high at a rising edge with core_rst_n low");
-      if (query_req_ready !== 1'b0) fail("query_req_ready high at a rising edge with core_rst_n low");
+      if (cand_ready_launched === 1'b1 && cand_valid)
+        fail($sformatf("candidate transferred at %s of a core reset", reset_phase(n)));
+      else if (cand_ready_launched !== 1'b0 || cand_ready !== 1'b0)
+        fail($sformatf("cand_ready high at %s of a core reset", reset_phase(n)));
+      if (query_ready_launched === 1'b1 && query_req_valid)
+        fail($sformatf("query transferred at %s of a core reset", reset_phase(n)));
+      else if (query_ready_launched !== 1'b0 || query_req_ready !== 1'b0)
+        fail($sformatf("query_req_ready high at %s of a core reset", reset_phase(n)));
     end
   end
 
@@ -1081,10 +1136,8 @@ module cau_tb;
   // ==========================================================================
   bit     ahb_busy;
   bit     ahb_data_phase;
-  longint ahb_end_core_edge;
   bit     ahb_end_in_reset;
-  longint ahb_end_fabric_edge;
-  longint reset_fabric_edge;
+  real    ahb_end_ns;
 
   task automatic ahb_idle();
     ahb_sel = 1'b0;
@@ -1149,8 +1202,7 @@ module cau_tb;
       @(negedge fabric_clk);
     end
     ahb_data_phase = 0;
-    ahb_end_core_edge = core_edges;
-    ahb_end_fabric_edge = fabric_edges;
+    ahb_end_ns = $realtime + FABRIC_HALF_NS;
     ahb_end_in_reset = core_in_reset;
     ahb_busy = 0;
   endtask
@@ -1216,21 +1268,29 @@ module cau_tb;
     #0.1;
     core_rst_n = 1'b1;
     while (!checks_on) @(posedge core_clk);
-    settle(4);
+
+    // An access whose address phase comes within two core cycles and two
+    // fabric cycles after E6 may still end with ERROR
+    settle(2);
+    settle_fabric(2);
   endtask
 
   task automatic assert_core_reset();
     @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b0;
-    reset_fabric_edge = fabric_edges;
   endtask
 
-  // An access open at a core reset ends with ERROR. One that completes within
-  // three fabric cycles of the assertion may end OKAY, because the core-ready
-  // status reaches the slave through a core flop and a two-stage synchronizer.
+  // An access open at a core reset ends with ERROR. One that ends within five
+  // core cycles and three fabric cycles of the assertion may end OKAY,
+  // because the core-ready status falls at A4 and reaches the slave through a
+  // core flop and a two-stage synchronizer.
+  function automatic real okay_window_ns();
+    return 5.0 * period_ns + 6.0 * FABRIC_HALF_NS;
+  endfunction
+
   function automatic bit okay_within_window(int response);
-    return response == AHB_OKAY && ahb_end_fabric_edge - reset_fabric_edge <= 3;
+    return response == AHB_OKAY && ahb_end_ns - reset_assert_ns <= okay_window_ns();
   endfunction
 
   task automatic release_core_reset();
@@ -1241,7 +1301,7 @@ module cau_tb;
 
   task automatic wait_core_ready();
     @(posedge core_clk);
-    while (core_in_reset) @(posedge core_clk);
+    while (reset_open) @(posedge core_clk);
   endtask
 
   task automatic wait_candidates_sent(int limit = 200000);
@@ -1522,15 +1582,15 @@ module cau_tb;
     settle(12);
     while (ahb_busy) @(posedge fabric_clk);
     if (open_at_reset && okay_within_window(response))
-      $display("core_reset: read open at the reset ended OKAY %0d fabric cycles after it, data %08h",
-               ahb_end_fabric_edge - reset_fabric_edge, data);
+      $display("core_reset: read open at the reset ended OKAY %0.3f ns after it, data %08h",
+               ahb_end_ns - reset_assert_ns, data);
     else if (open_at_reset && response != AHB_ERROR)
-      fail($sformatf("AHB read open at the core reset ended with response %0d, data %08h, %0d core edges after the reset",
-                     response, data, ahb_end_core_edge - reset_edge));
+      fail($sformatf("AHB read open at the core reset ended with response %0d, data %08h, %0.3f ns after the reset, beyond %0.3f ns",
+                     response, data, ahb_end_ns - reset_assert_ns, okay_window_ns()));
     candidate_queue.delete();
     query_queue.delete();
 
-    // In the first cycle after release: a candidate and a query; at E3 a
+    // In the first cycle after release: a candidate and a query; at E6 a
     // stale return and the first credit; an AHB read of ID
     credit_policy = CREDIT_RETURN;
     initial_credits = 1;
@@ -1552,7 +1612,10 @@ module cau_tb;
     wait_queries_done(2000);
     $display("core_reset: released at edge %0d, ready at %0d, candidate accepted at %0d, query at %0d",
              release_edge, ready_edge, candidate_mark_edge[1], query_mark_edge[1]);
-    if (candidate_mark_edge[1] < ready_edge) fail("candidate accepted before E3");
+    if (candidate_mark_edge[1] != ready_edge + 1)
+      fail($sformatf("candidate presented from E1 accepted at edge %0d, expected E7", candidate_mark_edge[1]));
+    if (query_mark_edge[1] != ready_edge + 1)
+      fail($sformatf("query presented from E1 accepted at edge %0d, expected E7", query_mark_edge[1]));
     while (ahb_busy) @(posedge fabric_clk);
     quiesce();
     sweep(8'h04);
@@ -1699,22 +1762,16 @@ module cau_tb;
     logic [31:0] data;
     int          response;
     bit          open;
-    longint      assert_fabric_edge;
-    longint      end_fabric_edge;
 
     reg_write(REG_MATRIX_BASE_LO, 32'h0000_0C00 | 32'(delay));
     fork
-      begin
-        ahb_transfer(write, write ? REG_MATRIX_BASE_LO : REG_CAND_COUNT, 32'h0BAD_0000, 3'd2,
-                     data, response);
-        end_fabric_edge = fabric_edges;
-      end
+      ahb_transfer(write, write ? REG_MATRIX_BASE_LO : REG_CAND_COUNT, 32'h0BAD_0000, 3'd2,
+                   data, response);
     join_none
     while (!ahb_data_phase) @(negedge fabric_clk);
     repeat (delay) @(negedge fabric_clk);
     assert_core_reset();
     open = ahb_data_phase;
-    assert_fabric_edge = fabric_edges;
     settle(6);
 
     // An access that starts during the reset
@@ -1722,12 +1779,12 @@ module cau_tb;
     if (open && response != AHB_ERROR) begin
       // The reset reaches the slave through a two-stage synchronizer
       if (okay_within_window(response))
-        $display("ahb_core_reset: %s at delay %0d ended OKAY %0d fabric cycles after the reset",
-                 access_name(write), delay, end_fabric_edge - assert_fabric_edge);
+        $display("ahb_core_reset: %s at delay %0d ended OKAY %0.3f ns after the reset",
+                 access_name(write), delay, ahb_end_ns - reset_assert_ns);
       else
-        fail($sformatf("%s open at a core reset (delay %0d) ended with response %0d, data %08h, %0d fabric cycles after the reset%s",
+        fail($sformatf("%s open at a core reset (delay %0d) ended with response %0d, data %08h, %0.3f ns after the reset, beyond %0.3f ns%s",
                        access_name(write), delay, response, data,
-                       end_fabric_edge - assert_fabric_edge,
+                       ahb_end_ns - reset_assert_ns, okay_window_ns(),
                        ahb_end_in_reset ? ", core still in reset" : ""));
     end
     ahb_transfer(0, REG_ID, '0, 3'd2, data, response);
@@ -2258,6 +2315,10 @@ module cau_tb;
   // ==========================================================================
   localparam int RESET_PHASES = 60;
 
+  // Both readies can stay apart while a full pending store of computed
+  // candidates drains, for up to 64 intervals of 24 cycles
+  localparam int READY_WAIT = 4000;
+
   bit feed_on;
 
   // A candidate and a query are presented in every cycle
@@ -2300,8 +2361,8 @@ module cau_tb;
         @(posedge core_clk);
         #(phase_ns);
         cycles++;
-      end while (!(cand_valid && cand_ready && query_req_valid && query_req_ready) && cycles < 1000);
-      if (cycles >= 1000) begin
+      end while (!(cand_valid && cand_ready && query_req_valid && query_req_ready) && cycles < READY_WAIT);
+      if (cycles >= READY_WAIT) begin
         fail("cand_ready and query_req_ready never high together");
         break;
       end
@@ -2311,7 +2372,7 @@ module cau_tb;
       wait_core_ready();
       settle(20 + random_below(60));
     end
-    $display("reset_edge: %0d assertions from %0.3f to %0.3f ns after an edge, %0d edges checked with core_rst_n low",
+    $display("reset_edge: %0d assertions from %0.3f to %0.3f ns after an edge, %0d edges from A3 to E6 checked",
              RESET_PHASES, period_ns / real'(2 * RESET_PHASES),
              period_ns * real'(2 * RESET_PHASES - 1) / real'(2 * RESET_PHASES),
              reset_edges_checked - edges_before);
@@ -2610,9 +2671,10 @@ module cau_tb;
   // State of the testbench at the start of each run
   function automatic void start_run();
     core_in_reset = 0;
-    first_reset = 1;
+    reset_open = 0;
     checks_on = 0;
     reset_edge = -1;
+    reset_assert_ns = 0.0;
     release_edge = -1;
     ready_edge = -1;
     query_stream_on = 0;
@@ -2656,6 +2718,7 @@ module cau_tb;
     stale_edge = -1;
     stale_returns = 0;
     stale_hits = 0;
+    ready_edges_checked = 0;
     reset_edges_checked = 0;
     candidate_queue.delete();
     query_queue.delete();
@@ -2704,7 +2767,9 @@ module cau_tb;
     test_name = run_names[0];
     start_run();
 
+    // A reset held from time zero may give no negedge event
     core_rst_n = 1'b0;
+    note_assertion(1);
     fabric_rst_n = 1'b0;
     cand_valid = 1'b0;
     cand_data = '0;
@@ -2749,8 +2814,9 @@ module cau_tb;
         default:          fail($sformatf("unknown run %s", test_name));
       endcase
 
-      $display("run %s: %0d core cycles, %0d candidates, %0d queries, %0d requests",
-               test_name, core_edges, accepted_candidates, accepted_queries, requests_seen);
+      $display("run %s: %0d core cycles, %0d candidates, %0d queries, %0d requests, readies checked at %0d edges",
+               test_name, core_edges, accepted_candidates, accepted_queries, requests_seen,
+               ready_edges_checked);
     end
     test_name = runs_text;
     if (failures == 0) $display("BENCH PASS");
