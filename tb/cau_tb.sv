@@ -1011,9 +1011,12 @@ module cau_tb;
   logic   query_ready_launched;
   longint ready_edges_checked;
   longint reset_edges_checked;
+  int     reset_candidates [0:2];
+  int     reset_queries    [0:2];
 
   always @(posedge core_clk) begin : ready_watch
     longint n;
+    int     phase;
     #0.001;
     n = core_edges + 1;
     cand_ready_launched = cand_ready;
@@ -1039,6 +1042,13 @@ module cau_tb;
         fail($sformatf("query transferred at %s of a core reset", reset_phase(n)));
       else if (query_ready_launched !== 1'b0 || query_req_ready !== 1'b0)
         fail($sformatf("query_req_ready high at %s of a core reset", reset_phase(n)));
+    end
+
+    // Transfers at A1 and A2, and valids at A3
+    phase = int'(n - reset_edge);
+    if (reset_edge >= 0 && phase >= 0 && phase <= READIES_LOW) begin
+      if (cand_valid && (phase == READIES_LOW || cand_ready_launched === 1'b1)) reset_candidates[phase]++;
+      if (query_req_valid && (phase == READIES_LOW || query_ready_launched === 1'b1)) reset_queries[phase]++;
     end
   end
 
@@ -2341,6 +2351,8 @@ module cau_tb;
     int     cycles;
     int     candidates_before;
     longint edges_before;
+    int     candidates_early [0:2];
+    int     queries_early    [0:2];
 
     fixed_latency = 0;
     latency_min = 5;
@@ -2351,9 +2363,13 @@ module cau_tb;
     join_none
     settle(200);
     edges_before = reset_edges_checked;
+    candidates_early = reset_candidates;
+    queries_early = reset_queries;
 
-    // Each assertion follows an edge after which both readies and both
-    // valids are high, at a phase that steps through the period
+    // Each assertion comes 0 to 4 cycles after an edge that launches both
+    // readies high with both valids high, at a phase that steps through the
+    // period. The query port, low for three or four cycles after that
+    // transfer, then comes due at A1, A2 or A3.
     for (int i = 0; i < RESET_PHASES; i++) begin
       phase_ns = period_ns * real'(2 * i + 1) / real'(2 * RESET_PHASES);
       cycles = 0;
@@ -2366,16 +2382,27 @@ module cau_tb;
         fail("cand_ready and query_req_ready never high together");
         break;
       end
+      repeat (i % 5) begin
+        @(posedge core_clk);
+        #(phase_ns);
+      end
       core_rst_n = 1'b0;
       settle(2 + random_below(5));
       release_core_reset();
       wait_core_ready();
       settle(20 + random_below(60));
     end
+    for (int p = 0; p < 3; p++) begin
+      candidates_early[p] = reset_candidates[p] - candidates_early[p];
+      queries_early[p] = reset_queries[p] - queries_early[p];
+    end
     $display("reset_edge: %0d assertions from %0.3f to %0.3f ns after an edge, %0d edges from A3 to E6 checked",
              RESET_PHASES, period_ns / real'(2 * RESET_PHASES),
              period_ns * real'(2 * RESET_PHASES - 1) / real'(2 * RESET_PHASES),
              reset_edges_checked - edges_before);
+    $display("reset_edge: candidates taken at A1 %0d, at A2 %0d, presented at A3 %0d; queries taken at A1 %0d, at A2 %0d, presented at A3 %0d",
+             candidates_early[0], candidates_early[1], candidates_early[2],
+             queries_early[0], queries_early[1], queries_early[2]);
     feed_on = 0;
     quiesce();
     sweep(8'hFF);
@@ -2720,6 +2747,10 @@ module cau_tb;
     stale_hits = 0;
     ready_edges_checked = 0;
     reset_edges_checked = 0;
+    for (int p = 0; p < 3; p++) begin
+      reset_candidates[p] = 0;
+      reset_queries[p] = 0;
+    end
     candidate_queue.delete();
     query_queue.delete();
     for (int i = 0; i < MARKS; i++) begin
