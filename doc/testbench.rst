@@ -46,8 +46,9 @@ A run ends with ``BENCH PASS`` when no check failed, and otherwise with
 2. Checks
 =========
 
-The checks of Table 1 are made in every run, from the first edge at which the
-power-on reset has acted.
+The checks of Table 1 are made in every run. The readies and the core reset
+are checked from the first edge, the power-on reset included, and the other
+items from E6 of the power-on reset.
 
 Table 1. Checks made in every run.
 
@@ -64,25 +65,28 @@ Query latency                 At most 5 cycles from the accepting edge to the
                               edge that samples the first beat, for a query
                               none of whose lanes has a write pending. A query
                               with no first beat after 6000 cycles fails.
-``query_req_ready``           Low for the three cycles after an acceptance.
+Readies                       ``cand_ready`` and ``query_req_ready`` are each
+                              read 1 ps after every rising edge of
+                              ``core_clk`` and 1 ps before the next, and the
+                              two values must be equal, because each comes
+                              straight from a flop. The value read after an
+                              edge is the one that the next edge samples, and
+                              a transfer is that value with valid high.
+                              ``query_req_ready`` is low for the three cycles
+                              after an acceptance.
 Memory requests               The line is in the memory image, the tag is not
                               outstanding, and an accepted candidate needs the
                               line. At the end of a run, every line was
                               requested exactly as often as the cache model
                               requires.
 Credits                       No request is made without a credit.
-Core reset                    ``cand_ready`` and ``query_req_ready`` are low
-                              at every rising edge at which ``core_rst_n`` is
-                              low, the first after the assertion included.
-                              They are sampled 2 ps before the edge, so an
-                              assertion after the falling edge is seen. From
-                              the second edge after assertion until E3,
-                              ``cand_ready``, ``query_req_ready``,
-                              ``query_rsp_valid`` and ``mem_req_valid`` are
-                              low. A credit and a return with a random tag
-                              are presented at E1 and at E2 of every reset,
-                              the power-on reset included, and must be lost:
-                              they count in neither ``CREDITS`` nor
+Core reset                    From A3 to E6 both readies are low and no
+                              candidate or query is transferred. From A5 to
+                              E6 ``query_rsp_valid`` and ``mem_req_valid``
+                              are low and ``query_rsp_data`` is zero. A
+                              credit and a return with a random tag are
+                              presented at every edge from A4 to E5 and must
+                              be lost: they count in neither ``CREDITS`` nor
                               ``STATUS``.
 Registers at the end          ``CAND_COUNT``, ``QUERY_COUNT``, ``MISS_COUNT``,
                               ``COMPUTE_COUNT``, ``CREDITS`` and ``STATUS``
@@ -90,6 +94,16 @@ Registers at the end          ``CAND_COUNT``, ``QUERY_COUNT``, ``MISS_COUNT``,
 AHB responses                 An ERROR response takes its two cycles. No
                               transfer waits more than 400 fabric cycles.
 ============================  =================================================
+
+The reset phases are those of the interface document, sections 4.4 and 7.
+Without delays in the simulation, A1 is the first rising edge of ``core_clk``
+after the assertion, so the testbench takes A1 from the time of the
+assertion. E1 is the first edge after the release, A4 is A1 + 3 and E6 is
+E1 + 5. Until A4 the testbench works on as the block does. Transfers at A1 and
+A2 enter the scoreboard, and beats and requests sampled up to A4, and returns
+and credits up to A3, are checked and counted as usual. At A4 the testbench
+clears the scoreboard, the cache model, its credit count and its memory
+model, and keeps the tags still outstanding as stale tags.
 
 The testbench knows that a lane has no write pending when it has had no
 candidate since the reset, or when a query accepted at or after the lane's
@@ -208,10 +222,12 @@ Run                        Content and checks
                            48 / ``FMA_PIPES``.
 ``core_reset``             Core reset during random traffic with memory
                            requests outstanding and an AHB read open. The
-                           read must end with ERROR. From E1 a candidate and
-                           a query are presented, at E3 a return with a tag
-                           from before the reset and the first credit, and an
-                           AHB read starts at the first fabric edge after the
+                           read must end with ERROR, or with OKAY within the
+                           window of section 6. From E1 a candidate and a
+                           query are presented, which must both be taken at
+                           E7. At E6 come a return with a tag from before
+                           the reset and the first credit, and an AHB read
+                           starts at the first fabric edge after the
                            release, which must end with ERROR. Then
                            ``STATUS.UNKNOWN_TAG`` is 1, ``CREDITS`` counts
                            exactly (also after five more credits), and 120
@@ -226,7 +242,8 @@ Run                        Content and checks
                            bits, size, alignment and address errors, IDLE and
                            BUSY), then a core reset 0 to 5 fabric cycles into
                            the data phase of a read and of a write. The
-                           access must end with ERROR, an access during the
+                           access must end with ERROR, or with OKAY within
+                           the window of section 6, an access during the
                            reset must end with ERROR, and the next accesses
                            must work.
 ``matrix_alias``           Candidates A (instance 0), B (instance 64) and C
@@ -293,13 +310,20 @@ Run                        Content and checks
 ``reset_edge``             A candidate (fixed-only, or one in four a random
                            record) and a query presented in every cycle,
                            returns of latency 5 to 60. Sixty core resets,
-                           each asserted after an edge at which both readies
-                           and both valids are high, at a phase that steps
-                           from 1/120 to 119/120 of the period, held for 2
-                           to 6 cycles, with 20 to 80 cycles of traffic
-                           after each E3. Then every field is read, the
-                           registers are checked and 120 candidates of
-                           normal traffic follow.
+                           the i-th asserted i mod 5 cycles after an edge
+                           that launches both readies high with both valids
+                           high, at a phase that steps from 1/120 to
+                           119/120 of the period. The query port, low for
+                           three or four cycles after its transfer, so comes
+                           due at A1, A2 or A3. Each reset is released so
+                           that E1 falls at A4 to A8, with 20 to 80 cycles
+                           of traffic after each E6. The run prints the
+                           candidates and queries taken at A1 and at A2 and
+                           those presented at A3, and waits at most 4000
+                           cycles for both readies to be high together.
+                           Then every field is read, the registers are
+                           checked and 120 candidates of normal traffic
+                           follow.
 ``stale_return``           Two rounds of 256 full-demand and computed
                            candidates on distinct lanes, returns of latency
                            5 to 40. In every cycle without a return due,
@@ -429,18 +453,23 @@ Figure                         Definition
 Four points of the interface document admit more than one reading. The
 testbench takes the readings below.
 
-* An AHB access that is open at a core reset and completes within three
-  ``fabric_clk`` cycles of the assertion may end with OKAY, because the
-  core-ready status reaches the slave through a core flop and a two-stage
-  synchronizer. Any later completion must be ERROR.
+* An AHB access that is open at a core reset may end with OKAY if it ends
+  within five core cycles and three fabric cycles of the assertion. The
+  testbench measures this time from the assertion to the rising edge of
+  ``fabric_clk`` that ends the data phase, against 10,343 ps at the rated
+  periods (5 x 943 ps + 3 x 1876 ps). Any later end must be ERROR. An access
+  whose address phase comes within two core cycles and two fabric cycles
+  after E6 may end with ERROR and is then retried, and the first access after
+  the power-on reset is made after that window.
 * The credit count can be read at the port (a request counts in the cycle in
   which ``mem_req_valid`` is high) or at the launching edge, one cycle
   earlier. The readings differ only when a credit arrives with the count at
   the capacity. The testbench tracks both and fails only when the block
   breaks both, and accepts ``CREDITS`` and ``STATUS`` if they match a reading
   that the block has not broken.
-* A return with an unknown tag sampled at E3 sets ``STATUS.UNKNOWN_TAG``.
-  Returns before E3 are not presented.
+* A return with an unknown tag sampled at E6 sets ``STATUS.UNKNOWN_TAG``.
+  Between A4 and E6 returns are presented only with random tags, and must be
+  lost.
 * A request is outstanding from the edge that samples its cycle of
   ``mem_req_valid`` until the edge that samples its return. A return sampled
   at the edge that launches a request, one cycle earlier, therefore carries
@@ -450,12 +479,15 @@ testbench takes the readings below.
 ==========
 
 The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. They
-come from ``make bench-check``, which runs the sign-off list through the
-sign-off command (Verilator, C++ at ``-O1``, 4 jobs). In such a check the
-twelve entries took 11.3 s of simulation together, of which the two random
-runs took 2.3 s and 1.6 s and the three entries that name two runs 1.3 to
-1.8 s each. The whole check took 100 s, most of it in the build of the
-testbench.
+come from ``signoff run signoff/cau.toml --only lock,design,bench -j 4``, the
+command of ``make bench-check``, which runs the sign-off list through the
+sign-off command (Verilator, C++ at ``-O1``, 4 jobs). All 16 items of the
+bench check passed. The twelve entries took 10.5 s of simulation together, of
+which the two random runs took 2.5 s and 1.9 s and the three entries that name
+two runs 1.2 to 1.3 s each. The whole check took 101 s, most of it in the
+build of the testbench. The readies were compared at every core edge of
+every run, from 2,042 edges in ``ahb_core_reset`` to 36,913 in ``random``
+seed 1.
 
 Table 7. Results.
 
@@ -466,25 +498,30 @@ Run                   Result  Note
 ``same_bank``         pass    interval 24 into one bank
 ``shared_bank``       pass    interval 24 with eight and with 32 candidates
                               per bank
-``core_reset``        pass    the read open at the reset ended OKAY within
-                              the window
-``reset_edge``        pass    60 assertions, 299 edges checked with
-                              ``core_rst_n`` low
+``core_reset``        pass    the read open at the reset ended OKAY 5.892 ns
+                              after the assertion, the candidate and the
+                              query presented from E1 were taken at E7
+``reset_edge``        pass    60 assertions, 538 edges from A3 to E6
+                              checked, 40 candidates taken at A1 and 35 at
+                              A2, 14 queries taken at A1 and 2 at A2, a
+                              candidate and a query presented at each A3
 ``fabric_reset``      pass
-``ahb_core_reset``    pass    six accesses ended OKAY within the window
+``ahb_core_reset``    pass    eight accesses ended OKAY, 2.202 to 7.991 ns
+                              after the assertion
 ``matrix_alias``      pass
 ``query_stream``      pass
 ``visibility``        pass
 ``invalidate``        pass
 ``credits``           pass
-``stale_return``      pass    672 of 11,419 stale returns at the issuing edge,
-                              14 of 16 single ones
+``stale_return``      pass    722 of 11,282 stale returns at the issuing edge,
+                              13 of 16 single ones
 ``random`` seed 1     pass
 ``random`` seed 2     pass
 ====================  ======  ================================================
 
-The runs of ``tests/pipes/run.sh`` gave the results of Table 8. Each of its
-two builds took about 2 minutes, and each run 2 to 10 s.
+The runs of ``bash tests/pipes/run.sh`` gave the results of Table 8. The
+script took 90 s, with its two builds side by side and each run taking 3 to
+12 s.
 
 Table 8. Results at other pipe counts.
 
@@ -501,7 +538,7 @@ Every run of Table 9 was seen to fail on the RTL of commit ``8106c46``, which
 lacks the present handling of a return at the issuing edge, the readies that
 clear at the assertion of the core reset, and the bank write queue sized from
 the interval. The runs were made with ``tests/pipes/run.sh`` on a copy of that
-commit carrying the present testbench. The four-pipe runs also needed the
+commit carrying the testbench of that time. The four-pipe runs also needed the
 ``CAU_FMA_PIPES`` define of ``cau_pkg.sv``, which that commit lacks, added to
 the copy.
 
@@ -528,7 +565,61 @@ Run                  Pipes  Result on commit ``8106c46``
 The traffic rounds of ``stale_return`` were left out of the copy for its
 second row, since the whole run stopped at 40 failures before it reached the
 single returns. The other runs of Tables 7 and 8 were not repeated on that
-commit.
+commit, and none of Table 9 was repeated with the present testbench.
+
+The present testbench was also run on the RTL of commit ``d9fb642``, the last
+before the present core reset. Its two ready flops are cleared asynchronously
+at the assertion, its core takes the reset at the first edge after the
+assertion, and its ports act from E3. The sign-off command ran the bench check
+with a copy of ``design.json`` whose source files point to that commit's RTL
+(``signoff run signoff/cau.toml --only design,bench -j 4 -D design=FILE``),
+first with ``reset_edge`` alone and then with all twelve entries. Every entry
+fails, as Table 10 shows. Each fails first at the power-on reset, at the same
+time, with this message for ``reset_edge``:
+
+.. code-block:: text
+
+   BENCH FAIL reset_edge: 16.501 ns, core edge 17: cand_ready high at E4 of a core reset
+
+The same follows for ``query_req_ready`` and for both readies at E5 and E6.
+
+Table 10. Present testbench on the RTL of commit ``d9fb642``.
+
+=========================  ==================================================
+Run                        Failures after those of the power-on reset
+=========================  ==================================================
+``reset_edge``             at the first assertion (490.830 ns, core edge
+                           520) ``cand_ready changed from 1 to 0 between
+                           rising edges of core_clk``, and the same for
+                           ``query_req_ready``, then response beats cut
+                           short, candidates and queries transferred at E4
+                           to E6 and lanes read wrong, until the run stops
+                           at 40 failures
+``core_reset``             the candidate and the query presented from E1
+                           transferred at E4, then requests made without a
+                           credit
+``ahb_core_reset``         ``STATUS`` reads 00000003 after the power-on
+                           reset, and at each of the four core resets made
+                           before the run stops at 40 failures the readies
+                           change between rising edges and are high at E4
+                           to E6
+``credits``                ``CREDITS`` reads 3 after the power-on reset
+                           instead of 0, and ``STATUS`` is set
+``stale_return``           the readies change between rising edges at the
+                           power-on reset, which follows ``credits`` in the
+                           same simulation
+``shared_bank``            ``STATUS`` of ``same_bank`` at its end, and the
+                           readies change between rising edges at the
+                           power-on reset that follows it
+``random`` seed 2          requests made without a credit from core edge 37
+``random`` seed 1          none
+other runs                 ``STATUS`` reads 00000003 instead of 00000000 at
+                           the end
+=========================  ==================================================
+
+The credits and returns presented from E3 to E5 explain the rows on
+``CREDITS``, ``STATUS`` and requests without a credit, because that RTL
+takes them.
 
 Gate-level runs were not run.
 
@@ -537,12 +628,12 @@ Gate-level runs were not run.
 
 Before the reciprocal cases of Table 3 were added, the coverage check
 reached 99.5% of lines and 99.1% of branches, with three items not reached.
-Table 10 gives how each was answered. With the cases and the exclusion it
+Table 11 gives how each was answered. With the cases and the exclusion it
 reached 100% of 1096 lines and of 376 branches, over all twelve runs. On the
 present RTL, with the twelve entries of Table 7, ``make mutant-check
 SIGNOFF_JOBS=4`` reached 100% of 1100 lines and of 380 branches.
 
-Table 10. Coverage items not reached.
+Table 11. Coverage items not reached.
 
 ================================  ============================================
 Item                              Answer
@@ -570,14 +661,14 @@ and with the exponent of a power-of-two reciprocal one too small, on fields
 
 The mutant check stops with an error while a run fails with no mutant on,
 so it was run with ``same_bank`` left out of the list while that run failed.
-Its results are given in Table 11. The default draw was repeated with the
+Its results are given in Table 12. The default draw was repeated with the
 reciprocal cases and the late result buffer of the attribute store, still
 without ``same_bank``, and gave the same score and the same two survivors.
 Seed 2 was not repeated. On the present RTL the default draw, run with all
 twelve entries of Table 7 by ``make mutant-check SIGNOFF_JOBS=4``, caught 29
 of 30 mutants and 19 of 20 in control logic, with the same two survivors.
 
-Table 11. Mutant check without ``same_bank``.
+Table 12. Mutant check without ``same_bank``.
 
 ============  =========================  ==========================
 Draw          Mutants caught (all)       Mutants caught (control)
@@ -586,9 +677,9 @@ default       29 of 30                   19 of 20
 seed 2        28 of 30                   20 of 20
 ============  =========================  ==========================
 
-Each survivor changes nothing that the ports can show, as Table 12 explains.
+Each survivor changes nothing that the ports can show, as Table 13 explains.
 
-Table 12. Surviving mutants.
+Table 13. Surviving mutants.
 
 =====================================  ========================================
 Mutant                                 Reason
@@ -663,14 +754,14 @@ netlist. Both clocks run at their functional periods of 943 ps and 1876 ps,
 the second starting 311 ps later. ``core_rst_n`` and ``fabric_rst_n`` are
 asserted for 16 core cycles with ``scan_en`` low and every other input idle
 (valids and data at zero, ``ahb_trans`` IDLE, ``ahb_ready`` high). Each reset
-is released at a falling edge of its own clock. The outputs of Table 13 are
+is released at a falling edge of its own clock. The outputs of Table 14 are
 sampled at every falling edge of their clock from the fourth core edge of
 the reset until 64 core cycles after the release, and an unknown or floating
 bit fails the run. Unknown values of ``mem_req_addr``, ``mem_req_tag``,
 ``ahb_rdata`` and ``scan_out`` are counted and printed but do not fail,
 because the interface does not define them in these cycles.
 
-Table 13. Outputs that must be known during and after reset.
+Table 14. Outputs that must be known during and after reset.
 
 =====================  ============  ==========================================
 Output                 Clock         Note
@@ -688,7 +779,7 @@ Output                 Clock         Note
 8.3 Commands
 ------------
 
-The commands of Table 14 take any netlist file. ``NETLIST`` must be flat for
+The commands of Table 15 take any netlist file. ``NETLIST`` must be flat for
 the scan shift, which rules out the synthesized netlist, and ``CHAINS`` must
 be the chain order file of the same flow run. A netlist is written from a
 database with OpenROAD as follows:
@@ -698,7 +789,7 @@ database with OpenROAD as follows:
    openroad -no_init -no_splash -threads 1 -exit \
      <(printf 'read_db %s\nwrite_verilog %s\n' DATABASE.odb NETLIST)
 
-Table 14. Commands.
+Table 15. Commands.
 
 =====================  ========================================================
 Check                  Command
@@ -725,10 +816,10 @@ finally ties the RESETN pins of the reset synchronizer high with sed.
 -----------
 
 The results on the placed netlist (``3_place.odb``) and on the synthesized
-netlist (``1_2_yosys.v``) are given in Table 15. The times were taken on a
+netlist (``1_2_yosys.v``) are given in Table 16. The times were taken on a
 loaded machine.
 
-Table 15. Gate-level results.
+Table 16. Gate-level results.
 
 =========================  ==================================  ===============
 Run                        Result                              Time
