@@ -630,8 +630,9 @@ Before the reciprocal cases of Table 3 were added, the coverage check
 reached 99.5% of lines and 99.1% of branches, with three items not reached.
 Table 11 gives how each was answered. With the cases and the exclusion it
 reached 100% of 1096 lines and of 376 branches, over all twelve runs. On the
-present RTL, with the twelve entries of Table 7, ``make mutant-check
-SIGNOFF_JOBS=4`` reached 100% of 1100 lines and of 380 branches.
+present RTL, with the present testbench and the twelve entries of Table 7,
+``make mutant-check SIGNOFF_JOBS=4`` reached 100% of 1104 lines and of 380
+branches. It took 7.2 minutes for coverage and mutants together.
 
 Table 11. Coverage items not reached.
 
@@ -664,9 +665,11 @@ so it was run with ``same_bank`` left out of the list while that run failed.
 Its results are given in Table 12. The default draw was repeated with the
 reciprocal cases and the late result buffer of the attribute store, still
 without ``same_bank``, and gave the same score and the same two survivors.
-Seed 2 was not repeated. On the present RTL the default draw, run with all
-twelve entries of Table 7 by ``make mutant-check SIGNOFF_JOBS=4``, caught 29
-of 30 mutants and 19 of 20 in control logic, with the same two survivors.
+Seed 2 was not repeated. On the present RTL, with the present testbench, the
+default draw, run with all twelve entries of Table 7 by ``make mutant-check
+SIGNOFF_JOBS=4``, caught 29 of 30 mutants and 19 of 20 in control logic. The
+survivors were ``core_chain_end[14]`` stuck at 1 and the reciprocal ``load``
+inverted for ``iterate_nan``.
 
 Table 12. Mutant check without ``same_bank``.
 
