@@ -133,7 +133,7 @@ against the design as it stands.
    * - S6
      - Credits granted in the first cycles after reset are lost.
      - medium
-     - The interface document states the first cycle in which a credit counts (E3).
+     - The interface document states the first cycle in which a credit counts (E6).
      - bench ``core_reset`` and every reset of every run
 
 3. Review of the revised clock plan
