@@ -19,6 +19,7 @@ source $::env(CAU_FLOW)/incremental_route.tcl
 source $::env(CAU_FLOW)/clock_trim.tcl
 source $::env(CAU_FLOW)/launch_advance.tcl
 source $::env(CAU_FLOW)/wire_repeat.tcl
+source $::env(CAU_FLOW)/buffer_bypass.tcl
 source $::env(CAU_FLOW)/hold_mend.tcl
 set ::cau_stage fix
 
@@ -139,6 +140,18 @@ proc cau_split_fanout {min_loads group cell_name} {
   utl::info FLW 994 "$split high-fanout nets split, $count buffers."
 }
 cau_split_fanout 48 24 BUFx6f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Buffer runs on failing paths
+# ----------------------------------------------------------------------------
+# A failing load at the end of a run of buffers gets a buffer of its own at
+# the run's earliest useful tap (flow/buffer_bypass.tcl). On r32's
+# databases this took the estimate from -31.7 to -18.3 ps after round 1
+# (TNS -524.8 to -701.6 ps) and from -27.0 to -11.8 ps after round 2 (TNS
+# -60.0 to -58.2 ps), and left a hold miss of 7.7 to 8.7 ps at FF on the
+# ray store's chip enable for the hold repair below
+# (runs/r33_reset_edges.rst).
+cau_bypass_buffer_runs 10 BUFx12f_ASAP7_75t_SL buffer_bypass_$round
 
 # ----------------------------------------------------------------------------
 # Long wires on failing paths
