@@ -47,13 +47,21 @@ awk -v first="\\$first" -v second="\\$second" '
 echo "FAULT swapped the SI nets of $first and $second in $swapped"
 diff "$netlist" "$swapped" | grep '^[<>]' | sed 's/^/FAULT diff /' || true
 
+# Runs the check on a bad netlist into its own folder; returns its status
+run_check() {
+  local bad=$1 name=$2 status
+  set +e
+  python3 "$here/scan_shift.py" --netlist "$bad" --chains "$chains" --out "$out/$name" > "$out/$name.log" 2>&1
+  status=$?
+  set -e
+  grep -E 'FAIL' "$out/$name.log" | head -12 || true
+  return $status
+}
+
 # The check must fail, on the trace and in simulation
-set +e
-python3 "$here/scan_shift.py" --netlist "$swapped" --chains "$chains" --out "$out/run" > "$out/run.log" 2>&1
-status=$?
-set -e
-grep -E 'FAIL' "$out/run.log" | head -12 || true
 verdict=0
+status=0
+run_check "$swapped" run || status=$?
 if [[ $status -ne 0 ]] && grep -q '^SCAN FAIL structure: chain 3' "$out/run.log" \
    && grep -q '^SCAN chain 3 FAIL' "$out/run.log" && grep -q '^SCAN chain 7 FAIL' "$out/run.log"; then
   echo "FAULT PASS scan_shift.py rejected the swapped netlist (exit $status)"
@@ -81,11 +89,8 @@ PYTHON
 echo "FAULT made cand_ready's flop a DFFHQNx1 without SE and SI in $plain"
 diff "$netlist" "$plain" | grep '^[<>]' | sed 's/^/FAULT diff /' || true
 
-set +e
-python3 "$here/scan_shift.py" --netlist "$plain" --chains "$chains" --out "$out/plain" > "$out/plain.log" 2>&1
-status=$?
-set -e
-grep -E 'FAIL' "$out/plain.log" | head -12 || true
+status=0
+run_check "$plain" plain || status=$?
 if [[ $status -ne 0 ]] && grep -Eq 'flop u_intake/cand_ready\S* \(DFFHQNx1_ASAP7_75t_L\) is not a scan flop' "$out/plain.log"; then
   echo "FAULT PASS scan_shift.py rejected the unscanned ready flop (exit $status)"
 else
