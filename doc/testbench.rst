@@ -811,7 +811,9 @@ Each check prints ``SCAN SHIFT PASS`` or ``XCHECK PASS`` and exits with 0
 only when it passes. The two scripts for bad inputs make faulty inputs under
 their work folder and exit with 0 only when the check rejects every one of
 them. ``scan_shift_faults.sh`` swaps the SI nets of the flops at position
-500 of chains 3 and 7 with awk. ``reset_xcheck_faults.sh`` leaves
+500 of chains 3 and 7 with awk, and makes ``cand_ready``'s flop a plain
+DFFHQNx1 without SE and SI, which the check must name as a flop that is
+not a scan flop. ``reset_xcheck_faults.sh`` leaves
 ``core_rst_n`` high, then ``fabric_rst_n`` high (``--omit-reset``), and
 finally ties the RESETN pins of the reset synchronizer high with sed.
 
@@ -820,7 +822,12 @@ finally ties the RESETN pins of the reset synchronizer high with sed.
 
 The results on the placed netlist (``3_place.odb``) and on the synthesized
 netlist (``1_2_yosys.v``) are given in Table 16. The times were taken on a
-loaded machine.
+loaded machine. On the placed netlist of run r33, the first with the present
+reset and both ready flops on the chains, the scan shift traced 15,882 scan
+flops in 16 chains with no fault and passed every chain (1,052 or 1,053
+flops in each core chain, 88 in chain 15), the scan check rejected both bad
+inputs, and the reset check with unknown values passed; these runs were not
+timed.
 
 Table 16. Gate-level results.
 

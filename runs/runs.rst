@@ -87,6 +87,10 @@ with repeaters on long wires and the wider launch advance, and every later
 stage, with at most two fix rounds (``runs/r32_wire_repeats.rst``); its
 rows are read as r31's, and its sign-off too ran with ``--record`` in its
 own clone, a record not taken into the project.
+r33 lays out the head's core reset (readies cleared by one sampled copy of
+the reset, two edges before the core takes it) from an empty build in a
+clone of its own (``runs/r33_reset_edges.rst``); its rows are the flow's
+stage reports.
 
 Table 1. Runs.
 
@@ -136,5 +140,6 @@ r31    2           sign-off, both revisions        -19.3     -116.5        3.0  
 r32    2           fix stage, round 1              -31.7     -524.8        -1.5      n/a       5,631   n/a
 r32    2           fix stage, round 2              -27.0     -60.0         0.5       n/a       0       n/a
 r32    2           sign-off, both revisions        -27.0     -59.8         0.5       n/a       0       13,378
+r33    2           tree step                       10.7      0.0           1.2       n/a       n/a     13,040
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -135,7 +135,8 @@ module reset_xcheck_tb;
     scan_en         = 1'b0;
     scan_in         = '0;
 
-    // Two synchronizer stages and one edge for the reset flops
+    // The core takes its reset at the fourth edge, after the three reset
+    // flops that follow the synchronizer
     repeat (SETTLE_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
     checking = 1'b1;

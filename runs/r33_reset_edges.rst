@@ -1,0 +1,136 @@
+..  ==========================================================================
+..  r33_reset_edges.rst : core reset by edges, readies scanned, buffer bypass
+..  ==========================================================================
+
+=====================================================================
+r33: Core reset by edges and the ready flops on the chains, full flow
+=====================================================================
+
+1. Aim
+======
+
+Release 1.2's repair of the first edge of a core reset cleared the two ready
+flops asynchronously from the synchronizer's output. Whether a receiver saw
+them low at the first edge after an assertion then depended on the
+assertion's phase and on the layout: on r32's views ``cand_ready`` fell
+708.8 ps after the assertion at SS, and the interface's rule (at most
+335 ps, and a lead of 850 ps for a source that must lose nothing) held on
+neither that layout nor the integration notes, which allow an assertion at
+any time. The two flops also had no scan twin and stood outside the chains.
+
+r33 lays out the head from an empty build in a clone of its own, with the
+RTL change below, and carries a new step of the fix stage (section 4).
+
+2. Changes
+==========
+
+- RTL (``rtl/cau.sv``, ``cau_intake``, ``cau_query``): the synchronizer's
+  output passes three scan flops at the top. The first, ``port_rst_n``, is
+  the one sampled copy of the reset. It clears the two ready flops at the
+  next edge, and the third, ``rst_n``, gives every unit its reset two edges
+  after that. With A1 the edge that samples the assertion, the readies are
+  low at the receiver from A3 and the core takes its reset at A4, at any
+  phase of the assertion; after the release the ports act from E6 instead
+  of E3 (interface, sections 4.4 and 7).
+- The ready flops are ordinary scan flops with a synchronous clear, and
+  the scan shift simulation and the floorplan check accept no flop outside
+  the reset synchronizer. The readies' own reset check, which timed the
+  path through the asynchronous clears, is gone with that path.
+- The testbench checks at every edge of every run that each ready holds
+  its value between rising edges, and that no candidate or query is
+  transferred from A3 until E6 (``doc/testbench.rst``).
+
+Table 1 gives the tests that fail before the change and pass after it.
+
+Table 1. Tests of the change. "Before" is the RTL of ``d9fb642`` or r32's
+layout, "after" the head or r33's placement.
+
+===========================  ======================================  ==================================
+Test                         Before                                  After
+===========================  ======================================  ==================================
+bench ``reset_edge``         fails at the first assertion:           passes: 538 edges from A3 to E6
+                             ``cand_ready`` changed from 1 to 0      checked, 40 and 35 candidates
+                             between rising edges                    taken at A1 and A2
+every bench entry            fails at the power-on reset             16 of 16 items pass
+                             (``cand_ready`` high at E4)
+scan shift                   old script passed r32's netlist; the    15,882 flops in 16 chains, no
+                             present one fails it, since both ready  fault, every chain shifted
+                             flops are DFFASRHQNx1
+scan shift, bad input        (new with the present script)           rejects a plain ``cand_ready``
+                                                                     flop
+floorplan check              old script passed r32's placement; the  passes
+                             present one fails on both ready flops
+floorplan check, bad input   old script accepted a plain             rejects it
+                             ``cand_ready`` flop
+reset with unknown values    (not run on ``d9fb642``)                passes on r33's placed netlist
+===========================  ======================================  ==================================
+
+3. The run
+==========
+
+r33 runs ``make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6`` in a fresh clone at
+commit ``be9b3c0`` with an empty build, from 08:23 UTC. Its stages up to the
+routed repair do not depend on any later commit of this record's session;
+the fix stage of section 4 came later, so the fix stage and everything after
+it are run again from the routed repair at the commit that carries it.
+
+Synthesis gave 78,716 cells (21,313.0 um2). Table 2 gives the later stages.
+
+Table 2. r33's stages, flow reports at SS (setup) and FF (hold).
+
+=======================  =========  ===========  ========
+Stage                    WNS ps     TNS ps       hold ps
+=======================  =========  ===========  ========
+tree step                +10.7      0.0          +1.2
+=======================  =========  ===========  ========
+
+The tree step's hold line now reads the block's hold: with the ready flops'
+asynchronous clears gone, the first path group that OpenSTA returns is no
+longer the removal group (r30's tree step read 146.0 ps there).
+
+4. Buffer runs on failing paths (trial)
+=======================================
+
+r32's worst path after its second fix round reached the ray store's chip
+enable through eight buffers of one net's tree (``place11064`` to
+``rebuffer17730``, about 150 ps) and three more behind the OR3 that
+follows them. ``flow/buffer_bypass.tcl`` takes, on the worst eight paths of
+each failing endpoint, the load after each run of buffers and drives it
+from a new BUFx12f at the run's tap with the earliest estimated arrival (its
+arrival at SS, 22 ps for the buffer and the Elmore delay of the Manhattan
+wire at M3's RC), when that gains more than 10 ps. Each tap takes one new
+load, and buffers left without a load are removed.
+
+``runs/r33/bypass_trial.tcl`` ran it on r32's fix-round databases and
+extractions, with the new nets on placement estimates (Table 3).
+
+Table 3. Buffer bypass on r32's fix rounds, setup at SS and hold at FF.
+
+==============  ===========  ============  ============  ==========================
+Database        as read      after         moved,        hold after
+                WNS / TNS    WNS / TNS     removed
+==============  ===========  ============  ============  ==========================
+round 1         -31.7 /      -18.3 /       18, 10        -8.7 ps, ray store chip
+                -524.8 ps    -701.6 ps                   enable
+round 2         -27.0 /      -11.8 /       7, 6          -7.7 ps, the same pin
+                -60.0 ps     -58.2 ps
+==============  ===========  ============  ============  ==========================
+
+A first form with no limit per tap moved 104 loads after round 1, put up to
+six new buffers on one logic gate's output, and ended at -23.3 ps with a TNS
+of -1,260.7 ps; the limit of one load a tap came from that. In the first
+form's round-2 trial a removal list held one net three times and used it
+after it was destroyed; the present form holds nets by name. After round 2
+the worst endpoints are ``u_mem_port/vertex_landed`` bits, through the
+intake's head logic. The hold miss is left to the round's hold repair,
+since the chip enable then has setup to spare. The step runs in every fix
+round, ahead of the long-wire repeaters.
+
+5. Open
+=======
+
+- r33 has not reached sign-off: the record gives its stages so far.
+- The query port's transfers at A2 are few in ``reset_edge`` (2 at seed
+  1), and the run has no guard that fails when they fall to zero. A1 on
+  the second edge after the assertion cannot occur in a zero-delay
+  simulation and is not exercised.
