@@ -351,13 +351,13 @@ run and with the release bars after it (``signoff run --release``).
 Table 9 gives what stays open, with its figure and the run that gave it.
 
 The head's repaired RTL and constraints have no signed-off layout yet. Run
-r31c laid them out (``runs/r31_clock_moves.rst``), and its sign-off fails
-on setup (-19.3 ps at SS in mode ``func``) and on two buffer inputs left
-without a driver. On its views the readies fall 709.1 ps at SS after an
-assertion of ``core_rst_n``, against the 335 ps that the interface
-states (section 7, Table 6), so the lead that an assertion needs there does
-not hold on that layout. Until a layout of the head passes, release 1.2's
-views are the hand-off, with the faults of the design review (section 5).
+r32 laid out the repairs but for the present core reset
+(``runs/r32_wire_repeats.rst``), and its sign-off fails on setup (-27.0 ps
+at SS in mode ``func``). The head's core reset needs no condition on the
+assertion (Rockling-CAU Interface, section 7, Table 6), and its layout, run
+r33, has not reached sign-off. Until a layout of the head passes, release
+1.2's views are the hand-off, with the faults of the design review
+(section 5).
 
 Table 9. Open items.
 

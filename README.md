@@ -10,12 +10,13 @@ clocked at 943 ps.
 
 <img src="doc/images/cau_routed_r32.png" width="800" alt="cau after detailed routing, run r32">
 
-*The base revision at the head as routed (run r32: run r30's databases
-through the routed repair, then the fix stage and every later stage at
-commit `ff7b29f`; ORFS's `final_routing` view, scaled with ImageMagick's
-`convert -resize 1600x`): memory port on the west, matrix cache and FP32
-sequencer, ray store, and the eight attribute banks in four pairs toward
-the east. This database fails sign-off (Status, below). The ECO revision
+*The base revision as routed in run r32 (run r30's databases through the
+routed repair, then the fix stage and every later stage at commit
+`ff7b29f`, whose RTL is the head's but for the core reset; ORFS's
+`final_routing` view, scaled with ImageMagick's `convert -resize 1600x`):
+memory port on the west, matrix cache and FP32 sequencer, ray store, and
+the eight attribute banks in four pairs toward the east. This database
+fails sign-off (Status, below). The ECO revision
 is `doc/images/cau_eco_routed_r32.png`; release 1.2's pictures are
 `doc/images/cau_routed_r25.png` and `doc/images/cau_eco_routed_r25.png`.*
 
@@ -27,9 +28,13 @@ The head commit repairs five faults of release 1.2
 - A memory return of a free tag, sampled at the edge that issues that tag
   again, was taken as the new request's line (`cau_mem_port`).
 - A candidate and a query were transferred at the first edge after the
-  assertion of `core_rst_n` and lost. The ready flops now clear at the
-  assertion, and the interface (section 7) states the lead that an
-  assertion needs (`cau_intake`, `cau_query`).
+  assertion of `core_rst_n` and lost. The reset now passes three flops
+  after its synchronizer: the first, its one sampled copy, clears the ready
+  flops at the next edge, and the core takes its reset two edges later, so
+  at any phase of the assertion the readies are low at the receiver from
+  the edge before the core takes it (`rtl/cau.sv`, `cau_intake`,
+  `cau_query`; interface, section 7). Both ready flops are scan flops on
+  the chains.
 - At four FMA pipes the bank write queue held back full-demand candidates
   whose lanes share a bank. It is now sized from the interval
   (`cau_attr_bank`, specification section 3.2).
@@ -39,22 +44,40 @@ The head commit repairs five faults of release 1.2
 - The SRAMs' 10% derate left out their setup and hold checks, and now
   covers them (`constraints/cau_common.sdc`).
 
-Each repair has a bench run or an own check that fails on release 1.2 and
-passes at the head. The testbench passes all twelve entries, mutants (29 of
-30, 19 of 20 in control) and coverage pass, and the top-level bench passes
-at three and four pipes. The floorplan now keeps the frozen outline and
+Each repair has a bench run or an own check that fails before it and
+passes at the head (`runs/r30_repairs.rst`; for the core reset and the
+scan of the ready flops, `runs/r33_reset_edges.rst`, Table 1). The
+testbench passes all twelve entries, mutants (29 of 30, 19 of 20 in
+control) and coverage (100% of lines and branches) pass, and the top-level
+bench passes at three and four pipes. The floorplan now keeps the frozen outline and
 memory gap (`flow/floorplan.py`), so the macros stand as before.
 
-The head has not been signed off. Its layout is run r32
-(`runs/r32_wire_repeats.rst`), which took run r30's databases through the
-routed repair and ran the fix stage and every later stage at commit
-`ff7b29f`, with at most two fix rounds (`FIX_ROUNDS=2` on the command
-line, for the session's time). Run r30, `make -j2 signoff NUM_CORES=8
-SIGNOFF_JOBS=6` from an empty build in a fresh clone at commit `bc51b2d`,
-laid the repaired block out through the routed repair (-60.0 ps at SS, TNS
--21,757.7 ps over 872 endpoints, `runs/r30_repairs.rst`); every stage up to
-there hashes at the head as in r30. The fix stage now does, in each round:
+The head has not been signed off, and no layout of its RTL has reached
+sign-off. Run r33 (`runs/r33_reset_edges.rst`) lays the head's RTL out
+with `make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an empty build in
+a fresh clone at commit `be9b3c0`; when these lines were written it had
+passed the tree step (+10.7 ps of setup at SS, +1.2 ps of hold at FF) and
+was in the global-route stage. The fix stage's buffer bypass (below) came after
+`be9b3c0`, so r33's fix stage and every later stage run again at the commit
+that carries it.
 
+The latest layout with sign-off figures is run r32
+(`runs/r32_wire_repeats.rst`), of commit `ff7b29f`, whose RTL is the
+head's but for the core reset. It took run r30's databases through the
+routed repair and ran the fix stage and every later stage, with at most
+two fix rounds (`FIX_ROUNDS=2` on the command line, for the session's
+time). Run r30, `make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an
+empty build in a fresh clone at commit `bc51b2d`, laid the repaired block
+out through the routed repair (-60.0 ps at SS, TNS -21,757.7 ps over 872
+endpoints, `runs/r30_repairs.rst`). The fix stage does, in each round:
+
+- Buffer bypass (`flow/buffer_bypass.tcl`, after r32): a failing load at
+  the end of a run of buffers gets a buffer of its own at the run's tap
+  with the earliest estimated arrival, one new load a tap, and buffers
+  left without a load are removed. On r32's databases, with the new nets
+  on placement estimates, this took round 1 from -31.7 to -18.3 ps and
+  round 2 from -27.0 to -11.8 ps (`runs/r33/bypass_trial.tcl`). No routed
+  run has used it yet.
 - Repeaters on long wires (`flow/wire_repeat.tcl`): a load more than 40 um
   from its driver whose wire takes more than 20 ps at SS on a failing path
   gets a buffer halfway. The failing paths of run r31c crossed the block
@@ -68,21 +91,21 @@ there hashes at the head as in r30. The fix stage now does, in each round:
   clock trim, and a stop if any input pin is left without a driver.
 
 The final stage starts with a threshold recovery (`flow/vt_recover.tcl`):
-917 SLVT cells with over 60 ps of slack went back to LVT in place, for
-24.5% SLVT against the 25% of the requirements.
+in r32, 917 SLVT cells with over 60 ps of slack went back to LVT in place,
+for 24.5% SLVT against the 25% of the requirements.
 
-The fix stage ended at -27.0 ps of setup at SS (TNS -60.0 ps over 15
+r32's fix stage ended at -27.0 ps of setup at SS (TNS -60.0 ps over 15
 endpoints) and +0.5 ps of hold after two rounds. The worst path runs from
-`u_pending/issue_pointer[1]` into the chip enable of the ray store's SRAM;
-the launching registers are clocked 12 ps before the mean already, so the
-clock moves cannot take them a leaf level earlier within their bound. A
-trial on the first round's database shows the SRAM's own clock, one buffer
-later, taking that miss to -0.8 ps at the cost of hold on its write data
-and address (`runs/r32_wire_repeats.rst`, section 5); it is not in the
-flow.
+`u_pending/issue_pointer[1]` into the chip enable of the ray store's SRAM,
+through eight buffers of one net's tree; the launching registers are
+clocked 12 ps before the mean already, so the clock moves cannot take them
+a leaf level earlier within their bound. A trial on the first round's
+database shows the SRAM's own clock, one buffer later, taking that miss to
+-0.8 ps at the cost of hold on its write data and address
+(`runs/r32_wire_repeats.rst`, section 5); it is not in the flow.
 
-The sign-off of both revisions (`make -j2 signoff`, run in r32's clone
-with `--record`, a record not taken into the project) ended:
+The sign-off of both revisions of r32 (`make -j2 signoff`, run in r32's
+clone with `--record`, a record not taken into the project) ended:
 
     SIGNOFF FAIL cau (not signed off): 25 passed; failed: structure; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: structure; open: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -94,15 +117,15 @@ with `--record`, a record not taken into the project) ended:
   rows.
 - Every other check passes on both revisions, routing and drc included.
 
-The project's own checks on r32's views fail on the clock report (local
+The project's own checks on r32's views failed on the clock report (local
 skew 86.8 ps at SS; hold buffers 6.0% of the cells; `u_rows_01` clocked
 -31.3 ps from the mean; 103.3 ps of clock-pin slew at TT on one clock
-gate) and on the readies' fall at a reset assertion: 708.8 ps at SS
-against the interface's 335 ps, through the block's reset buffer tree.
-The view check, the SRAM guard band (48 of 48 checks a mode), the design
-figures (24.5% SLVT, 89,090 cells), the scan shift and the reset check
-with unknown values pass; the scan shift's fault run was still running
-when these figures were written.
+gate) and on the readies' fall at a reset assertion (708.8 ps at SS
+against 335 ps), a check of the asynchronous clears that the head no
+longer has. The view check, the SRAM guard band (48 of 48 checks a mode),
+the design figures (24.5% SLVT, 89,090 cells), the scan shift and the
+reset check with unknown values passed. On r32's netlist the head's scan
+shift check fails, since its two ready flops are off the chains.
 
 ### Release 1.2 (run r28)
 
@@ -170,7 +193,10 @@ but unbalanced the trunk's halves (local skew 65.1 against 54.1 ps) and
 ended global route at -68.3 ps, so none entered the flow.
 
 Closed at the head:
-- RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
+- RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of 1,104 lines and 380 branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
+- the core reset at every phase of its assertion: the bench checks at every edge of every run that each ready holds its value between rising edges, and that no candidate or query is transferred from A3 until the ports act at E6; `reset_edge` checks 538 such edges over 60 assertions (`runs/r33_reset_edges.rst`, Table 1)
+- both ready flops on the scan chains, and no flop outside them but the reset synchronizer's two: on r33's placed netlist the scan shift traces 15,882 scan flops in 16 chains with no fault and shifts every chain, the floorplan check passes, and both reject their bad input with a plain `cand_ready` flop; the reset check with unknown values passes there too
+- the flow's stage reports read the block's hold: with the ready flops' asynchronous clears gone, r33's tree step reads +1.2 ps at FF, where r30's read the removal group (146.0 ps)
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
 - CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `ff7b29f`, r32's commit, in a fresh clone with an empty home, in 2,956 s beside run r32; later commits change documents, records, the pending list and the layout pictures
 
@@ -179,7 +205,7 @@ Closed on r32's layout (commit `ff7b29f`; both revisions unless marked):
 - SLVT share 24.5% (89,090 cells), `scripts/design_figures.tcl`
 - the views: each clock's register arrivals, every input's setup and hold arcs (1,331) and the hand-off exceptions equal flat timing within 0.5 ps at SS and FF, `scripts/view_check.tcl`
 - the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
-- scan shift (16 chains, no fault), `scripts/scan_shift.py`
+- scan shift (16 chains, no fault), `scripts/scan_shift.py` as it stood at `ff7b29f`, which accepted the two ready flops off the chains; the head's check fails on that netlist
 - the ECO revision's port budgets on its extraction: return inputs +36.4 ps setup and +57.3 ps hold, query outputs +244.6 ps and +30.2 ps; 138 changed cells by the ECO stage's count (2 resized, 136 moved)
 - sign-off checks that pass on both revisions: placement, size, grid, design, equiv, crossings, lvs, bench, coverage, mutants, gatesim, rtl, electrical, parasitics, corners, power (88.6 mW, ECO 88.7 mW), ir (1.77%), macros, routing, drc, exceptions, constrained, clocks, sdc, goals, and `frozen` on the ECO revision (140 changed cells by its count); every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
 - the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures, clock report, view check, reset check and SRAM guard band, each of which fails on its bad input as it must; the fault run of the scan shift was still running when these figures were written, and the fault run of the unknown-value check had not started, so their outcome on r32 is not known
@@ -200,15 +226,14 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: r32's sign-off fails on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13, pending rows `cau:slack`, `cau_eco:slack`); the worst path, into the chip enable of the ray store's SRAM, starts at `u_pending/issue_pointer` and `u_pending/alloc_slot` bits that the clock moves leave, since one leaf level would clock them beyond 40 ps before the mean; a later clock at that SRAM took the path to -0.8 ps in a trial on r32's first round and broke hold on its write data and address by up to 10.1 ps at FF, and is not in the flow (`runs/r32_wire_repeats.rst`, section 5)
-- r32 is not a run from an empty build: it took r30's databases through the routed repair (every stage up to there hashes at the head as in r30) and ran at most two fix rounds (`FIX_ROUNDS=2` on the command line; the Makefile's default is 3)
+- the head is not signed off: no layout of its RTL has reached sign-off (run r33 is under way, `runs/r33_reset_edges.rst`), and on r32's layout, whose RTL is the head's but for the core reset, the sign-off fails on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13, pending rows `cau:slack`, `cau_eco:slack`); the worst path, into the chip enable of the ray store's SRAM, starts at `u_pending/issue_pointer` and `u_pending/alloc_slot` bits that the clock moves leave, since one leaf level would clock them beyond 40 ps before the mean; a later clock at that SRAM took the path to -0.8 ps in a trial on r32's first round and broke hold on its write data and address by up to 10.1 ps at FF, and is not in the flow (`runs/r32_wire_repeats.rst`, section 5)
+- r32 is not a run from an empty build: it took r30's databases through the routed repair and ran at most two fix rounds (`FIX_ROUNDS=2` on the command line; the Makefile's default is 3)
+- the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases, and no routed run has used it
+- the bench's `reset_edge` takes few queries at A2 (2 at seed 1) and fails on none if that count falls to zero; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
 - the fix stage's routing of changed nets: in r30, in every round of r31c and in r32's first round the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]` (an M2 pin under a VDD strap on M5), and in r32's second try on the scan input of `u_matrix_cache/reader_slot[51][6]`; each try routes every net of the round again (about 20 minutes), and a round stops after three; r32's first round ended with 5,631 violations by the router's own count, which its second round, routed in one try, brought to none; the cause of the missing access has not been found
-- the readies' fall at a reset assertion (pending row `reset_ready`): 708.8 ps at SS on r32's views against the interface's 335 ps; the reset reaches the two clears through the block's reset buffer tree (297.0 ps of that on r31c's layout), and `cand_ready`'s flop stands about 140 um from its pin
 - clock report aims missed on r32's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -31.3 ps against its window of -20 to 20 ps after two trim steps that each clocked it later, and 103.3 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
 - the gate-level simulation passed on r31c's netlist with two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
-- the flow's stage reports read hold from the first path group that OpenSTA returns, which with the ready flops' asynchronous clears is the removal group, so their hold line (146.0 ps after r30's tree step) is not the block's hold (`flow/stage_reports.tcl`); a change there rehashes every stage from placement, so it waits for the next full run
 - the fix stage keeps its own copy of the hold mending (`flow/hold_mend.tcl`) beside the routed repair's in `flow/incremental.tcl`, since a change there rehashes the routed repair stage; and the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
-- the two ready flops have no scan twin and stand outside the scan chains, beside the reset synchronizer's flops (specification, section 6)
 - local skew (pending row `local_skew`) 86.8 ps at SS, 68.6 ps at FF and 74.6 ps at TT on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
 - insertion delay (pending row `insertion_delay`): 273.3 ps mean at SS (236.4 to 327.7 ps) on r32's views, 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
 - the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
@@ -243,7 +268,7 @@ candidate interval at four pipes is 12 cycles at the head (bench
 | insertion delay, SS | about 200 ps | 273.3 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
 | SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -31.3 ps; banks 47.2 to 54.8 ps early [met; `u_rows_01` -15.3 ps] | `scripts/clock_report.tcl` |
 | hold buffers | at most 5% of cells | **missed**: 6.0% [met] | `scripts/clock_report.tcl` |
-| readies after a `core_rst_n` assertion | within 335 ps | **missed**: 708.8 ps (`cand_ready`, SS) [not built] | `scripts/reset_ready.tcl` |
+| readies at a `core_rst_n` assertion | low at every edge from A3, before the core takes its reset at A4 | met at the head: 538 edges from A3 to E6 over 60 assertions [not built] | bench `reset_edge` |
 | static IR drop | at most 2% | 1.77% on VSS, 1.44% on VDD [1.50% VDD, 1.77% VSS] | sign-off `ir` |
 | power, TT, workload | | 88.6 mW, ECO 88.7 mW [88.0 mW] | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
@@ -266,7 +291,7 @@ candidate interval at four pipes is 12 cycles at the head (bench
 | `constraints/` | SDC files by mode (`func`, `scan`) and the flow's own |
 | `flow/` | ORFS settings, Tcl hooks and the floorplan generator |
 | `eco/` | the ECO revision's edit, routing and report scripts and its constraint patch |
-| `scripts/` | the project's own checks: floorplan, design figures, clock report, timing views, SRAM guard band, readies at a reset assertion, scan shift, reset with unknown values |
+| `scripts/` | the project's own checks: floorplan, design figures, clock report, timing views, SRAM guard band, scan shift, reset with unknown values |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -298,7 +323,8 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make synth floorplan place     # through detailed placement
     make cts grt route             # clock tree, global and detailed routing
     make repair                    # repair on extracted parasitics, every net routed again, fill
-    make fix                       # repeaters on long wires of failing paths, clock moves for
+    make fix                       # buffer bypass and repeaters on long wires of failing
+                                   # paths, clock moves for
                                    # failing path families, last repair on the
                                    # repair stage's extraction, then the SRAM clock trim;
                                    # changed nets routed alone, in rounds (FIX_ROUNDS, default 3)
@@ -317,6 +343,7 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make early                     # signoff --early on the placed database
     make check-floorplan           # floorplan and scan targets
     make check-floorplan-bad       # the same check, seen to fail on a turned SRAM
+                                   # and on an unscanned cand_ready flop
     make congestion-image          # global-route congestion map (build/flow/grt/congestion.png)
     make ir-map                    # drop map of each rail from a sign-off ir run
     make grid-report               # straps, cuts and track shares of the grid
@@ -334,11 +361,10 @@ beside it:
     CAU_CLOCK_DB=build/flow/results/asap7/cau/base/4_cts.odb \
       CAU_CLOCK_GLOBAL_ROUTE=flow/grt_pre.tcl openroad -exit -no_init scripts/clock_report.tcl
 
-The view check reads a views folder at one corner, and the reset and SRAM
-guard band checks read a database with its SPEF or a netlist and a mode SDC:
+The view check reads a views folder at one corner, and the SRAM guard band
+check reads a database with its SPEF or a netlist and a mode SDC:
 
     CAU_VIEWS=build/cau CAU_VIEW_CORNER=fast openroad -threads 4 -no_splash -exit scripts/view_check.tcl
-    CAU_RESET_DB=build/cau/final.odb openroad -threads 4 -no_splash -exit scripts/reset_ready.tcl
     CAU_GUARD_DESIGN=build/cau/final.odb CAU_GUARD_SDC=build/cau/cau_func.sdc \
       openroad -threads 4 -no_splash -exit scripts/sram_guard.tcl
 
