@@ -44,7 +44,7 @@ PLACE_INPUTS     := flow/config.mk flow/plan.tcl flow/regions.tcl flow/global_pl
 CTS_INPUTS       := flow/backend.mk flow/plan.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/stage_reports.tcl
 GRT_INPUTS       := flow/backend.mk flow/plan.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/stage_reports.tcl
 ROUTE_INPUTS     := flow/backend.mk
-REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/grt_pre.tcl \
+REPAIR_INPUTS    := flow/backend.mk flow/plan.tcl flow/route_repair.tcl flow/incremental.tcl flow/hold_mend.tcl flow/grt_pre.tcl \
                     flow/stage_reports.tcl $(wildcard constraints/*.sdc)
 FIX_INPUTS       := flow/backend.mk flow/plan.tcl flow/route_fix.tcl flow/clock_trim.tcl flow/launch_advance.tcl flow/wire_repeat.tcl flow/buffer_bypass.tcl flow/hold_mend.tcl flow/incremental.tcl flow/incremental_route.tcl \
                     flow/grt_pre.tcl flow/stage_reports.tcl $(wildcard constraints/*.sdc)

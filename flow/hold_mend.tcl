@@ -1,16 +1,16 @@
 # ============================================================================
-# hold_mend.tcl : the fix stage's hold mending, with each delay cell at its pin
+# hold_mend.tcl : hold repair on a routed database, and mending at the pin
 # ============================================================================
-# This replaces cau_mend_hold of flow/incremental.tcl in the fix stage, and
-# differs from it in where the delay cell goes, at the endpoint's pin, not
-# at its instance's origin, and in the cell's size. For an SRAM the origin is the macro's lower
-# left corner: in run r31a's first fix round the mender put a delay cell for
-# u_matrix_cache/u_row_2 wd_in[127] there, 25 um below the pin, and the cell
-# drove that wire in 212 ps (243 ps of slew), which took setup at SS to
-# -117.1 ps while every other path class ended at -10.7 ps or better. The
-# routed repair stage keeps the procedure of flow/incremental.tcl, since a
-# change there rehashes that stage; the two become one at the next run of
-# the whole flow.
+# repair_timing -hold can leave endpoints that it does not mend in any pass:
+# in run r16 a scan hop from a bank flop clocked at 239 ps to an intake flop
+# at 320 ps stayed at -29.9 ps through a whole round. Each such endpoint
+# with setup slack to spare gets a delay cell right in front of it, for up
+# to ROUNDS rounds, at the endpoint's pin. For an SRAM the instance's origin
+# is the macro's lower left corner: in run r31a's first fix round a delay
+# cell for u_matrix_cache/u_row_2 wd_in[127] placed there stood 25 um below
+# the pin, and drove that wire in 212 ps (243 ps of slew), which took setup
+# at SS to -117.1 ps while every other path class ended at -10.7 ps or
+# better. The routed repair and the fix stage both mend here.
 #
 # Round N of the mending uses the Nth cell of the ladder below, smallest
 # first: at the pin, r31c's HB4xp67 on wd_in[127] still took 158.1 ps at SS
@@ -69,3 +69,17 @@ proc cau_mend_hold {margin setup_spare rounds} {
   return $count
 }
 
+# Hold repair with the hold buffers allowed for the pass, then the mending
+# of what it left; ids are the message ids of the two warnings
+proc cau_repair_hold {hold_margin setup_margin ids} {
+  lassign $ids id_repair id_mend
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_passes 10 -verbose} message]} {
+    utl::warn FLW $id_repair "Hold repair stopped: $message"
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {[catch {cau_mend_hold $hold_margin 100 3} message]} {
+    utl::warn FLW $id_mend "Hold mending stopped: $message"
+  }
+}

@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(CAU_FLOW)/plan.tcl
 source $::env(CAU_FLOW)/incremental.tcl
+source $::env(CAU_FLOW)/hold_mend.tcl
 set ::cau_stage repair
 
 load_design 5_2_route.odb 5_1_grt.sdc

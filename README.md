@@ -233,7 +233,7 @@ Open (rows of `signoff/pending`, or listed here):
 - the fix stage's routing of changed nets: in r30, in every round of r31c and in r32's first round the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]` (an M2 pin under a VDD strap on M5), and in r32's second try on the scan input of `u_matrix_cache/reader_slot[51][6]`; each try routes every net of the round again (about 20 minutes), and a round stops after three; r32's first round ended with 5,631 violations by the router's own count, which its second round, routed in one try, brought to none; the cause of the missing access has not been found
 - clock report aims missed on r32's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -31.3 ps against its window of -20 to 20 ps after two trim steps that each clocked it later, and 103.3 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
 - the gate-level simulation passed on r31c's netlist with two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
-- the fix stage keeps its own copy of the hold mending (`flow/hold_mend.tcl`) beside the routed repair's in `flow/incremental.tcl`, since a change there rehashes the routed repair stage; and the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
+- the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
 - local skew (pending row `local_skew`) 86.8 ps at SS, 68.6 ps at FF and 74.6 ps at TT on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
 - insertion delay (pending row `insertion_delay`): 273.3 ps mean at SS (236.4 to 327.7 ps) on r32's views, 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
 - the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
