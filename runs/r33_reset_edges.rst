@@ -69,10 +69,7 @@ reset with unknown values    (not run on ``d9fb642``)                passes on r
 ==========
 
 r33 runs ``make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6`` in a fresh clone at
-commit ``be9b3c0`` with an empty build, from 08:23 UTC. Its stages up to the
-routed repair do not depend on any later commit of this record's session;
-the fix stage of section 4 came later, so the fix stage and everything after
-it are run again from the routed repair at the commit that carries it.
+commit ``be9b3c0`` with an empty build, from 08:23 UTC.
 
 Synthesis gave 78,716 cells (21,313.0 um2). Table 2 gives the later stages.
 
@@ -82,7 +79,16 @@ Table 2. r33's stages, flow reports at SS (setup) and FF (hold).
 Stage                    WNS ps     TNS ps       hold ps
 =======================  =========  ===========  ========
 tree step                +10.7      0.0          +1.2
+global route             +2.3       0.0          +3.6
 =======================  =========  ===========  ========
+
+Global routing ended with no overflow (36.3% of the resources, 908,946 um
+of wire) and 88,787 cells, 63.0% of the core less the macros. Its setup of
++2.3 ps compares with -82.1 ps at the end of r30's global-route stage and
+-6.2 ps at the end of r19's. The run was stopped after this stage at
+10:04 UTC and started again at commit ``87fc1ea``, which carries the buffer
+bypass and the shared hold mending; every stage up to global routing hashed
+as before and was kept, and detailed routing began at 10:05.
 
 The tree step's hold line now reads the block's hold: with the ready flops'
 asynchronous clears gone, the first path group that OpenSTA returns is no

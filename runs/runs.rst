@@ -141,5 +141,6 @@ r32    2           fix stage, round 1              -31.7     -524.8        -1.5 
 r32    2           fix stage, round 2              -27.0     -60.0         0.5       n/a       0       n/a
 r32    2           sign-off, both revisions        -27.0     -59.8         0.5       n/a       0       13,378
 r33    2           tree step                       10.7      0.0           1.2       n/a       n/a     13,040
+r33    2           global route                    2.3       0.0           3.6       0         n/a     13,307
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

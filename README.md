@@ -55,11 +55,12 @@ memory gap (`flow/floorplan.py`), so the macros stand as before.
 The head has not been signed off, and no layout of its RTL has reached
 sign-off. Run r33 (`runs/r33_reset_edges.rst`) lays the head's RTL out
 with `make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an empty build in
-a fresh clone at commit `be9b3c0`; when these lines were written it had
-passed the tree step (+10.7 ps of setup at SS, +1.2 ps of hold at FF) and
-was in the global-route stage. The fix stage's buffer bypass (below) came after
-`be9b3c0`, so r33's fix stage and every later stage run again at the commit
-that carries it.
+a fresh clone at commit `be9b3c0`. It passed the tree step (+10.7 ps of
+setup at SS, +1.2 ps of hold at FF) and ended global routing at +2.3 ps
+with no overflow (r30: -82.1 ps), and was then started again at commit
+`87fc1ea`, which carries the fix stage's buffer bypass (below) and one
+hold mending for the routed repair and the fix stage; every stage up to
+global routing hashed as before and was kept.
 
 The latest layout with sign-off figures is run r32
 (`runs/r32_wire_repeats.rst`), of commit `ff7b29f`, whose RTL is the
