@@ -228,6 +228,7 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 
 Open (rows of `signoff/pending`, or listed here):
 - the head is not signed off: no layout of its RTL has reached sign-off (run r33 is under way, `runs/r33_reset_edges.rst`), and on r32's layout, whose RTL is the head's but for the core reset, the sign-off fails on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13, pending rows `cau:slack`, `cau_eco:slack`); the worst path, into the chip enable of the ray store's SRAM, starts at `u_pending/issue_pointer` and `u_pending/alloc_slot` bits that the clock moves leave, since one leaf level would clock them beyond 40 ps before the mean; a later clock at that SRAM took the path to -0.8 ps in a trial on r32's first round and broke hold on its write data and address by up to 10.1 ps at FF, and is not in the flow (`runs/r32_wire_repeats.rst`, section 5)
+- the sign-off `rtl` check fails on r33's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): it proves the ports, all 342 outputs and the clocks and resets of 15,462 registers, and leaves about 9,000 registers' next states unmatched or differing; a copy of the RTL with two reset flops instead of three reads the same, and r30's netlist of the earlier reset passes; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found (`runs/r33_reset_edges.rst`, section 5)
 - r32 is not a run from an empty build: it took r30's databases through the routed repair and ran at most two fix rounds (`FIX_ROUNDS=2` on the command line; the Makefile's default is 3)
 - the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases, and no routed run has used it
 - the bench's `reset_edge` takes few queries at A2 (2 at seed 1) and fails on none if that count falls to zero; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
