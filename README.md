@@ -199,7 +199,7 @@ Closed at the head:
 - both ready flops on the scan chains, and no flop outside them but the reset synchronizer's two: on r33's placed netlist the scan shift traces 15,882 scan flops in 16 chains with no fault and shifts every chain, the floorplan check passes, and both reject their bad input with a plain `cand_ready` flop; the reset check with unknown values passes there too
 - the flow's stage reports read the block's hold: with the ready flops' asynchronous clears gone, r33's tree step reads +1.2 ps at FF, where r30's read the removal group (146.0 ps)
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
-- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `ff7b29f`, r32's commit, in a fresh clone with an empty home, in 2,956 s beside run r32; later commits change documents, records, the pending list and the layout pictures
+- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `1b7234f` in a fresh clone with an empty home, in 1,412 s beside run r33; later commits change documents, records, the pending list, the scan fault script, a comment of the unknown-value bench and the routed repair's hold mending
 
 Closed on r32's layout (commit `ff7b29f`; both revisions unless marked):
 - netlist structure: no undriven pin, loop, latch or fighting driver (every finding item of the sign-off `structure` check; the check itself failed on the pending rows of r31c's open inputs, which the head removes)
