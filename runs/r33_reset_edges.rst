@@ -80,6 +80,7 @@ Stage                    WNS ps     TNS ps       hold ps
 =======================  =========  ===========  ========
 tree step                +10.7      0.0          +1.2
 global route             +2.3       0.0          +3.6
+detailed route           -6.7       -13.0        -1.0
 =======================  =========  ===========  ========
 
 Global routing ended with no overflow (36.3% of the resources, 908,946 um
@@ -89,6 +90,10 @@ of wire) and 88,787 cells, 63.0% of the core less the macros. Its setup of
 10:04 UTC and started again at commit ``87fc1ea``, which carries the buffer
 bypass and the shared hold mending; every stage up to global routing hashed
 as before and was kept, and detailed routing began at 10:05.
+
+The detailed-route row is the routed repair's reading of the routed
+database on its extraction, before its repair; detailed routing took 52
+minutes and ended with no violation.
 
 The tree step's hold line now reads the block's hold: with the ready flops'
 asynchronous clears gone, the first path group that OpenSTA returns is no
