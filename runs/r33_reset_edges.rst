@@ -81,6 +81,7 @@ Stage                    WNS ps     TNS ps       hold ps
 tree step                +10.7      0.0          +1.2
 global route             +2.3       0.0          +3.6
 detailed route           -6.7       -13.0        -1.0
+routed repair            +3.9       0.0          +0.5
 =======================  =========  ===========  ========
 
 Global routing ended with no overflow (36.3% of the resources, 908,946 um
@@ -93,7 +94,10 @@ as before and was kept, and detailed routing began at 10:05.
 
 The detailed-route row is the routed repair's reading of the routed
 database on its extraction, before its repair; detailed routing took 52
-minutes and ended with no violation.
+minutes and ended with no violation. The routed repair changed 344 cells
+(209 added, 111 resized, 24 moved), routed every net again in 64 minutes
+with no violation, and met setup and hold on its own extraction (r30's
+routed repair: -60.0 ps; r19's: -53.3 ps).
 
 The tree step's hold line now reads the block's hold: with the ready flops'
 asynchronous clears gone, the first path group that OpenSTA returns is no
