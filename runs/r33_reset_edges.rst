@@ -82,6 +82,7 @@ tree step                +10.7      0.0          +1.2
 global route             +2.3       0.0          +3.6
 detailed route           -6.7       -13.0        -1.0
 routed repair            +3.9       0.0          +0.5
+fix stage, round 1       +8.6       0.0          +2.7
 =======================  =========  ===========  ========
 
 Global routing ended with no overflow (36.3% of the resources, 908,946 um
@@ -98,6 +99,14 @@ minutes and ended with no violation. The routed repair changed 344 cells
 (209 added, 111 resized, 24 moved), routed every net again in 64 minutes
 with no violation, and met setup and hold on its own extraction (r30's
 routed repair: -60.0 ps; r19's: -53.3 ps).
+
+The fix stage's first round found no failing path, so the buffer bypass,
+the long-wire repeaters and the clock moves changed nothing. Its clock trim
+stepped ``u_rows_01``'s branch driver from BUFx10 to BUFx12f, the SRAM
+being clocked 19.5 ps after the register mean at SS, within 2 ps of its
+window's edge. The round changed 6 cells, routed 146 nets again in one try
+with no violation at the end, and read +8.6 ps of setup and +2.7 ps of
+hold on its extraction, which ended the stage.
 
 The tree step's hold line now reads the block's hold: with the ready flops'
 asynchronous clears gone, the first path group that OpenSTA returns is no

@@ -144,5 +144,6 @@ r33    2           tree step                       10.7      0.0           1.2  
 r33    2           global route                    2.3       0.0           3.6       0         n/a     13,307
 r33    2           detailed route (extracted)      -6.7      -13.0         -1.0      n/a       0       13,307
 r33    2           routed repair                   3.9       0.0           0.5       n/a       0       n/a
+r33    2           fix stage, round 1              8.6       0.0           2.7       n/a       0       n/a
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 
