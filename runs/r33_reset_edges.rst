@@ -108,6 +108,27 @@ window's edge. The round changed 6 cells, routed 146 nets again in one try
 with no violation at the end, and read +8.6 ps of setup and +2.7 ps of
 hold on its extraction, which ended the stage.
 
+The final stage's threshold recovery found no SLVT cell to swap back: the
+share was 18.99% (16,901 of 88,998 cells, 1,386 of them in the clock
+network), with the worst setup at +8.6 ps. The views were written, and
+the ECO stage moved 138 cells for the ECO revision. On r33's views
+``scripts/design_figures.tcl`` reads 88,998 cells, 63.2% utilization and
+19.0% SLVT, and ``scripts/clock_report.tcl`` fails on five items: local
+skew 67.6 ps at SS, 45.3 ps at FF and 59.3 ps at TT against 30 ps, 4,978
+hold buffers (5.7% against 5%), and 62.9 ps of clock-pin slew at TT on
+``u_intake/g_slice[2].u_skid_gate/u_icg_clone_14`` against 60 ps; every
+SRAM clock is in its window at SS (``u_rows_01`` at -12.4 ps), and the
+mean insertion at SS is 260.9 ps. The sign-off of both revisions and the
+remaining own checks were not run: the session's time ended with the ECO
+revision's stage.
+
+Figure 1. The base revision of r33 after detailed routing
+(``doc/images/cau_routed_r33.png``, ORFS's ``final_routing`` view scaled
+with ImageMagick's ``convert -resize 1600x``).
+
+.. image:: ../doc/images/cau_routed_r33.png
+   :width: 100%
+
 The tree step's hold line now reads the block's hold: with the ready flops'
 asynchronous clears gone, the first path group that OpenSTA returns is no
 longer the removal group (r30's tree step read 146.0 ps there).
@@ -190,7 +211,10 @@ match these registers was not found.
 6. Open
 =======
 
-- r33 has not reached sign-off: the record gives its stages so far.
+- r33 has not been signed off: its sign-off and the own checks on its
+  views other than the design figures and the clock report are not run.
+- The clock report's aims of local skew, hold buffers and clock-pin slew
+  are missed on r33's views.
 - The sign-off ``rtl`` check fails on r33's netlists (section 5).
 - The query port's transfers at A2 are few in ``reset_edge`` (2 at seed
   1), and the run has no guard that fails when they fall to zero. A1 on

@@ -8,16 +8,14 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_routed_r32.png" width="800" alt="cau after detailed routing, run r32">
+<img src="doc/images/cau_routed_r33.png" width="800" alt="cau after detailed routing, run r33">
 
-*The base revision as routed in run r32 (run r30's databases through the
-routed repair, then the fix stage and every later stage at commit
-`ff7b29f`, whose RTL is the head's but for the core reset; ORFS's
-`final_routing` view, scaled with ImageMagick's `convert -resize 1600x`):
-memory port on the west, matrix cache and FP32 sequencer, ray store, and
-the eight attribute banks in four pairs toward the east. This database
-fails sign-off (Status, below). The ECO revision
-is `doc/images/cau_eco_routed_r32.png`; release 1.2's pictures are
+*The base revision at the head as routed (run r33; ORFS's
+`final_routing` view, scaled with ImageMagick's `convert -resize
+1600x`): memory port on the west, matrix cache and FP32 sequencer, ray
+store, and the eight attribute banks in four pairs toward the east. This
+database has not been signed off (Status, below). The ECO revision is
+`doc/images/cau_eco_routed_r33.png`; release 1.2's pictures are
 `doc/images/cau_routed_r25.png` and `doc/images/cau_eco_routed_r25.png`.*
 
 ## Status
@@ -52,15 +50,29 @@ control) and coverage (100% of lines and branches) pass, and the top-level
 bench passes at three and four pipes. The floorplan now keeps the frozen outline and
 memory gap (`flow/floorplan.py`), so the macros stand as before.
 
-The head has not been signed off, and no layout of its RTL has reached
-sign-off. Run r33 (`runs/r33_reset_edges.rst`) lays the head's RTL out
-with `make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an empty build in
-a fresh clone at commit `be9b3c0`. It passed the tree step (+10.7 ps of
-setup at SS, +1.2 ps of hold at FF) and ended global routing at +2.3 ps
-with no overflow (r30: -82.1 ps), and was then started again at commit
-`87fc1ea`, which carries the fix stage's buffer bypass (below) and one
-hold mending for the routed repair and the fix stage; every stage up to
-global routing hashed as before and was kept.
+The head has not been signed off. Its layout is run r33
+(`runs/r33_reset_edges.rst`): `make -j2 signoff NUM_CORES=8
+SIGNOFF_JOBS=6` from an empty build in a fresh clone at commit `be9b3c0`,
+continued after global routing at commit `87fc1ea` (fix stage's buffer
+bypass, one hold mending for the routed repair and the fix stage), every
+earlier stage hashing as before. Every later commit changes only
+documents, records, pictures and the pending list. r33 met setup and hold in the
+flow's own reports from global routing on:
+
+| Stage | Setup, SS | Hold, FF |
+|---|---|---|
+| global route (no overflow) | +2.3 ps | +3.6 ps |
+| detailed route (no violation), extracted | -6.7 ps | -1.0 ps |
+| routed repair (every net routed again) | +3.9 ps | +0.5 ps |
+| fix stage, round 1 (the only one) | +8.6 ps | +2.7 ps |
+
+The final stage found no SLVT cell to swap back (19.0% SLVT), and the
+views and the ECO revision were written (the ECO stage moved 138 cells).
+The sign-off of both revisions and the project's own checks on r33's
+views were not run in this session, whose time ended after the ECO stage,
+so none of r33's figures is signed off. The sign-off `rtl` check already
+fails on r33's netlists (below, and `runs/r33_reset_edges.rst`, section
+5).
 
 The latest layout with sign-off figures is run r32
 (`runs/r32_wire_repeats.rst`), of commit `ff7b29f`, whose RTL is the
@@ -227,17 +239,17 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: no layout of its RTL has reached sign-off (run r33 is under way, `runs/r33_reset_edges.rst`), and on r32's layout, whose RTL is the head's but for the core reset, the sign-off fails on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13, pending rows `cau:slack`, `cau_eco:slack`); the worst path, into the chip enable of the ray store's SRAM, starts at `u_pending/issue_pointer` and `u_pending/alloc_slot` bits that the clock moves leave, since one leaf level would clock them beyond 40 ps before the mean; a later clock at that SRAM took the path to -0.8 ps in a trial on r32's first round and broke hold on its write data and address by up to 10.1 ps at FF, and is not in the flow (`runs/r32_wire_repeats.rst`, section 5)
+- the head is not signed off: run r33 laid it out through the ECO revision with setup and hold met in the flow's reports, but its sign-off was not run (`runs/r33_reset_edges.rst`); on r32's layout, whose RTL is the head's but for the core reset, the sign-off failed on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13), into the chip enable of the ray store's SRAM through a run of eight buffers, which the fix stage's buffer bypass now targets
 - the sign-off `rtl` check fails on r33's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): it proves the ports, all 342 outputs and the clocks and resets of 15,462 registers, and leaves about 9,000 registers' next states unmatched or differing; a copy of the RTL with two reset flops instead of three reads the same, and r30's netlist of the earlier reset passes; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found (`runs/r33_reset_edges.rst`, section 5)
 - r32 is not a run from an empty build: it took r30's databases through the routed repair and ran at most two fix rounds (`FIX_ROUNDS=2` on the command line; the Makefile's default is 3)
 - the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases, and no routed run has used it
 - the bench's `reset_edge` takes few queries at A2 (2 at seed 1) and fails on none if that count falls to zero; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
 - the fix stage's routing of changed nets: in r30, in every round of r31c and in r32's first round the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]` (an M2 pin under a VDD strap on M5), and in r32's second try on the scan input of `u_matrix_cache/reader_slot[51][6]`; each try routes every net of the round again (about 20 minutes), and a round stops after three; r32's first round ended with 5,631 violations by the router's own count, which its second round, routed in one try, brought to none; the cause of the missing access has not been found
-- clock report aims missed on r32's views (pending rows `hold_buffers`, `sram_offset`, `clock_pin_slew`): 6.0% hold buffers against 5%, `u_rows_01` at -31.3 ps against its window of -20 to 20 ps after two trim steps that each clocked it later, and 103.3 ps of clock-pin slew at TT on `u_fp_seq/u_operand_file/g_register[26].u_gate/u_icg` against 60 ps
+- clock report aims missed (pending rows `hold_buffers`, `clock_pin_slew`): on r33's views 4,978 hold buffers, 5.7% of the cells, against 5%, and 62.9 ps of clock-pin slew at TT on `u_intake/g_slice[2].u_skid_gate/u_icg_clone_14` against 60 ps (r32: 6.0% and 103.3 ps); every SRAM clock is in its window on r33's views (`u_rows_01` at -12.4 ps at SS, against r32's -31.3 ps after two trim steps that each clocked it later)
 - the gate-level simulation passed on r31c's netlist with two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
 - the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
-- local skew (pending row `local_skew`) 86.8 ps at SS, 68.6 ps at FF and 74.6 ps at TT on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- insertion delay (pending row `insertion_delay`): 273.3 ps mean at SS (236.4 to 327.7 ps) on r32's views, 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
+- local skew (pending row `local_skew`) 67.6 ps at SS, 45.3 ps at FF and 59.3 ps at TT on r33's views; 86.8, 68.6 and 74.6 ps on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- insertion delay (pending row `insertion_delay`): 260.9 ps mean at SS (225.7 to 294.0 ps) on r33's views, 273.3 ps on r32's and 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
 - the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
 - port buffers far from their pins: `cand_ready`'s output buffer stands 101.1 um from its pin and `cand_valid`'s input buffer 116.1 um; `ahb_readyout` and `ahb_rdata[9]` have theirs 35.9 and 29.5 um away (`runs/r28/port_buffer_distance.tcl` on r28's database); not moved, since that is a placement change
 - the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25 and r28); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
@@ -254,28 +266,30 @@ Open (rows of `signoff/pending`, or listed here):
 Figures are those of run r32's sign-off and own checks (`make -j2
 signoff` at commit `ff7b29f`, on r30's databases through the routed
 repair, at most two fix rounds) on extracted parasitics unless marked,
-with release 1.2's (run r28, commit `efbcc5f`) in brackets. The
-candidate interval at four pipes is 12 cycles at the head (bench
-`shared_bank`, `tests/pipes/run.sh`).
+with release 1.2's (run r28, commit `efbcc5f`) in brackets. Where a row
+names r33, its figure is from r33's flow reports or from the project's
+own script run on r33's views in this session (`runs/r33_reset_edges.rst`),
+not from a sign-off. The candidate interval at four pipes is 12 cycles at
+the head (bench `shared_bank`, `tests/pipes/run.sh`).
 
 | Target | Limit | Measured: r32 [r28] | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | **missed**: base -27.0 ps (15 endpoints), ECO -25.6 ps (13) [+5.5, +6.4]; flow reports: -60.0 after r30's routed repair, -31.7 and -27.0 after the two fix rounds | sign-off `slack` |
-| hold, SS/TT/FF, both modes | slack >= 0 | +0.5 ps at FF, both revisions [+2.6, +2.5] | sign-off `slack` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | **missed**: base -27.0 ps (15 endpoints), ECO -25.6 ps (13) [+5.5, +6.4]; flow reports: -60.0 after r30's routed repair, -31.7 and -27.0 after the two fix rounds; r33's flow reports (not signed off): +3.9 after the routed repair, +8.6 after its one fix round | sign-off `slack` |
+| hold, SS/TT/FF, both modes | slack >= 0 | +0.5 ps at FF, both revisions [+2.6, +2.5]; r33's flow report +2.7 ps at FF (not signed off) | sign-off `slack` |
 | netlist structure | no undriven pin | met: no finding on either revision; the check failed on its stale pending rows [met] | sign-off `structure` |
 | slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
 | port registers about the mean clock arrival | within 47 ps | met: sign-off `clocks` passes on both revisions (32.0 ps at SS); 32.0 ps at SS by the clock report as well [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | **missed**: 103.3 ps on a clock gate [58.7 ps] | `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | **missed**: 86.8 ps (SS), 68.6 ps (FF), 74.6 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
-| insertion delay, SS | about 200 ps | 273.3 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
-| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -31.3 ps; banks 47.2 to 54.8 ps early [met; `u_rows_01` -15.3 ps] | `scripts/clock_report.tcl` |
-| hold buffers | at most 5% of cells | **missed**: 6.0% [met] | `scripts/clock_report.tcl` |
+| clock-pin slew, typical corner | at most 60 ps | **missed**: 103.3 ps on a clock gate [58.7 ps]; r33 62.9 ps on a clock gate | `scripts/clock_report.tcl` |
+| local skew on register paths | at most 30 ps | **missed**: 86.8 ps (SS), 68.6 ps (FF), 74.6 ps (TT) [76.8, 60.5, 65.9]; r33 67.6, 45.3, 59.3 | `scripts/clock_report.tcl` |
+| insertion delay, SS | about 200 ps | 273.3 ps mean [267.3 ps]; r33 260.9 ps | `scripts/clock_report.tcl` (not judged) |
+| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -31.3 ps; banks 47.2 to 54.8 ps early [met; `u_rows_01` -15.3 ps]; r33 met, `u_rows_01` -12.4 ps | `scripts/clock_report.tcl` |
+| hold buffers | at most 5% of cells | **missed**: 6.0% [met]; r33 5.7% | `scripts/clock_report.tcl` |
 | readies at a `core_rst_n` assertion | low at every edge from A3, before the core takes its reset at A4 | met at the head: 538 edges from A3 to E6 over 60 assertions [not built] | bench `reset_edge` |
 | static IR drop | at most 2% | 1.77% on VSS, 1.44% on VDD [1.50% VDD, 1.77% VSS] | sign-off `ir` |
 | power, TT, workload | | 88.6 mW, ECO 88.7 mW [88.0 mW] | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
-| SLVT share | at most 25% | 24.5% [24.7%] | `scripts/design_figures.tcl` |
-| cells | ceiling 100,000 | 89,090 [88,527] | `scripts/design_figures.tcl` |
+| SLVT share | at most 25% | 24.5% [24.7%]; r33 19.0% | `scripts/design_figures.tcl` |
+| cells | ceiling 100,000 | 89,090 [88,527]; r33 88,998 | `scripts/design_figures.tcl` |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
