@@ -118,9 +118,10 @@ skew 67.6 ps at SS, 45.3 ps at FF and 59.3 ps at TT against 30 ps, 4,978
 hold buffers (5.7% against 5%), and 62.9 ps of clock-pin slew at TT on
 ``u_intake/g_slice[2].u_skid_gate/u_icg_clone_14`` against 60 ps; every
 SRAM clock is in its window at SS (``u_rows_01`` at -12.4 ps), and the
-mean insertion at SS is 260.9 ps. The sign-off of both revisions and the
-remaining own checks were not run: the session's time ended with the ECO
-revision's stage.
+mean insertion at SS is 260.9 ps. The sign-off of both revisions started
+after the ECO stage and was stopped before any check gave a verdict, to end
+the session in time; the remaining own checks were not run. Every stage up
+to the ECO revision is kept in r33's build.
 
 Figure 1. The base revision of r33 after detailed routing
 (``doc/images/cau_routed_r33.png``, ORFS's ``final_routing`` view scaled

@@ -68,9 +68,10 @@ flow's own reports from global routing on:
 
 The final stage found no SLVT cell to swap back (19.0% SLVT), and the
 views and the ECO revision were written (the ECO stage moved 138 cells).
-The sign-off of both revisions and the project's own checks on r33's
-views were not run in this session, whose time ended after the ECO stage,
-so none of r33's figures is signed off. The sign-off `rtl` check already
+The sign-off of both revisions started after the ECO stage and was
+stopped before any check gave a verdict, to end the session in time, and
+of the project's own checks only the design figures and the clock report
+were run on r33's views; so none of r33's figures is signed off. The sign-off `rtl` check already
 fails on r33's netlists (below, and `runs/r33_reset_edges.rst`, section
 5).
 
