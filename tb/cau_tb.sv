@@ -2323,16 +2323,27 @@ module cau_tb;
   // ==========================================================================
   // Run: core reset at every phase of the clock
   // ==========================================================================
-  localparam int RESET_PHASES = 60;
+  localparam int RESET_PHASES   = 72;
+  localparam int RESET_EDGE_MIN = 10;
 
-  // Both readies can stay apart while a full pending store of computed
+  // No edge of the wanted kind comes while a full pending store of computed
   // candidates drains, for up to 64 intervals of 24 cycles
   localparam int READY_WAIT = 4000;
 
   bit feed_on;
 
-  // A candidate and a query are presented in every cycle
+  function automatic logic [31:0] idle_lanes(int warp);
+    logic [31:0] mask;
+    for (int l = 0; l < 32; l++) mask[l] = !lane_pending(warp, l, core_edges);
+    return mask;
+  endfunction
+
+  // A candidate and a query are presented in every cycle. A third of the
+  // queries read only lanes with no write pending, so that query_req_ready
+  // is low for only three cycles after their transfer.
   task automatic feed_ports();
+    int          warp;
+    logic [31:0] mask;
     while (feed_on) begin
       while (candidate_queue.size() < 2) begin
         if (random_below(4) == 0)
@@ -2340,11 +2351,43 @@ module cau_tb;
         else
           push_candidate(SET_DIRECTED, 20 + random_below(4), random_below(8), random_below(32));
       end
-      while (query_queue.size() < 2)
-        push_query(random_below(8), random_below(16), random_below(2) == 0 ? ALL_LANES : random32());
+      while (query_queue.size() < 2) begin
+        warp = random_below(8);
+        case (random_below(3))
+          0:       mask = ALL_LANES;
+          1:       mask = random32();
+          default: mask = idle_lanes(warp);
+        endcase
+        if (mask == '0) mask = random32();
+        push_query(warp, random_below(16), mask);
+      end
       @(posedge core_clk);
     end
   endtask
+
+  function automatic bit query_bounded_at(longint edge_number);
+    foreach (open_queries[i]) begin
+      if (open_queries[i].accept_edge == edge_number) return open_queries[i].bounded;
+    end
+    return 0;
+  endfunction
+
+  // Whether the coming edge can be A1 of an assertion of the given kind.
+  // The feed presents both valids at every edge. Kinds 0 and 2 find
+  // cand_ready high at A1, and kind 0 takes the query there too. Kind 1 comes
+  // three edges after a query with no write pending, so query_req_ready is
+  // back at A2 unless a write queue takes its gap. Kind 2 comes one or two
+  // edges after a query transfer, with the query port busy at A1 and A2.
+  function automatic bit reset_edge_due(int kind, int step);
+    longint since;
+    since = core_edges + 1 - last_query_accept_edge;
+    if (kind != 1 && cand_ready !== 1'b1) return 0;
+    case (kind)
+      0:       return query_req_ready === 1'b1;
+      1:       return since == 3 && query_bounded_at(last_query_accept_edge);
+      default: return since == longint'(1 + step % 2);
+    endcase
+  endfunction
 
   task automatic run_reset_edge();
     real    phase_ns;
@@ -2366,10 +2409,8 @@ module cau_tb;
     candidates_early = reset_candidates;
     queries_early = reset_queries;
 
-    // Each assertion comes 0 to 4 cycles after an edge that launches both
-    // readies high with both valids high, at a phase that steps through the
-    // period. The query port, low for three or four cycles after that
-    // transfer, then comes due at A1, A2 or A3.
+    // Assertions at a phase that steps through the period, taking the
+    // three kinds in turn
     for (int i = 0; i < RESET_PHASES; i++) begin
       phase_ns = period_ns * real'(2 * i + 1) / real'(2 * RESET_PHASES);
       cycles = 0;
@@ -2377,14 +2418,10 @@ module cau_tb;
         @(posedge core_clk);
         #(phase_ns);
         cycles++;
-      end while (!(cand_valid && cand_ready && query_req_valid && query_req_ready) && cycles < READY_WAIT);
+      end while (!reset_edge_due(i % 3, i / 3) && cycles < READY_WAIT);
       if (cycles >= READY_WAIT) begin
-        fail("cand_ready and query_req_ready never high together");
+        fail($sformatf("no edge for an assertion of kind %0d within %0d cycles", i % 3, READY_WAIT));
         break;
-      end
-      repeat (i % 5) begin
-        @(posedge core_clk);
-        #(phase_ns);
       end
       core_rst_n = 1'b0;
       settle(2 + random_below(5));
@@ -2403,6 +2440,13 @@ module cau_tb;
     $display("reset_edge: candidates taken at A1 %0d, at A2 %0d, presented at A3 %0d; queries taken at A1 %0d, at A2 %0d, presented at A3 %0d",
              candidates_early[0], candidates_early[1], candidates_early[2],
              queries_early[0], queries_early[1], queries_early[2]);
+
+    // Transfers at A1 and A2 are rare in ordinary traffic, so each count has a floor
+    if (candidates_early[0] < RESET_EDGE_MIN || candidates_early[1] < RESET_EDGE_MIN ||
+        queries_early[0] < RESET_EDGE_MIN || queries_early[1] < RESET_EDGE_MIN)
+      fail($sformatf("fewer than %0d transfers at A1 or A2 (candidates %0d and %0d, queries %0d and %0d)",
+                     RESET_EDGE_MIN, candidates_early[0], candidates_early[1],
+                     queries_early[0], queries_early[1]));
     feed_on = 0;
     quiesce();
     sweep(8'hFF);
