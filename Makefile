@@ -161,19 +161,20 @@ $(STAMPS)/repair: $(STAMPS)/repair.sum $(STAMPS)/route
 # (flow/clock_trim.tcl), and only the changed nets and their surroundings
 # are routed again. A round
 # repairs on the extraction of the round before it; rounds go on until one
-# ends with setup and hold met, FIX_ROUNDS at most, and the last one is the
-# routed database.
+# ends with setup, hold and slew met, FIX_ROUNDS at most, and the last one
+# is the routed database.
 FIX_ROUNDS ?= 3
 $(STAMPS)/fix: $(STAMPS)/fix.sum $(STAMPS)/repair
 	rm -f $(RESULTS)/5_4_fix_*
 	round=1; while :; do \
 	  $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) CAU_FIX_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
 	    RUN_LOG_NAME_STEM=5_4_fix_$$round run || exit 1; \
-	  read setup hold < $(RESULTS)/5_4_fix_$${round}_slack.txt || exit 1; \
-	  echo "fix round $$round: setup $$setup ps, hold $$hold ps"; \
+	  read setup hold slew < $(RESULTS)/5_4_fix_$${round}_slack.txt || exit 1; \
+	  [ -n "$$slew" ] || exit 1; \
+	  echo "fix round $$round: setup $$setup ps, hold $$hold ps, $$slew pins over their slew limit"; \
 	  cp $(RESULTS)/5_4_fix_$$round.odb $(RESULTS)/5_route.odb; \
-	  if awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s >= 0 && h >= 0) }'; then break; fi; \
-	  if [ $$round -ge $(FIX_ROUNDS) ]; then echo "fix: setup or hold still missed after $$round rounds"; break; fi; \
+	  if awk -v s=$$setup -v h=$$hold -v n=$$slew 'BEGIN { exit !(s >= 0 && h >= 0 && n == 0) }'; then break; fi; \
+	  if [ $$round -ge $(FIX_ROUNDS) ]; then echo "fix: setup, hold or slew still missed after $$round rounds"; break; fi; \
 	  round=$$((round + 1)); \
 	done
 	touch $@

@@ -184,8 +184,9 @@ cau_capture_delay 10 40 25 BUFx4f_ASAP7_75t_SL
 # Repair
 # ----------------------------------------------------------------------------
 # Slew and capacitance without margin, so that only the pins over their
-# limits change; then setup with a margin of 10 ps for the rerouted nets,
-# and hold
+# limits change, and a repeater for each load pin still over its slew limit
+# (flow/wire_repeat.tcl); then setup with a margin of 10 ps for the
+# rerouted nets, and hold
 #
 # The setup repair is threshold swaps alone. A second repair with every
 # move stopped on GRT-0703 at its first move in r24, r30 and both rounds of
@@ -197,13 +198,12 @@ cau_capture_delay 10 40 25 BUFx4f_ASAP7_75t_SL
 # worse at every move, from -36.0 to -50.3 ps in its first ten.
 set setup_margin 10
 set hold_margin  3
-foreach step {
-  {repair_design -verbose}
-  {repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -verbose}
-} {
-  if {[catch {log_cmd {*}[subst $step]} message]} {
-    utl::warn FLW 985 "[lindex $step 0] stopped: $message"
-  }
+if {[catch {log_cmd repair_design -verbose} message]} {
+  utl::warn FLW 985 "repair_design stopped: $message"
+}
+cau_repeat_slew BUFx12f_ASAP7_75t_SL slew_repeat_$round
+if {[catch {log_cmd repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes 10 -verbose} message]} {
+  utl::warn FLW 985 "repair_timing stopped: $message"
 }
 cau_repair_hold $hold_margin $setup_margin {986 987}
 
@@ -276,8 +276,9 @@ orfs_write_db $out.odb
 cau_extract ${out}_after.spef
 report_fix after
 
-# The worst setup and hold slack of the round, for the Makefile's loop
-# (in ps, over every path group and both corners)
+# The worst setup and hold slack of the round (in ps, over every path group
+# and both corners) and its pins over their slew limit, for the Makefile's
+# loop
 proc cau_worst {delay} {
   set worst ""
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
@@ -292,5 +293,5 @@ proc cau_worst {delay} {
   return [format %.1f $worst]
 }
 set file [open ${out}_slack.txt w]
-puts $file "[cau_worst max] [cau_worst min]"
+puts $file "[cau_worst max] [cau_worst min] [sta::max_slew_violation_count]"
 close $file

@@ -67,3 +67,92 @@ proc cau_repeat_long_wires {min_ps min_um cell_name} {
   utl::info FLW 931 "Wire repeat: $count long wires cut."
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Load pins over their slew limit
+# ----------------------------------------------------------------------------
+# In r33's fix stage, repair_design left place15008/A at 346.7 ps at SS
+# against the 320 ps limit: a BUFx24 drove it across 135 um of routed wire,
+# and the resizer's buffering of that net saw no violation. Each load pin
+# still over its limit after repair_design therefore gets a buffer of CELL
+# halfway between its driver and itself, named PREFIX_N, and every load of
+# the net that lies nearer that pin than the driver moves behind it. Output pins over
+# their limit stop the stage, since a buffer cannot mend them.
+proc cau_repeat_slew {cell_name prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cell  [lindex [get_lib_cells */$cell_name] 0]
+  if {$cell eq ""} {
+    error "slew repeat: no cell $cell_name"
+  }
+
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[string first "VIOLATED" $line] < 0} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      error "slew repeat: unparsed line '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_pin [string map {\\ {}} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slew repeat: no pin $name"
+    }
+    lappend pins [list $pin $slew $limit]
+  }
+
+  set done {}
+  set count 0
+  foreach entry $pins {
+    lassign $entry pin slew limit
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "slew repeat: $name is not a cell pin"
+    }
+    if {![$iterm isInputSignal]} {
+      error "slew repeat: output $name at $slew ps over its limit of $limit ps"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $done [$net getName]] >= 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "slew repeat: the net of $name has no driving cell"
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$iterm getAvgXY] ok2 px py
+    if {!$ok || !$ok2} {
+      error "slew repeat: no position of the net of $name"
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] ok3 x y
+      if {!$ok3} {
+        error "slew repeat: no position of [[$other getInst] getName]"
+      }
+      if {abs($x - $px) + abs($y - $py) < abs($x - $dx) + abs($y - $dy)} {
+        lappend loads [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
+    lappend done [$net getName]
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+      -location [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    utl::info FLW 932 [format "Slew repeat: %s at %.1f ps (limit %.1f ps), %d loads of net %s behind a buffer." \
+      $name $slew $limit [llength $loads] [$net getName]]
+  }
+  utl::info FLW 933 "Slew repeat: $count nets split."
+  return $count
+}
