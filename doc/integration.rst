@@ -350,14 +350,14 @@ cells. Both revisions pass the sign-off command, with ``--record`` in the
 run and with the release bars after it (``signoff run --release``).
 Table 9 gives what stays open, with its figure and the run that gave it.
 
-The head's repaired RTL and constraints have no signed-off layout yet. Run
-r32 laid out the repairs but for the present core reset
-(``runs/r32_wire_repeats.rst``), and its sign-off fails on setup (-27.0 ps
-at SS in mode ``func``). The head's core reset needs no condition on the
-assertion (Rockling-CAU Interface, section 7, Table 6), and its layout, run
-r33, has not reached sign-off. Until a layout of the head passes, release
-1.2's views are the hand-off, with the faults of the design review
-(section 5).
+The head's repaired RTL and constraints have no signed-off layout yet. Its
+layout, run r33 (``runs/r33_reset_edges.rst``), meets setup and hold at
+sign-off, but fails on one pin over the slew limit, and the sign-off
+``rtl`` check cannot match the netlist's registers to the RTL (a ``tool:``
+row of the pending list). The head's core reset needs no condition on the
+assertion (Rockling-CAU Interface, section 7, Table 6). Until a layout of
+the head passes, release 1.2's views are the hand-off, with the faults of
+the design review (section 5).
 
 Table 9. Open items.
 

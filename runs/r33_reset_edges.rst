@@ -118,10 +118,60 @@ skew 67.6 ps at SS, 45.3 ps at FF and 59.3 ps at TT against 30 ps, 4,978
 hold buffers (5.7% against 5%), and 62.9 ps of clock-pin slew at TT on
 ``u_intake/g_slice[2].u_skid_gate/u_icg_clone_14`` against 60 ps; every
 SRAM clock is in its window at SS (``u_rows_01`` at -12.4 ps), and the
-mean insertion at SS is 260.9 ps. The sign-off of both revisions started
-after the ECO stage and was stopped before any check gave a verdict, to end
-the session in time; the remaining own checks were not run. Every stage up
-to the ECO revision is kept in r33's build.
+mean insertion at SS is 260.9 ps.
+
+The sign-off of both revisions started after the ECO stage and was stopped
+before any check gave a verdict, to end the session in time. It was run
+again later at commit ``a328768`` (records and documents only since
+``87fc1ea``) in r33's clone, every stage through the ECO revision hashing
+as before (``make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6``, 14:27 to 15:12
+UTC), and ended:
+
+::
+
+    SIGNOFF FAIL cau (not signed off): 25 passed; failed: electrical; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: electrical; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Table 4 gives the main figures of both revisions.
+
+Table 4. Sign-off of r33.
+
+==========================  ===========================  ===========================
+Item                        base                         ECO revision
+==========================  ===========================  ===========================
+setup, SS, mode func        +8.6 ps, into the enable of  +8.6 ps, the same path
+                            an intake skid clock gate
+hold, FF                    +2.7 ps                      +3.1 ps
+hold, TT                    +10.9 ps                     +10.9 ps
+electrical (slew)           fails: ``place15008/A``      fails: the same pin
+                            346.7 ps at SS, 343.2 ps at
+                            TT, 344.3 ps at FF, against
+                            320 ps
+rtl                         open (``tool:`` row), 9,736  open, as the base
+                            of 15,700 registers
+power, TT, workload         88.15 mW                     88.23 mW
+static IR drop              1.39% VDD, 1.76% VSS         1.39% VDD, 1.76% VSS
+port registers about the    26.1 ps at SS                27.7 ps at SS  
+mean clock arrival
+frozen, ECO goal            (not applicable)             pass, 138 changed cells
+==========================  ===========================  ===========================
+
+Every other check passed on both revisions, routing, drc, lvs, equiv,
+gatesim (24 of 24), bench (16 of 16), coverage and mutants included.
+``place15008/A`` is the farthest load of net ``net26088``, which the routed
+repair's slew repair drives from a BUFx24 (``wire26089``) across 135 um of
+wire; the pin was already at 343.7 ps on the routed repair's extraction, and
+the fix stage's ``repair_design``, on the same extraction, left the net as
+it was. Run r34 takes that up (``runs/r34_slew_repeat.rst``).
+
+The project's own checks on both revisions' views passed, but for the clock
+report's five items above (ECO revision: local skew 69.4, 48.7 and 54.4 ps,
+hold buffers 5.7%, clock-pin slew 62.9 ps): the view check at SS and FF
+(1,331 input arcs each), the SRAM guard band (48 of 48 checks in each
+mode), the design figures, the scan shift (16 chains) and the reset check
+with unknown values; and each of the failing cases of these checks failed
+on its bad input as it must, the scan shift's plain ``cand_ready`` flop
+included.
 
 Figure 1. The base revision of r33 after detailed routing
 (``doc/images/cau_routed_r33.png``, ORFS's ``final_routing`` view scaled
@@ -179,12 +229,13 @@ The sign-off command's ``rtl`` check was run alone, with a configuration
 that names r33's databases in place of the final one (``--only rtl``, not
 committed), while detailed routing ran:
 
-Table 4. Sign-off ``rtl``, ``equiv`` and ``gatesim`` on netlists before the
+Table 5. Sign-off ``rtl``, ``equiv`` and ``gatesim`` on netlists before the
 final one.
 
 =========================================  ===========  =====================================
 Netlist and RTL                            Check        Result
 =========================================  ===========  =====================================
+r33 final, both revisions (sign-off)       rtl          fails: 9,736 of 15,700 registers
 r33 global route, head RTL                 rtl          fails: 9,736 of 15,700 registers
 r33 floorplan, head RTL                    rtl          fails: 8,949 of 15,694 registers
 head RTL with the top register ``rst_n``   rtl          fails: 8,962 of 15,705 registers
@@ -209,15 +260,25 @@ and not the design's, and stands as ``tool:`` rows ``cau:rtl`` and
 own reset check with unknown values in its place. Why the check cannot
 match these registers was not found.
 
+The registers that the check finds without a partner (437 of the RTL and
+416 of the final netlist in the sign-off run) are the attribute banks'
+``entry_age`` and ``count`` registers, which synthesis renames
+(names such as ``entry_age[0][13]`` in the netlist, where the check's
+reading of the RTL has ``entry_age[7][3]``). r30's synthesis gave them the same names, and the check paired
+them there. What differs is the reset: in r30 the core took its reset at
+the first edge after the assertion, and here at the fourth, from three
+flops that have no reset of their own.
+
 6. Open
 =======
 
-- r33 has not been signed off: its sign-off and the own checks on its
-  views other than the design figures and the clock report are not run.
+- r33's sign-off fails on one slew (section 3), and its ``rtl`` check is
+  open.
 - The clock report's aims of local skew, hold buffers and clock-pin slew
   are missed on r33's views.
 - The sign-off ``rtl`` check fails on r33's netlists (section 5).
-- The query port's transfers at A2 are few in ``reset_edge`` (2 at seed
-  1), and the run has no guard that fails when they fall to zero. A1 on
-  the second edge after the assertion cannot occur in a zero-delay
-  simulation and is not exercised.
+- The query port's transfers at A2 were few in r33's ``reset_edge`` (2 at
+  seed 1), with no guard that failed when they fell to zero; the bench
+  after r33 times its assertions to the query port's ready and has that
+  guard (``runs/r34_slew_repeat.rst``). A1 on the second edge after the
+  assertion cannot occur in a zero-delay simulation and is not exercised.

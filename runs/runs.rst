@@ -90,7 +90,12 @@ own clone, a record not taken into the project.
 r33 lays out the head's core reset (readies cleared by one sampled copy of
 the reset, two edges before the core takes it) from an empty build in a
 clone of its own (``runs/r33_reset_edges.rst``); its rows are the flow's
-stage reports.
+stage reports, and its sign-off row is the sign-off's (base revision; ECO
+hold +3.1 ps), run later in its clone with ``--record``, a record not
+taken into the project.
+r34 takes r33's databases through the routed repair and runs the fix
+stage, with repeaters for load pins over their slew limit, and every
+later stage again (``runs/r34_slew_repeat.rst``).
 
 Table 1. Runs.
 
@@ -145,5 +150,6 @@ r33    2           global route                    2.3       0.0           3.6  
 r33    2           detailed route (extracted)      -6.7      -13.0         -1.0      n/a       0       13,307
 r33    2           routed repair                   3.9       0.0           0.5       n/a       0       n/a
 r33    2           fix stage, round 1              8.6       0.0           2.7       n/a       0       n/a
+r33    2           sign-off, both revisions        8.6       0.0           2.7       n/a       0       13,340
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -13,8 +13,8 @@ clocked at 943 ps.
 *The base revision at the head as routed (run r33; ORFS's
 `final_routing` view, scaled with ImageMagick's `convert -resize
 1600x`): memory port on the west, matrix cache and FP32 sequencer, ray
-store, and the eight attribute banks in four pairs toward the east. This
-database has not been signed off (Status, below). The ECO revision is
+store, and the eight attribute banks in four pairs toward the east. Its
+sign-off failed on one slew (Status, below). The ECO revision is
 `doc/images/cau_eco_routed_r33.png`; release 1.2's pictures are
 `doc/images/cau_routed_r25.png` and `doc/images/cau_eco_routed_r25.png`.*
 
@@ -47,17 +47,20 @@ passes at the head (`runs/r30_repairs.rst`; for the core reset and the
 scan of the ready flops, `runs/r33_reset_edges.rst`, Table 1). The
 testbench passes all twelve entries, mutants (29 of 30, 19 of 20 in
 control) and coverage (100% of lines and branches) pass, and the top-level
-bench passes at three and four pipes. The floorplan now keeps the frozen outline and
+bench passes at three and four pipes. `reset_edge` places its 72
+assertions against the query port's ready and fails if fewer than 10
+candidates or queries are taken at A1 or at A2 (seed 1: 60 and 43
+candidates, 24 and 18 queries). The floorplan keeps the frozen outline and
 memory gap (`flow/floorplan.py`), so the macros stand as before.
 
-The head has not been signed off. Its layout is run r33
-(`runs/r33_reset_edges.rst`): `make -j2 signoff NUM_CORES=8
-SIGNOFF_JOBS=6` from an empty build in a fresh clone at commit `be9b3c0`,
-continued after global routing at commit `87fc1ea` (fix stage's buffer
-bypass, one hold mending for the routed repair and the fix stage), every
-earlier stage hashing as before. Every later commit changes only
-documents, records, pictures and the pending list. r33 met setup and hold in the
-flow's own reports from global routing on:
+### Layout and sign-off
+
+The head's RTL was laid out by run r33 (`runs/r33_reset_edges.rst`):
+`make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an empty build in a
+fresh clone at commit `be9b3c0`, continued after global routing at commit
+`87fc1ea` (the fix stage's buffer bypass and one hold mending for the
+routed repair and the fix stage), every earlier stage hashing as before.
+Its flow reports:
 
 | Stage | Setup, SS | Hold, FF |
 |---|---|---|
@@ -66,80 +69,57 @@ flow's own reports from global routing on:
 | routed repair (every net routed again) | +3.9 ps | +0.5 ps |
 | fix stage, round 1 (the only one) | +8.6 ps | +2.7 ps |
 
-The final stage found no SLVT cell to swap back (19.0% SLVT), and the
-views and the ECO revision were written (the ECO stage moved 138 cells).
-The sign-off of both revisions started after the ECO stage and was
-stopped before any check gave a verdict, to end the session in time, and
-of the project's own checks only the design figures and the clock report
-were run on r33's views; so none of r33's figures is signed off. The sign-off `rtl` check already
-fails on r33's netlists (below, and `runs/r33_reset_edges.rst`, section
-5).
+The final stage found no SLVT cell to swap back (19.0% SLVT, 88,998
+cells), and the ECO stage moved 138 cells. The sign-off of both revisions,
+run in r33's clone at commit `a328768` with every stage through the ECO
+revision hashing as before, ended:
 
-The latest layout with sign-off figures is run r32
-(`runs/r32_wire_repeats.rst`), of commit `ff7b29f`, whose RTL is the
-head's but for the core reset. It took run r30's databases through the
-routed repair and ran the fix stage and every later stage, with at most
-two fix rounds (`FIX_ROUNDS=2` on the command line, for the session's
-time). Run r30, `make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an
-empty build in a fresh clone at commit `bc51b2d`, laid the repaired block
-out through the routed repair (-60.0 ps at SS, TNS -21,757.7 ps over 872
-endpoints, `runs/r30_repairs.rst`). The fix stage does, in each round:
+    SIGNOFF FAIL cau (not signed off): 25 passed; failed: electrical; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: electrical; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-- Buffer bypass (`flow/buffer_bypass.tcl`, after r32): a failing load at
-  the end of a run of buffers gets a buffer of its own at the run's tap
-  with the earliest estimated arrival, one new load a tap, and buffers
-  left without a load are removed. On r32's databases, with the new nets
-  on placement estimates, this took round 1 from -31.7 to -18.3 ps and
-  round 2 from -27.0 to -11.8 ps (`runs/r33/bypass_trial.tcl`). No routed
-  run has used it yet.
-- Repeaters on long wires (`flow/wire_repeat.tcl`): a load more than 40 um
-  from its driver whose wire takes more than 20 ps at SS on a failing path
-  gets a buffer halfway. The failing paths of run r31c crossed the block
-  from the intake to the memory port on wires of 80 to 131 um that took up
-  to 85 ps.
-- Clock moves (specification, section 6.1, `flow/launch_advance.tcl`):
-  registers that launch a family of failing paths leave their leaf buffer,
-  and failing capture registers whose own paths have time to spare go
-  behind a buffer of their own, within 40 ps of the mean register arrival.
-- Threshold swaps as the setup repair, hold mending at the pin, the SRAM
+- electrical: one pin over the slew limit, `place15008/A` at 346.7 ps at
+  SS against 320 ps, the far end of 135 um of wire from a BUFx24 that the
+  routed repair placed. The fix stage now gives each load pin still over
+  its limit after `repair_design` a repeater halfway to it, and runs
+  another round while any pin is over (`flow/wire_repeat.tcl`; on r33's
+  fix round with estimates of the new nets, 346.7 to 53.8 ps, worst setup
+  unchanged, `runs/r34/slew_trial.tcl`).
+- rtl: open on the `tool:` rows `cau:rtl` and `cau_eco:rtl` (Open, below).
+- slack: setup +8.6 ps at SS (both revisions), hold +2.7 ps at FF (ECO
+  +3.1 ps) and +10.9 ps at TT.
+- Every other check passed on both revisions, among them routing, drc,
+  lvs, equiv, gatesim, bench, coverage, mutants, clocks, power (88.15 mW,
+  ECO 88.23 mW), ir (1.76%) and, on the ECO revision, frozen (138 changed
+  cells).
+
+Run r34 (`runs/r34_slew_repeat.rst`) takes r33's databases through the
+routed repair in a fresh clone at commit `5977a2d` and runs the fix stage
+with the repeaters for slew, and every later stage, again. It had not ended
+when this was written, so the head is not signed off.
+
+The fix stage does, in each round, on the routed database and the
+extraction of the round before:
+
+- Buffer bypass (`flow/buffer_bypass.tcl`): a failing load at the end of a
+  run of buffers gets a buffer of its own at the run's tap with the
+  earliest estimated arrival. On r32's databases, with placement estimates
+  of the new nets, this took round 1 from -31.7 to -18.3 ps and round 2
+  from -27.0 to -11.8 ps (`runs/r33/bypass_trial.tcl`). r33's round had no
+  failing path, so no routed run has used it yet.
+- Repeaters on long wires of failing paths (`flow/wire_repeat.tcl`).
+- Clock moves (specification, section 6.1, `flow/launch_advance.tcl`).
+- `repair_design`, repeaters for load pins still over their slew limit,
+  threshold swaps as the setup repair, hold mending at the pin, the SRAM
   clock trim, and a stop if any input pin is left without a driver.
 
-The final stage starts with a threshold recovery (`flow/vt_recover.tcl`):
-in r32, 917 SLVT cells with over 60 ps of slack went back to LVT in place,
-for 24.5% SLVT against the 25% of the requirements.
+The final stage starts with a threshold recovery (`flow/vt_recover.tcl`),
+which returns SLVT cells with over 60 ps of slack to LVT in place.
 
-r32's fix stage ended at -27.0 ps of setup at SS (TNS -60.0 ps over 15
-endpoints) and +0.5 ps of hold after two rounds. The worst path runs from
-`u_pending/issue_pointer[1]` into the chip enable of the ray store's SRAM,
-through eight buffers of one net's tree; the launching registers are
-clocked 12 ps before the mean already, so the clock moves cannot take them
-a leaf level earlier within their bound. A trial on the first round's
-database shows the SRAM's own clock, one buffer later, taking that miss to
--0.8 ps at the cost of hold on its write data and address
-(`runs/r32_wire_repeats.rst`, section 5); it is not in the flow.
-
-The sign-off of both revisions of r32 (`make -j2 signoff`, run in r32's
-clone with `--record`, a record not taken into the project) ended:
-
-    SIGNOFF FAIL cau (not signed off): 25 passed; failed: structure; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: structure; open: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
-
-- slack: setup at SS in mode `func` misses by 27.0 ps over 15 endpoints (TNS -59.8 ps; ECO -25.6 ps over 13, -42.9 ps), worst from `u_pending/issue_pointer[1]` into the chip enable of the ray store's SRAM; the check is open rather than failed, since `signoff/pending` lists it. Every hold item passes, worst +0.5 ps at FF on both revisions.
-- structure: every finding item passes (no undriven pin, loop, latch or
-  fighting driver); the check failed only because `signoff/pending` still
-  held a row for it, with nothing failing under it. The head drops those
-  rows.
-- Every other check passes on both revisions, routing and drc included.
-
-The project's own checks on r32's views failed on the clock report (local
-skew 86.8 ps at SS; hold buffers 6.0% of the cells; `u_rows_01` clocked
--31.3 ps from the mean; 103.3 ps of clock-pin slew at TT on one clock
-gate) and on the readies' fall at a reset assertion (708.8 ps at SS
-against 335 ps), a check of the asynchronous clears that the head no
-longer has. The view check, the SRAM guard band (48 of 48 checks a mode),
-the design figures (24.5% SLVT, 89,090 cells), the scan shift and the
-reset check with unknown values passed. On r32's netlist the head's scan
-shift check fails, since its two ready flops are off the chains.
+The project's own checks on r33's views of both revisions pass but for the
+clock report (local skew 67.6 ps at SS, hold buffers 5.7%, clock-pin slew
+62.9 ps at TT): the view check, the SRAM guard band, the design figures,
+the scan shift and the reset check with unknown values, and each of their
+failing cases fails on its bad input.
 
 ### Release 1.2 (run r28)
 
@@ -208,21 +188,22 @@ ended global route at -68.3 ps, so none entered the flow.
 
 Closed at the head:
 - RTL of every unit, reference model and self-checking testbench: design, bench (16 of 16, twelve entries), coverage (100% of 1,104 lines and 380 branches) and mutants (29 of 30, 19 of 20 in control) pass, `make test`
-- the core reset at every phase of its assertion: the bench checks at every edge of every run that each ready holds its value between rising edges, and that no candidate or query is transferred from A3 until the ports act at E6; `reset_edge` checks 538 such edges over 60 assertions (`runs/r33_reset_edges.rst`, Table 1)
+- the core reset at every phase of its assertion: the bench checks at every edge of every run that each ready holds its value between rising edges, and that no candidate or query is transferred from A3 until the ports act at E6; `reset_edge` makes 72 assertions, with at least 10 candidates and 10 queries taken at each of A1 and A2 (`runs/r33_reset_edges.rst`, Table 1; `runs/r34_slew_repeat.rst`)
 - both ready flops on the scan chains, and no flop outside them but the reset synchronizer's two: on r33's placed netlist the scan shift traces 15,882 scan flops in 16 chains with no fault and shifts every chain, the floorplan check passes, and both reject their bad input with a plain `cand_ready` flop; the reset check with unknown values passes there too
 - the flow's stage reports read the block's hold: with the ready flops' asynchronous clears gone, r33's tree step reads +1.2 ps at FF, where r30's read the removal group (146.0 ps)
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
-- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `1b7234f` in a fresh clone with an empty home, in 1,412 s beside run r33; later commits change documents, records, the pending list, the scan fault script, a comment of the unknown-value bench and the routed repair's hold mending
+- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `1b7234f` in a fresh clone with an empty home, in 1,412 s beside run r33; later commits change documents, records, the pending list, the scan fault script, a comment of the unknown-value bench, the routed repair's hold mending, the fix stage's slew repeaters and `reset_edge`
 
-Closed on r32's layout (commit `ff7b29f`; both revisions unless marked):
-- netlist structure: no undriven pin, loop, latch or fighting driver (every finding item of the sign-off `structure` check; the check itself failed on the pending rows of r31c's open inputs, which the head removes)
-- SLVT share 24.5% (89,090 cells), `scripts/design_figures.tcl`
+Closed on r33's layout (sign-off at commit `a328768`; both revisions unless marked):
+- setup at SS, +8.6 ps in mode `func`, and hold at every corner in both modes, +2.7 ps at FF (ECO +3.1 ps), shift paths and `scan_out` included (every item of the sign-off `slack` check)
+- sign-off checks that pass on both revisions: placement, size, grid, structure, design, crossings, equiv, bench, coverage, lvs, power (88.15 mW, ECO 88.23 mW), parasitics, corners, slack, macros, ir (1.39% VDD, 1.76% VSS), routing, gatesim, drc, mutants, exceptions, constrained, clocks (port registers within 27.7 ps of the mean at SS, clock-pin slew 55.8 ps at TT on register clock pins), sdc, goals, and `frozen` on the ECO revision (138 changed cells); `lock` is not applicable in the run's clone, which has no locked limits beside it
+- SLVT share 19.0% (88,998 cells), `scripts/design_figures.tcl`
+- every SRAM clock in its window at SS (`u_rows_01` at -12.4 ps), `scripts/clock_report.tcl`
 - the views: each clock's register arrivals, every input's setup and hold arcs (1,331) and the hand-off exceptions equal flat timing within 0.5 ps at SS and FF, `scripts/view_check.tcl`
 - the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
-- scan shift (16 chains, no fault), `scripts/scan_shift.py` as it stood at `ff7b29f`, which accepted the two ready flops off the chains; the head's check fails on that netlist
-- the ECO revision's port budgets on its extraction: return inputs +36.4 ps setup and +57.3 ps hold, query outputs +244.6 ps and +30.2 ps; 138 changed cells by the ECO stage's count (2 resized, 136 moved)
-- sign-off checks that pass on both revisions: placement, size, grid, design, equiv, crossings, lvs, bench, coverage, mutants, gatesim, rtl, electrical, parasitics, corners, power (88.6 mW, ECO 88.7 mW), ir (1.77%), macros, routing, drc, exceptions, constrained, clocks, sdc, goals, and `frozen` on the ECO revision (140 changed cells by its count); every hold item of `slack`; `lock` is not applicable in the run's clone, which has no locked limits beside it
-- the reset check with unknown values (`scripts/reset_xcheck.py`), and the failing cases of the design figures, clock report, view check, reset check and SRAM guard band, each of which fails on its bad input as it must; the fault run of the scan shift was still running when these figures were written, and the fault run of the unknown-value check had not started, so their outcome on r32 is not known
+- scan shift (15,882 flops in 16 chains, the two ready flops included, no fault) and the reset check with unknown values, `scripts/scan_shift.py`, `scripts/reset_xcheck.py`
+- the ECO revision's port budgets on its extraction: return inputs +103.8 ps setup and +27.3 ps hold, query outputs +224.1 ps and +33.5 ps
+- the failing cases of the design figures, clock report, view check, SRAM guard band, scan shift and reset check with unknown values, each of which fails on its bad input as it must
 
 Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
 - setup at SS in both modes on extracted parasitics: +5.5 ps (base), +6.4 ps (ECO); hold at SS, TT and FF in both modes, shift paths and `scan_out` included: +2.6 ps (base), +2.5 ps (ECO)
@@ -240,18 +221,17 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: run r33 laid it out through the ECO revision with setup and hold met in the flow's reports, but its sign-off was not run (`runs/r33_reset_edges.rst`); on r32's layout, whose RTL is the head's but for the core reset, the sign-off failed on setup (-27.0 ps over 15 endpoints, ECO -25.6 ps over 13), into the chip enable of the ray store's SRAM through a run of eight buffers, which the fix stage's buffer bypass now targets
-- the sign-off `rtl` check fails on r33's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): it proves the ports, all 342 outputs and the clocks and resets of 15,462 registers, and leaves about 9,000 registers' next states unmatched or differing; a copy of the RTL with two reset flops instead of three reads the same, and r30's netlist of the earlier reset passes; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found (`runs/r33_reset_edges.rst`, section 5)
-- r32 is not a run from an empty build: it took r30's databases through the routed repair and ran at most two fix rounds (`FIX_ROUNDS=2` on the command line; the Makefile's default is 3)
-- the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases, and no routed run has used it
-- the bench's `reset_edge` takes few queries at A2 (2 at seed 1) and fails on none if that count falls to zero; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
+- the head is not signed off: r33's sign-off failed on one pin over the slew limit (`place15008/A`, 346.7 ps at SS against 320 ps, both revisions), and run r34, which repeats the fix stage and every later stage with repeaters for such pins, had not ended when this was written (`runs/r34_slew_repeat.rst`)
+- the sign-off `rtl` check fails on r33's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): on the final netlist of both revisions it proves the ports, all 342 outputs and the clocks and resets of 15,462 registers, and leaves 9,736 of 15,700 registers' next states unmatched or differing; the registers it finds without a partner are the banks' `entry_age` and `count` registers, which synthesis renames and which the check paired in r30, whose core took its reset at the first edge after the assertion and not at the fourth; a copy of the RTL with two reset flops instead of three reads the same; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found, so the head can reach SIGNOFF OPEN at best (`runs/r33_reset_edges.rst`, section 5)
+- the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases; r33's fix round had no failing path, so no routed run has used it
+- the bench's `reset_edge`: queries reach A2 only when no write queue takes its one-cycle gap, so the count at A2 varies with the seed (13 to 20 over seeds 1 to 12, against the floor of 10; the bench runs seed 1); a candidate at A2 is not aimed at but follows when `cand_ready` stays high after A1; the longest wait for a suitable edge over those seeds was 1,955 cycles against the run's limit of 4,000; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
 - the fix stage's routing of changed nets: in r30, in every round of r31c and in r32's first round the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]` (an M2 pin under a VDD strap on M5), and in r32's second try on the scan input of `u_matrix_cache/reader_slot[51][6]`; each try routes every net of the round again (about 20 minutes), and a round stops after three; r32's first round ended with 5,631 violations by the router's own count, which its second round, routed in one try, brought to none; the cause of the missing access has not been found
 - clock report aims missed (pending rows `hold_buffers`, `clock_pin_slew`): on r33's views 4,978 hold buffers, 5.7% of the cells, against 5%, and 62.9 ps of clock-pin slew at TT on `u_intake/g_slice[2].u_skid_gate/u_icg_clone_14` against 60 ps (r32: 6.0% and 103.3 ps); every SRAM clock is in its window on r33's views (`u_rows_01` at -12.4 ps at SS, against r32's -31.3 ps after two trim steps that each clocked it later)
 - the gate-level simulation passed on r31c's netlist with two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
 - the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
 - local skew (pending row `local_skew`) 67.6 ps at SS, 45.3 ps at FF and 59.3 ps at TT on r33's views; 86.8, 68.6 and 74.6 ps on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
 - insertion delay (pending row `insertion_delay`): 260.9 ps mean at SS (225.7 to 294.0 ps) on r33's views, 273.3 ps on r32's and 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
-- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), and on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
+- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), and on r33's by 46.5 and 22.6 ps there, because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
 - port buffers far from their pins: `cand_ready`'s output buffer stands 101.1 um from its pin and `cand_valid`'s input buffer 116.1 um; `ahb_readyout` and `ahb_rdata[9]` have theirs 35.9 and 29.5 um away (`runs/r28/port_buffer_distance.tcl` on r28's database); not moved, since that is a placement change
 - the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25 and r28); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
@@ -264,38 +244,36 @@ Open (rows of `signoff/pending`, or listed here):
 
 ## Targets
 
-Figures are those of run r32's sign-off and own checks (`make -j2
-signoff` at commit `ff7b29f`, on r30's databases through the routed
-repair, at most two fix rounds) on extracted parasitics unless marked,
-with release 1.2's (run r28, commit `efbcc5f`) in brackets. Where a row
-names r33, its figure is from r33's flow reports or from the project's
-own script run on r33's views in this session (`runs/r33_reset_edges.rst`),
-not from a sign-off. The candidate interval at four pipes is 12 cycles at
-the head (bench `shared_bank`, `tests/pipes/run.sh`).
+Figures are those of run r33's sign-off and own checks (`make -j2
+signoff`, sign-off at commit `a328768` on r33's layout of the head's RTL)
+on extracted parasitics unless marked, with release 1.2's (run r28, commit
+`efbcc5f`) in brackets. The candidate interval at four pipes is 12 cycles
+at the head (bench `shared_bank`, `tests/pipes/run.sh`).
 
-| Target | Limit | Measured: r32 [r28] | Source |
+| Target | Limit | Measured: r33 [r28] | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | **missed**: base -27.0 ps (15 endpoints), ECO -25.6 ps (13) [+5.5, +6.4]; flow reports: -60.0 after r30's routed repair, -31.7 and -27.0 after the two fix rounds; r33's flow reports (not signed off): +3.9 after the routed repair, +8.6 after its one fix round | sign-off `slack` |
-| hold, SS/TT/FF, both modes | slack >= 0 | +0.5 ps at FF, both revisions [+2.6, +2.5]; r33's flow report +2.7 ps at FF (not signed off) | sign-off `slack` |
-| netlist structure | no undriven pin | met: no finding on either revision; the check failed on its stale pending rows [met] | sign-off `structure` |
-| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
-| port registers about the mean clock arrival | within 47 ps | met: sign-off `clocks` passes on both revisions (32.0 ps at SS); 32.0 ps at SS by the clock report as well [37.4 ps] | `scripts/clock_report.tcl`; sign-off `clocks` |
-| clock-pin slew, typical corner | at most 60 ps | **missed**: 103.3 ps on a clock gate [58.7 ps]; r33 62.9 ps on a clock gate | `scripts/clock_report.tcl` |
-| local skew on register paths | at most 30 ps | **missed**: 86.8 ps (SS), 68.6 ps (FF), 74.6 ps (TT) [76.8, 60.5, 65.9]; r33 67.6, 45.3, 59.3 | `scripts/clock_report.tcl` |
-| insertion delay, SS | about 200 ps | 273.3 ps mean [267.3 ps]; r33 260.9 ps | `scripts/clock_report.tcl` (not judged) |
-| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | **missed**: `u_rows_01` -31.3 ps; banks 47.2 to 54.8 ps early [met; `u_rows_01` -15.3 ps]; r33 met, `u_rows_01` -12.4 ps | `scripts/clock_report.tcl` |
-| hold buffers | at most 5% of cells | **missed**: 6.0% [met]; r33 5.7% | `scripts/clock_report.tcl` |
-| readies at a `core_rst_n` assertion | low at every edge from A3, before the core takes its reset at A4 | met at the head: 538 edges from A3 to E6 over 60 assertions [not built] | bench `reset_edge` |
-| static IR drop | at most 2% | 1.77% on VSS, 1.44% on VDD [1.50% VDD, 1.77% VSS] | sign-off `ir` |
-| power, TT, workload | | 88.6 mW, ECO 88.7 mW [88.0 mW] | sign-off `power` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | met: +8.6 ps, both revisions [+5.5, +6.4] | sign-off `slack` |
+| hold, SS/TT/FF, both modes | slack >= 0 | met: +2.7 ps at FF, ECO +3.1 ps [+2.6, +2.5] | sign-off `slack` |
+| netlist structure | no undriven pin | met [met] | sign-off `structure` |
+| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | **missed**: `place15008/A` 346.7 ps at SS, both revisions [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
+| port registers about the mean clock arrival | within 47 ps | met: 26.1 ps at SS, ECO 27.7 ps [37.4 ps] | sign-off `clocks`; `scripts/clock_report.tcl` |
+| clock-pin slew, typical corner | at most 60 ps | **missed**: 62.9 ps on a clock gate [58.7 ps]; register clock pins 55.1 ps | `scripts/clock_report.tcl`; sign-off `clocks` |
+| local skew on register paths | at most 30 ps | **missed**: 67.6 ps (SS), 45.3 ps (FF), 59.3 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
+| insertion delay, SS | about 200 ps | 260.9 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
+| SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | met: `u_rows_01` -12.4 ps [met; -15.3 ps] | `scripts/clock_report.tcl` |
+| hold buffers | at most 5% of cells | **missed**: 5.7% [met] | `scripts/clock_report.tcl` |
+| readies at a `core_rst_n` assertion | low at every edge from A3, before the core takes its reset at A4 | met at the head: bench, 72 assertions [not built] | bench `reset_edge` |
+| RTL and final netlist | equal | open: `rtl` fails on 9,736 of 15,700 registers (`tool:` row); `equiv` and `gatesim` pass | sign-off `rtl`, `equiv`, `gatesim` |
+| static IR drop | at most 2% | 1.76% on VSS, 1.39% on VDD [1.50% VDD, 1.77% VSS] | sign-off `ir` |
+| power, TT, workload | | 88.15 mW, ECO 88.23 mW [88.0 mW] | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
-| SLVT share | at most 25% | 24.5% [24.7%]; r33 19.0% | `scripts/design_figures.tcl` |
-| cells | ceiling 100,000 | 89,090 [88,527]; r33 88,998 | `scripts/design_figures.tcl` |
+| SLVT share | at most 25% | 19.0% [24.7%] | `scripts/design_figures.tcl` |
+| cells | ceiling 100,000 | 88,998 [88,527] | `scripts/design_figures.tcl` |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
-| mutants, coverage | 85%/70%, 90% | pass | sign-off `mutants`, `coverage` |
-| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +36.4 ps setup, +57.3 ps hold; query +244.6 ps, +30.2 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
-| ECO changed data-path instances | at most 2,500 | 140 (sign-off), 138 by the ECO stage (2 resized, 136 moved) [167] | `eco/edit.tcl`; sign-off `goals` |
+| mutants, coverage | 85%/70%, 90% | pass: 29 of 30, 19 of 20; 100% | sign-off `mutants`, `coverage` |
+| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +103.8 ps setup, +27.3 ps hold; query +224.1 ps, +33.5 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
+| ECO changed data-path instances | at most 2,500 | 138 (2 resized, 136 moved by the ECO stage's count; sign-off `goals` 138) [167] | `eco/edit.tcl`; sign-off `goals` |
 
 ## Layout of the repository
 
