@@ -351,10 +351,10 @@ run and with the release bars after it (``signoff run --release``).
 Table 9 gives what stays open, with its figure and the run that gave it.
 
 The head's repaired RTL and constraints have no signed-off layout yet. Its
-layout, run r33 (``runs/r33_reset_edges.rst``), meets setup and hold at
-sign-off, but fails on one pin over the slew limit, and the sign-off
-``rtl`` check cannot match the netlist's registers to the RTL (a ``tool:``
-row of the pending list). The head's core reset needs no condition on the
+layout, run r34 (``runs/r34_slew_repeat.rst``), passes every sign-off
+check on both revisions but one: the ``rtl`` check cannot match the
+netlist's registers to the RTL (a ``tool:`` row of the pending list), so
+the verdict is SIGNOFF OPEN. The head's core reset needs no condition on the
 assertion (Rockling-CAU Interface, section 7, Table 6). Until a layout of
 the head passes, release 1.2's views are the hand-off, with the faults of
 the design review (section 5).

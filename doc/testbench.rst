@@ -309,18 +309,22 @@ Run                        Content and checks
                            of the shadow base, which must change no request.
 ``reset_edge``             A candidate (fixed-only, or one in four a random
                            record) and a query presented in every cycle,
-                           returns of latency 5 to 60. Sixty core resets,
-                           the i-th asserted i mod 5 cycles after an edge
-                           that launches both readies high with both valids
-                           high, at a phase that steps from 1/120 to
-                           119/120 of the period. The query port, low for
-                           three or four cycles after its transfer, so comes
-                           due at A1, A2 or A3. Each reset is released so
-                           that E1 falls at A4 to A8, with 20 to 80 cycles
-                           of traffic after each E6. The run prints the
-                           candidates and queries taken at A1 and at A2 and
-                           those presented at A3, and waits at most 4000
-                           cycles for both readies to be high together.
+                           returns of latency 5 to 60; a third of the
+                           queries read only lanes with no write pending.
+                           72 core resets at a phase that steps from 1/144
+                           to 143/144 of the period, of three kinds in
+                           turn: A1 at an edge with both readies high; A1
+                           three edges after a query with no write
+                           pending, so that the query port is ready again
+                           at A2; A1 one or two edges after a query, with
+                           the query port busy at A1 and A2. Each reset is
+                           released so that E1 falls at A4 to A8, with 20
+                           to 80 cycles of traffic after each E6. The run
+                           prints the candidates and queries taken at A1
+                           and at A2 and those presented at A3, fails if
+                           any of the four counts at A1 and A2 is below
+                           10, and waits at most 4000 cycles for an edge
+                           of the wanted kind.
                            Then every field is read, the registers are
                            checked and 120 candidates of normal traffic
                            follow.
@@ -482,10 +486,8 @@ The results on the present RTL (``FMA_PIPES`` = 2) are given in Table 7. They
 come from ``signoff run signoff/cau.toml --only lock,design,bench -j 4``, the
 command of ``make bench-check``, which runs the sign-off list through the
 sign-off command (Verilator, C++ at ``-O1``, 4 jobs). All 16 items of the
-bench check passed. The twelve entries took 10.5 s of simulation together, of
-which the two random runs took 2.5 s and 1.9 s and the three entries that name
-two runs 1.2 to 1.3 s each. The whole check took 101 s, most of it in the
-build of the testbench. The readies were compared at every core edge of
+bench check passed. The twelve entries took 7.5 s of simulation together,
+and the whole check took 60 s, most of it in the build of the testbench. The readies were compared at every core edge of
 every run, from 2,042 edges in ``ahb_core_reset`` to 36,913 in ``random``
 seed 1.
 
@@ -501,9 +503,9 @@ Run                   Result  Note
 ``core_reset``        pass    the read open at the reset ended OKAY 5.892 ns
                               after the assertion, the candidate and the
                               query presented from E1 were taken at E7
-``reset_edge``        pass    60 assertions, 538 edges from A3 to E6
-                              checked, 40 candidates taken at A1 and 35 at
-                              A2, 14 queries taken at A1 and 2 at A2, a
+``reset_edge``        pass    72 assertions, 640 edges from A3 to E6
+                              checked, 60 candidates taken at A1 and 43 at
+                              A2, 24 queries taken at A1 and 18 at A2, a
                               candidate and a query presented at each A3
 ``fabric_reset``      pass
 ``ahb_core_reset``    pass    eight accesses ended OKAY, 2.202 to 7.991 ns

@@ -93,9 +93,10 @@ clone of its own (``runs/r33_reset_edges.rst``); its rows are the flow's
 stage reports, and its sign-off row is the sign-off's (base revision; ECO
 hold +3.1 ps), run later in its clone with ``--record``, a record not
 taken into the project.
-r34 takes r33's databases through the routed repair and runs the fix
+r34 took r33's databases through the routed repair and ran the fix
 stage, with repeaters for load pins over their slew limit, and every
-later stage again (``runs/r34_slew_repeat.rst``).
+later stage again (``runs/r34_slew_repeat.rst``); its sign-off ran with
+``--record`` in its clone, and ``runs/signoff.csv`` holds that record.
 
 Table 1. Runs.
 
@@ -151,5 +152,7 @@ r33    2           detailed route (extracted)      -6.7      -13.0         -1.0 
 r33    2           routed repair                   3.9       0.0           0.5       n/a       0       n/a
 r33    2           fix stage, round 1              8.6       0.0           2.7       n/a       0       n/a
 r33    2           sign-off, both revisions        8.6       0.0           2.7       n/a       0       13,340
+r34    2           fix stage, round 1              8.1       0.0           3.1       n/a       0       n/a
+r34    2           sign-off, both revisions        8.1       0.0           3.1       n/a       0       13,341
 =====  ==========  ==============================  ========  ============  ========  ========  ======  ==========
 

@@ -8,14 +8,14 @@ FP32 with one reciprocal, and answers query-get reads of one field for a warp
 in four beats. It is one flat ASAP7 block named `cau`, with 12 SRAM macros,
 clocked at 943 ps.
 
-<img src="doc/images/cau_routed_r33.png" width="800" alt="cau after detailed routing, run r33">
+<img src="doc/images/cau_routed_r34.png" width="800" alt="cau after detailed routing, run r34">
 
-*The base revision at the head as routed (run r33; ORFS's
+*The base revision at the head as routed (run r34; ORFS's
 `final_routing` view, scaled with ImageMagick's `convert -resize
 1600x`): memory port on the west, matrix cache and FP32 sequencer, ray
 store, and the eight attribute banks in four pairs toward the east. Its
-sign-off failed on one slew (Status, below). The ECO revision is
-`doc/images/cau_eco_routed_r33.png`; release 1.2's pictures are
+sign-off is open on one check (Status, below). The ECO revision is
+`doc/images/cau_eco_routed_r34.png`; release 1.2's pictures are
 `doc/images/cau_routed_r25.png` and `doc/images/cau_eco_routed_r25.png`.*
 
 ## Status
@@ -55,47 +55,46 @@ memory gap (`flow/floorplan.py`), so the macros stand as before.
 
 ### Layout and sign-off
 
-The head's RTL was laid out by run r33 (`runs/r33_reset_edges.rst`):
-`make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an empty build in a
-fresh clone at commit `be9b3c0`, continued after global routing at commit
-`87fc1ea` (the fix stage's buffer bypass and one hold mending for the
-routed repair and the fix stage), every earlier stage hashing as before.
-Its flow reports:
+The head's layout is run r34 (`runs/r34_slew_repeat.rst`). Run r33
+(`runs/r33_reset_edges.rst`) laid out the head's RTL with `make -j2
+signoff NUM_CORES=8 SIGNOFF_JOBS=6` from an empty build in a fresh clone
+at commit `be9b3c0`, continued after global routing at commit `87fc1ea`
+(the fix stage's buffer bypass and one hold mending for the routed repair
+and the fix stage), every earlier stage hashing as before. Its sign-off
+failed on one pin over the slew limit, `place15008/A` at 346.7 ps at SS
+against 320 ps, the far end of 135 um of wire from a BUFx24 that the routed
+repair placed, which the fix stage's `repair_design` left as it was. The
+fix stage now gives each load pin still over its limit a repeater halfway
+to it, and runs another round while any pin is over (`flow/wire_repeat.tcl`).
+r34 took r33's databases through the routed repair into a fresh clone at
+commit `5977a2d` and ran the fix stage and every later stage again with
+the same command. Later commits change only documents, records, pictures,
+the pending list and `runs/signoff.csv`. The flow reports:
 
 | Stage | Setup, SS | Hold, FF |
 |---|---|---|
-| global route (no overflow) | +2.3 ps | +3.6 ps |
-| detailed route (no violation), extracted | -6.7 ps | -1.0 ps |
-| routed repair (every net routed again) | +3.9 ps | +0.5 ps |
-| fix stage, round 1 (the only one) | +8.6 ps | +2.7 ps |
+| global route, r33 (no overflow) | +2.3 ps | +3.6 ps |
+| detailed route (no violation), extracted, r33 | -6.7 ps | -1.0 ps |
+| routed repair (every net routed again), r33 | +3.9 ps | +0.5 ps |
+| fix stage, r34 round 1 (the only one; no pin over its slew limit) | +8.1 ps | +3.1 ps |
 
-The final stage found no SLVT cell to swap back (19.0% SLVT, 88,998
-cells), and the ECO stage moved 138 cells. The sign-off of both revisions,
-run in r33's clone at commit `a328768` with every stage through the ECO
-revision hashing as before, ended:
+The final stage found no SLVT cell to swap back (19.0% SLVT, 88,999
+cells), and the ECO stage moved 138 cells. r34's sign-off of both
+revisions, with `--record`, ended:
 
-    SIGNOFF FAIL cau (not signed off): 25 passed; failed: electrical; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL cau_eco (not signed off): 26 passed; failed: electrical; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cau (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cau_eco (not signed off): 27 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-- electrical: one pin over the slew limit, `place15008/A` at 346.7 ps at
-  SS against 320 ps, the far end of 135 um of wire from a BUFx24 that the
-  routed repair placed. The fix stage now gives each load pin still over
-  its limit after `repair_design` a repeater halfway to it, and runs
-  another round while any pin is over (`flow/wire_repeat.tcl`; on r33's
-  fix round with estimates of the new nets, 346.7 to 53.8 ps, worst setup
-  unchanged, `runs/r34/slew_trial.tcl`).
 - rtl: open on the `tool:` rows `cau:rtl` and `cau_eco:rtl` (Open, below).
-- slack: setup +8.6 ps at SS (both revisions), hold +2.7 ps at FF (ECO
-  +3.1 ps) and +10.9 ps at TT.
+  It is the only check that does not pass, and while it stays open
+  neither revision can reach SIGNOFF PASS.
+- slack: setup +8.1 ps at SS on both revisions, hold +3.1 ps at FF and
+  +10.9 ps at TT.
+- electrical: every pin within its slew limit, worst 296.6 ps at SS.
 - Every other check passed on both revisions, among them routing, drc,
   lvs, equiv, gatesim, bench, coverage, mutants, clocks, power (88.15 mW,
   ECO 88.23 mW), ir (1.76%) and, on the ECO revision, frozen (138 changed
   cells).
-
-Run r34 (`runs/r34_slew_repeat.rst`) takes r33's databases through the
-routed repair in a fresh clone at commit `5977a2d` and runs the fix stage
-with the repeaters for slew, and every later stage, again. It had not ended
-when this was written, so the head is not signed off.
 
 The fix stage does, in each round, on the routed database and the
 extraction of the round before:
@@ -104,8 +103,8 @@ extraction of the round before:
   run of buffers gets a buffer of its own at the run's tap with the
   earliest estimated arrival. On r32's databases, with placement estimates
   of the new nets, this took round 1 from -31.7 to -18.3 ps and round 2
-  from -27.0 to -11.8 ps (`runs/r33/bypass_trial.tcl`). r33's round had no
-  failing path, so no routed run has used it yet.
+  from -27.0 to -11.8 ps (`runs/r33/bypass_trial.tcl`). r33's and r34's
+  rounds had no failing path, so no routed run has used it yet.
 - Repeaters on long wires of failing paths (`flow/wire_repeat.tcl`).
 - Clock moves (specification, section 6.1, `flow/launch_advance.tcl`).
 - `repair_design`, repeaters for load pins still over their slew limit,
@@ -115,7 +114,7 @@ extraction of the round before:
 The final stage starts with a threshold recovery (`flow/vt_recover.tcl`),
 which returns SLVT cells with over 60 ps of slack to LVT in place.
 
-The project's own checks on r33's views of both revisions pass but for the
+The project's own checks on r34's views of both revisions pass but for the
 clock report (local skew 67.6 ps at SS, hold buffers 5.7%, clock-pin slew
 62.9 ps at TT): the view check, the SRAM guard band, the design figures,
 the scan shift and the reset check with unknown values, and each of their
@@ -192,17 +191,18 @@ Closed at the head:
 - both ready flops on the scan chains, and no flop outside them but the reset synchronizer's two: on r33's placed netlist the scan shift traces 15,882 scan flops in 16 chains with no fault and shifts every chain, the floorplan check passes, and both reject their bad input with a plain `cand_ready` flop; the reset check with unknown values passes there too
 - the flow's stage reports read the block's hold: with the ready flops' asynchronous clears gone, r33's tree step reads +1.2 ps at FF, where r30's read the removal group (146.0 ps)
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
-- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `1b7234f` in a fresh clone with an empty home, in 1,412 s beside run r33; later commits change documents, records, the pending list, the scan fault script, a comment of the unknown-value bench, the routed repair's hold mending, the fix stage's slew repeaters and `reset_edge`
+- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `291d67c` in a fresh clone with an empty home, in 1,102 s beside run r34; later commits change documents, records, pictures, the pending list and `runs/signoff.csv`
 
-Closed on r33's layout (sign-off at commit `a328768`; both revisions unless marked):
-- setup at SS, +8.6 ps in mode `func`, and hold at every corner in both modes, +2.7 ps at FF (ECO +3.1 ps), shift paths and `scan_out` included (every item of the sign-off `slack` check)
-- sign-off checks that pass on both revisions: placement, size, grid, structure, design, crossings, equiv, bench, coverage, lvs, power (88.15 mW, ECO 88.23 mW), parasitics, corners, slack, macros, ir (1.39% VDD, 1.76% VSS), routing, gatesim, drc, mutants, exceptions, constrained, clocks (port registers within 27.7 ps of the mean at SS, clock-pin slew 55.8 ps at TT on register clock pins), sdc, goals, and `frozen` on the ECO revision (138 changed cells); `lock` is not applicable in the run's clone, which has no locked limits beside it
-- SLVT share 19.0% (88,998 cells), `scripts/design_figures.tcl`
+Closed on r34's layout (sign-off at commit `5977a2d`; both revisions unless marked):
+- setup at SS, +8.1 ps in mode `func`, and hold at every corner in both modes, +3.1 ps at FF, shift paths and `scan_out` included (every item of the sign-off `slack` check)
+- slew and capacitance at every corner in both modes, worst slew 296.6 ps at SS against 320 ps, and a buffer at each port (sign-off `electrical`)
+- sign-off checks that pass on both revisions: placement, size, grid, structure, design, crossings, equiv, bench, coverage, lvs, power (88.15 mW, ECO 88.23 mW), electrical, parasitics, corners, slack, macros, ir (1.39% VDD, 1.76% VSS), routing, gatesim, drc, mutants, exceptions, constrained, clocks (port registers within 27.7 ps of the mean at SS, clock-pin slew 56.2 ps at TT on register clock pins), sdc, goals, and `frozen` on the ECO revision (138 changed cells); `lock` is not applicable in the run's clone, which has no locked limits beside it
+- SLVT share 19.0% (88,999 cells), `scripts/design_figures.tcl`
 - every SRAM clock in its window at SS (`u_rows_01` at -12.4 ps), `scripts/clock_report.tcl`
 - the views: each clock's register arrivals, every input's setup and hold arcs (1,331) and the hand-off exceptions equal flat timing within 0.5 ps at SS and FF, `scripts/view_check.tcl`
 - the SRAM guard band of both routed mode SDCs (48 of 48 checks a mode), `scripts/sram_guard.tcl`
 - scan shift (15,882 flops in 16 chains, the two ready flops included, no fault) and the reset check with unknown values, `scripts/scan_shift.py`, `scripts/reset_xcheck.py`
-- the ECO revision's port budgets on its extraction: return inputs +103.8 ps setup and +27.3 ps hold, query outputs +224.1 ps and +33.5 ps
+- the ECO revision's port budgets on its extraction: return inputs +103.4 ps setup and +27.5 ps hold, query outputs +224.1 ps and +33.5 ps
 - the failing cases of the design figures, clock report, view check, SRAM guard band, scan shift and reset check with unknown values, each of which fails on its bad input as it must
 
 Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of these has been repeated at the head):
@@ -221,17 +221,17 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: r33's sign-off failed on one pin over the slew limit (`place15008/A`, 346.7 ps at SS against 320 ps, both revisions), and run r34, which repeats the fix stage and every later stage with repeaters for such pins, had not ended when this was written (`runs/r34_slew_repeat.rst`)
-- the sign-off `rtl` check fails on r33's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): on the final netlist of both revisions it proves the ports, all 342 outputs and the clocks and resets of 15,462 registers, and leaves 9,736 of 15,700 registers' next states unmatched or differing; the registers it finds without a partner are the banks' `entry_age` and `count` registers, which synthesis renames and which the check paired in r30, whose core took its reset at the first edge after the assertion and not at the fourth; a copy of the RTL with two reset flops instead of three reads the same; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found, so the head can reach SIGNOFF OPEN at best (`runs/r33_reset_edges.rst`, section 5)
-- the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases; r33's fix round had no failing path, so no routed run has used it
+- the head is not signed off: the sign-off `rtl` check fails on r33's and r34's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): on r34's final netlist of both revisions it proves the ports, all 342 outputs and the clocks and resets of 15,468 registers, and leaves 9,736 of 15,700 registers' next states unmatched or differing; the registers it finds without a partner are the banks' `entry_age` and `count` registers, which synthesis renames and which the check paired in r30, whose core took its reset at the first edge after the assertion and not at the fourth; a copy of the RTL with two reset flops instead of three reads the same; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found, so the head reaches SIGNOFF OPEN at best; the check's help advises that flip-flops keep their RTL names, and a synthesis that keeps these registers' names has not been tried, since it needs a new layout (`runs/r33_reset_edges.rst`, section 5)
+- the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases; r33's and r34's fix rounds had no failing path, so no routed run has used it
+- the fix stage's repeaters for load pins over their slew limit (`flow/wire_repeat.tcl`) have one routed case, r34's single net; a pin whose net's other loads all lie nearer the driver gets a buffer of its own
 - the bench's `reset_edge`: queries reach A2 only when no write queue takes its one-cycle gap, so the count at A2 varies with the seed (13 to 20 over seeds 1 to 12, against the floor of 10; the bench runs seed 1); a candidate at A2 is not aimed at but follows when `cand_ready` stays high after A1; the longest wait for a suitable edge over those seeds was 1,955 cycles against the run's limit of 4,000; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
 - the fix stage's routing of changed nets: in r30, in every round of r31c and in r32's first round the router found no access point on the scan enable of `u_mem_port/g_vertex[1].g_line[2].line[32]` (an M2 pin under a VDD strap on M5), and in r32's second try on the scan input of `u_matrix_cache/reader_slot[51][6]`; each try routes every net of the round again (about 20 minutes), and a round stops after three; r32's first round ended with 5,631 violations by the router's own count, which its second round, routed in one try, brought to none; the cause of the missing access has not been found
-- clock report aims missed (pending rows `hold_buffers`, `clock_pin_slew`): on r33's views 4,978 hold buffers, 5.7% of the cells, against 5%, and 62.9 ps of clock-pin slew at TT on `u_intake/g_slice[2].u_skid_gate/u_icg_clone_14` against 60 ps (r32: 6.0% and 103.3 ps); every SRAM clock is in its window on r33's views (`u_rows_01` at -12.4 ps at SS, against r32's -31.3 ps after two trim steps that each clocked it later)
+- clock report aims missed (pending rows `hold_buffers`, `clock_pin_slew`): on r34's views (as on r33's) 4,978 hold buffers, 5.7% of the cells, against 5%, and 62.9 ps of clock-pin slew at TT on `u_intake/g_slice[2].u_skid_gate/u_icg_clone_14` against 60 ps (r32: 6.0% and 103.3 ps); every SRAM clock is in its window on r34's views (`u_rows_01` at -12.4 ps at SS, against r32's -31.3 ps after two trim steps that each clocked it later)
 - the gate-level simulation passed on r31c's netlist with two open buffer inputs, one of them on a clock gate's enable: the bench does not exercise them at gate level
 - the launch advance and capture delay collect failing paths with two loops of the same shape (`flow/launch_advance.tcl`, the `duplicates` tool)
-- local skew (pending row `local_skew`) 67.6 ps at SS, 45.3 ps at FF and 59.3 ps at TT on r33's views; 86.8, 68.6 and 74.6 ps on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
-- insertion delay (pending row `insertion_delay`): 260.9 ps mean at SS (225.7 to 294.0 ps) on r33's views, 273.3 ps on r32's and 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
-- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), and on r33's by 46.5 and 22.6 ps there, because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
+- local skew (pending row `local_skew`) 67.6 ps at SS, 45.3 ps at FF and 52.4 ps at TT on r34's views (r33: 67.6, 45.3 and 59.3 ps); 86.8, 68.6 and 74.6 ps on r32's views, with the fix stage's deliberate clock moves, against the aim of 30 ps; release 1.2 read 76.8, 60.5 and 65.9 ps (r28 as r25 and r19, `scripts/clock_report.tcl`, with the 5% derates, which take about 21 ps at SS on a path across the trunk's center); r20's three tree trials reached 53.3 ps at the tree step against 54.1 ps; a fourth attempt, the layer range of r21's trial g3, read 63.7 ps at SS after detailed routing against r19's 81.7 ps there; carried into the full flow (r23, r24) it left setup at -23.1 ps after the fix stage, so it has no views and no sign-off
+- insertion delay (pending row `insertion_delay`): 260.9 ps mean at SS (225.7 to 294.0 ps) on r34's and r33's views, 273.3 ps on r32's and 267.3 ps in r28, against the aim of about 200 ps, an aim without a bound, which the clock report prints and does not judge (r28 as r25 and r19); the tree's seven stages across the 376 um core set it, and r29's four trials at the tree step read 277.3, 282.7, 248.0 and 284.2 ps against 282.3 ps there; the best, the center at the port pin, costs 11 ps of local skew because the pin sits in a channel between SRAMs, and ended global route at -68.3 ps (`runs/r29_insertion_trials.rst`)
+- the views' clock-to-output arcs read earlier than flat timing: in r28 by 10.6 ps (median, SS) and 5.2 ps (FF), on r32's views by up to 52.9 ps at SS and 27.4 ps at FF on `cand_ready` (49.9 and 25.6 ps in r28), and on r33's and r34's by 46.5 and 22.6 ps there, because `write_timing_model` leaves out most of the wire from an output's buffer to its pin; `scripts/view_check.tcl` prints these and does not judge them (`doc/integration.rst`, section 7)
 - port buffers far from their pins: `cand_ready`'s output buffer stands 101.1 um from its pin and `cand_valid`'s input buffer 116.1 um; `ahb_readyout` and `ahb_rdata[9]` have theirs 35.9 and 29.5 um away (`runs/r28/port_buffer_distance.tcl` on r28's database); not moved, since that is a placement change
 - the flow's margin of 20 ps before routing (pending row `flow_margin_before_route`): +9.9 ps after the tree step and -6.2 ps at the end of global route in r19 (and so in r25 and r28); the tree step's repair stops near +10 ps at either margin, on the input `cand_valid` into far clones of the intake's input gate, and r21's trials show the global-route stage ending anywhere between -75.0 and -1.3 ps on the same placement, the swing arising where each repair round legalizes and routes again; r26's trial of a 20 ps tree-step margin ended global route at +18.4 ps with hold +1.1 ps, the best on record but within that swing, and read -30.7 ps once routed and extracted against r19's -44.1 ps, but -87.3 ps after the routed repair's full reroute against r19's -53.3 ps; it has no fix stage, views or sign-off (`runs/r26_margin_trials.rst`)
 - the global-route stage ends with cells overlapping (84 in r19, 19 in trial g3): its last step, the threshold swaps, is not legalized; in r22 two overlapping pins left a net unrouted and stopped detailed routing (`runs/r21/grt_legalize_after_swaps.patch` legalizes after the swaps; r23 routed with it and ended detailed routing with no violation, but is not signed off)
@@ -244,35 +244,35 @@ Open (rows of `signoff/pending`, or listed here):
 
 ## Targets
 
-Figures are those of run r33's sign-off and own checks (`make -j2
-signoff`, sign-off at commit `a328768` on r33's layout of the head's RTL)
-on extracted parasitics unless marked, with release 1.2's (run r28, commit
+Figures are those of run r34's sign-off and own checks (`make -j2
+signoff` at commit `5977a2d`, on r33's databases through the routed
+repair) on extracted parasitics unless marked, with release 1.2's (run r28, commit
 `efbcc5f`) in brackets. The candidate interval at four pipes is 12 cycles
 at the head (bench `shared_bank`, `tests/pipes/run.sh`).
 
-| Target | Limit | Measured: r33 [r28] | Source |
+| Target | Limit | Measured: r34 [r28] | Source |
 |---|---|---|---|
-| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | met: +8.6 ps, both revisions [+5.5, +6.4] | sign-off `slack` |
-| hold, SS/TT/FF, both modes | slack >= 0 | met: +2.7 ps at FF, ECO +3.1 ps [+2.6, +2.5] | sign-off `slack` |
+| core_clk setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 943 ps | met: +8.1 ps, both revisions [+5.5, +6.4] | sign-off `slack` |
+| hold, SS/TT/FF, both modes | slack >= 0 | met: +3.1 ps at FF, both revisions [+2.6, +2.5] | sign-off `slack` |
 | netlist structure | no undriven pin | met [met] | sign-off `structure` |
-| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | **missed**: `place15008/A` 346.7 ps at SS, both revisions [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
+| slew, capacitance, port buffers | at most 320 ps; Liberty limits; a buffer at each port | met: worst slew 296.6 ps at SS (r33: `place15008/A` 346.7 ps) [met, worst slew 296.6 ps at FF] | sign-off `electrical` |
 | port registers about the mean clock arrival | within 47 ps | met: 26.1 ps at SS, ECO 27.7 ps [37.4 ps] | sign-off `clocks`; `scripts/clock_report.tcl` |
-| clock-pin slew, typical corner | at most 60 ps | **missed**: 62.9 ps on a clock gate [58.7 ps]; register clock pins 55.1 ps | `scripts/clock_report.tcl`; sign-off `clocks` |
-| local skew on register paths | at most 30 ps | **missed**: 67.6 ps (SS), 45.3 ps (FF), 59.3 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
+| clock-pin slew, typical corner | at most 60 ps | **missed**: 62.9 ps on a clock gate [58.7 ps]; register clock pins 55.1 ps, ECO 56.2 ps | `scripts/clock_report.tcl`; sign-off `clocks` |
+| local skew on register paths | at most 30 ps | **missed**: 67.6 ps (SS), 45.3 ps (FF), 52.4 ps (TT) [76.8, 60.5, 65.9] | `scripts/clock_report.tcl` |
 | insertion delay, SS | about 200 ps | 260.9 ps mean [267.3 ps] | `scripts/clock_report.tcl` (not judged) |
 | SRAM clock offset, SS | banks 20 to 60 ps early, others within 20 ps | met: `u_rows_01` -12.4 ps [met; -15.3 ps] | `scripts/clock_report.tcl` |
 | hold buffers | at most 5% of cells | **missed**: 5.7% [met] | `scripts/clock_report.tcl` |
-| readies at a `core_rst_n` assertion | low at every edge from A3, before the core takes its reset at A4 | met at the head: bench, 72 assertions [not built] | bench `reset_edge` |
+| readies at a `core_rst_n` assertion | low at every edge from A3, before the core takes its reset at A4 | met at the head: bench, 640 edges from A3 to E6 over 72 assertions [not built] | bench `reset_edge` |
 | RTL and final netlist | equal | open: `rtl` fails on 9,736 of 15,700 registers (`tool:` row); `equiv` and `gatesim` pass | sign-off `rtl`, `equiv`, `gatesim` |
 | static IR drop | at most 2% | 1.76% on VSS, 1.39% on VDD [1.50% VDD, 1.77% VSS] | sign-off `ir` |
 | power, TT, workload | | 88.15 mW, ECO 88.23 mW [88.0 mW] | sign-off `power` |
 | routing, DRC, LVS | no violation | met, both revisions [met] | sign-off `routing`, `drc`, `lvs` |
 | SLVT share | at most 25% | 19.0% [24.7%] | `scripts/design_figures.tcl` |
-| cells | ceiling 100,000 | 88,998 [88,527] | `scripts/design_figures.tcl` |
+| cells | ceiling 100,000 | 88,999 [88,527] | `scripts/design_figures.tcl` |
 | candidate interval x FMA pipes | at most 48 | 24 x 2 = 48 | bench `workload` |
 | query latency, no write pending | at most 5 cycles | 4 | bench `workload` |
 | mutants, coverage | 85%/70%, 90% | pass: 29 of 30, 19 of 20; 100% | sign-off `mutants`, `coverage` |
-| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +103.8 ps setup, +27.3 ps hold; query +224.1 ps, +33.5 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
+| ECO: return input 490 ps, query output 515 ps | slack >= 0 | return +103.4 ps setup, +27.5 ps hold; query +224.1 ps, +33.5 ps (ECO stage's report on its extraction) [+59.6, +13.2; +239.9, +28.0] | `eco/report.tcl` |
 | ECO changed data-path instances | at most 2,500 | 138 (2 resized, 136 moved by the ECO stage's count; sign-off `goals` 138) [167] | `eco/edit.tcl`; sign-off `goals` |
 
 ## Layout of the repository
