@@ -221,7 +221,7 @@ Closed at release 1.2 (sign-off, r28, both revisions unless marked; none of thes
 - the flow runs unattended: the fix stage met setup and hold in its first round in r19, r25 and r28, and nothing was run by hand
 
 Open (rows of `signoff/pending`, or listed here):
-- the head is not signed off: the sign-off `rtl` check fails on r33's and r34's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): on r34's final netlist of both revisions it proves the ports, all 342 outputs and the clocks and resets of 15,468 registers, and leaves 9,736 of 15,700 registers' next states unmatched or differing; the registers it finds without a partner are the banks' `entry_age` and `count` registers, which synthesis renames and which the check paired in r30, whose core took its reset at the first edge after the assertion and not at the fourth; a copy of the RTL with two reset flops instead of three reads the same; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found, so the head reaches SIGNOFF OPEN at best; the check's help advises that flip-flops keep their RTL names, and a synthesis that keeps these registers' names has not been tried, since it needs a new layout (`runs/r33_reset_edges.rst`, section 5)
+- the head is not signed off: the sign-off `rtl` check fails on r33's and r34's netlists (pending rows `cau:rtl` and `cau_eco:rtl`, reasons starting with `tool:`): on r34's final netlist of both revisions it proves the ports, all 342 outputs and the clocks and resets of 15,468 registers, and leaves 9,736 of 15,700 registers' next states unmatched or differing; the registers it finds without a partner are the banks' `entry_age` and `count` registers, which synthesis renames and which the check paired in r30, whose core took its reset at the first edge after the assertion and not at the fourth; a copy of the RTL with two reset flops instead of three reads the same; on the same netlists sign-off's `equiv` passes and `gatesim` passes 24 of 24, and these with the own reset check with unknown values stand in; why the check cannot match these registers was not found, so the head reaches SIGNOFF OPEN at best; the check's help advises that flip-flops keep their RTL names; the flow's synthesis names a bank's 40 age bits `entry_age[0][0]` to `entry_age[1][19]`, where a plain Yosys synthesis of `cau_attr_bank` alone names them by entry and bit (`entry_age[0][0]` to `entry_age[7][4]`), and a synthesis that keeps these names has not been tried, since it needs a new layout (`runs/r33_reset_edges.rst`, section 5)
 - the fix stage's buffer bypass (`flow/buffer_bypass.tcl`) has been judged only on placement estimates of its new nets, on r32's databases; r33's and r34's fix rounds had no failing path, so no routed run has used it
 - the fix stage's repeaters for load pins over their slew limit (`flow/wire_repeat.tcl`) have one routed case, r34's single net; a pin whose net's other loads all lie nearer the driver gets a buffer of its own
 - the bench's `reset_edge`: queries reach A2 only when no write queue takes its one-cycle gap, so the count at A2 varies with the seed (13 to 20 over seeds 1 to 12, against the floor of 10; the bench runs seed 1); a candidate at A2 is not aimed at but follows when `cand_ready` stays high after A1; the longest wait for a suitable edge over those seeds was 1,955 cycles against the run's limit of 4,000; A1 on the second edge after an assertion, which the interface allows, cannot occur in a zero-delay simulation and is not exercised
@@ -319,10 +319,11 @@ The flow runs by stage, each redone when the content of its inputs changes:
     make cts grt route             # clock tree, global and detailed routing
     make repair                    # repair on extracted parasitics, every net routed again, fill
     make fix                       # buffer bypass and repeaters on long wires of failing
-                                   # paths, clock moves for
-                                   # failing path families, last repair on the
-                                   # repair stage's extraction, then the SRAM clock trim;
-                                   # changed nets routed alone, in rounds (FIX_ROUNDS, default 3)
+                                   # paths, clock moves for failing path families, last
+                                   # repair on the repair stage's extraction with repeaters
+                                   # for pins over their slew limit, then the SRAM clock
+                                   # trim; changed nets routed alone, in rounds until setup,
+                                   # hold and slew are met (FIX_ROUNDS, default 3)
     make final views               # SLVT cells with time to spare back to LVT in place, GDS;
                                    # GDS, LEF, Liberty and SPEF per corner, netlist,
                                    # SDC per mode and pin table in build/cau
