@@ -191,7 +191,7 @@ Closed at the head:
 - both ready flops on the scan chains, and no flop outside them but the reset synchronizer's two: on r33's placed netlist the scan shift traces 15,882 scan flops in 16 chains with no fault and shifts every chain, the floorplan check passes, and both reject their bad input with a plain `cand_ready` flop; the reset check with unknown values passes there too
 - the flow's stage reports read the block's hold: with the ready flops' asynchronous clears gone, r33's tree step reads +1.2 ps at FF, where r30's read the removal group (146.0 ps)
 - the top-level bench at three and four pipes, `tests/pipes/run.sh` (4 of 4 runs; `shared_bank` at 12 cycles per candidate at four pipes)
-- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `291d67c` in a fresh clone with an empty home, in 1,102 s beside run r34; later commits change documents, records, pictures, the pending list and `runs/signoff.csv`
+- CI (`.ci/run`, which runs `make test`): 9 of 9 steps pass at commit `02b471b` in a fresh clone with an empty home, in 976 s; the later commit changes the README alone
 
 Closed on r34's layout (sign-off at commit `5977a2d`; both revisions unless marked):
 - setup at SS, +8.1 ps in mode `func`, and hold at every corner in both modes, +3.1 ps at FF, shift paths and `scan_out` included (every item of the sign-off `slack` check)
