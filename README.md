@@ -240,7 +240,7 @@ Open (rows of `signoff/pending`, or listed here):
 - repeated code: the ECO's routing step repeats a part of the routed repair, and the trial scripts under `runs/` repeat the same loading of a database with its extraction (the `duplicates` tool); the loop that destroyed a net's wires in `flow/incremental_route.tcl` now calls the one in `flow/incremental.tcl`
 - setup margin at release 1.2: the worst path, the write data into `u_rows_01`, had 5.5 ps at sign-off, since the SRAM is clocked 5 ps earlier than in r19 to sit inside its window; the SRAM checks' 10% derate adds 5 ps to that setup time at the head
 - the sign-off `ir` check counts each SRAM's power twice (`doc/integration.rst`, section 5)
-- the `lock` check was not applicable in r28's own sign-off, run in a clone with no locked limits beside it; the release runs compared them
+- the `lock` check was not applicable in r28's and r34's own sign-off, each run in a clone with no locked limits beside it; release 1.2's release runs compared them, and at the head `make bench-check` in the project passes it; no release run has been made on r34
 
 ## Targets
 
